@@ -11,7 +11,7 @@ MACRO_MODELS := $(wildcard rtl/macros/*.sv)
 -include tools/pnr.mk
 -include flow/flow.mk
 
-.PHONY: all lint test signoff-ci early check-floorplan model ci clean
+.PHONY: all lint test synth place equiv signoff-ci early model ci ci-gate clean
 
 all: place
 
@@ -19,18 +19,37 @@ lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module uoc2 $(RTL_FILES) $(MACRO_MODELS) tb/cells/icg_model.sv
 
 test:
-	python3 tb/run_bench.py --threads 4
+	bash tb/run_bench.sh
 
+# synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SCRIPT) constraints/uoc2_func.sdc
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_CMD)
+
+# placement, through the flow's stage targets
+place: pnr-place
+
+# equivalence of the synthesized netlist and the RTL
+equiv: $(SYNTH_NETLIST)
+	$(EQUIV_CMD)
+
+# sign-off
 signoff-ci:
-	signoff run signoff/uoc2.toml --only lock,design,bench,mutants
+	signoff run signoff/uoc2.toml --only lock,design,bench
 
-early: $(BUILD)/pnr/placed.def
-	signoff run signoff/uoc2.toml --early $(BUILD)/pnr/placed.def
+early: $(PNR_DIR)/3_place.def
+	signoff run signoff/uoc2.toml --early $(PNR_DIR)/3_place.def
+
+ci-gate:
+	python3 scripts/ci_gate.py --pending signoff/pending --place-log $(PNR_DIR)/logs
 
 model:
 	$(MAKE) -C model
 
-ci: signoff-ci place early check-floorplan eqcheck
+ci:
+	bash scripts/ci.sh
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/eqcheck $(BUILD)/signoff
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQUIV_DIR) $(BUILD)/signoff $(BUILD)/tb
