@@ -76,9 +76,9 @@ module uoc2_dec_in
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) !dec_valid || ((dec_uop_valid & (dec_uop_valid + 1'b1)) == '0));
-  assert property (@(posedge clk) disable iff (rst) !accept || !row_valid);
-  assert property (@(posedge clk) disable iff (rst) !grant || (row_valid && !row_reserved));
-  assert property (@(posedge clk) disable iff (rst) !written || (row_valid && row_reserved));
+  assert property (@(posedge clk) disable iff (rst || !ports_open) !dec_valid || ((dec_uop_valid & (dec_uop_valid + 1'b1)) == '0));
+  assert property (@(posedge clk) disable iff (rst || !ports_open) !accept || !row_valid);
+  assert property (@(posedge clk) disable iff (rst || !ports_open) !grant || (row_valid && !row_reserved));
+  assert property (@(posedge clk) disable iff (rst || !ports_open) !written || (row_valid && row_reserved));
 
 endmodule

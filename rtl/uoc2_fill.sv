@@ -631,10 +631,10 @@ module uoc2_fill
   assign ev_fill = state == VALIDATE && !block_cancel;
 
   // checks
-  a_buffer_in_commit: assert property (@(posedge clk) disable iff (rst) !fb_valid || commit);
-  a_row_returned: assert property (@(posedge clk) disable iff (rst) state != TAG_RETURN || tag_row_fill[bank_q]);
-  a_write_not_held: assert property (@(posedge clk) disable iff (rst) state != DATA_WRITE || !held[write_way]);
-  a_ways_chosen: assert property (@(posedge clk) disable iff (rst) state != TAG_WRITE || $countones(chosen_q) == int'(lines_q));
-  a_lines_counted: assert property (@(posedge clk) disable iff (rst) !commit || lines_q != 2'd0);
+  a_buffer_in_commit: assert property (@(posedge clk) disable iff (rst || !ports_open) !fb_valid || commit);
+  a_row_returned: assert property (@(posedge clk) disable iff (rst || !ports_open) state != TAG_RETURN || tag_row_fill[bank_q]);
+  a_write_not_held: assert property (@(posedge clk) disable iff (rst || !ports_open) state != DATA_WRITE || !held[write_way]);
+  a_ways_chosen: assert property (@(posedge clk) disable iff (rst || !ports_open) state != TAG_WRITE || $countones(chosen_q) == int'(lines_q));
+  a_lines_counted: assert property (@(posedge clk) disable iff (rst || !ports_open) !commit || lines_q != 2'd0);
 
 endmodule

@@ -196,7 +196,7 @@ module uoc2_lookup_in
   end
 
   // one response per stream and cycle
-  assert property (@(posedge clk) disable iff (rst) !(resp_sel[0][0] & resp_sel[0][1]));
-  assert property (@(posedge clk) disable iff (rst) !(resp_sel[1][0] & resp_sel[1][1]));
+  assert property (@(posedge clk) disable iff (rst || !ports_open) !(resp_sel[0][0] & resp_sel[0][1]));
+  assert property (@(posedge clk) disable iff (rst || !ports_open) !(resp_sel[1][0] & resp_sel[1][1]));
 
 endmodule

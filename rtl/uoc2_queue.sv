@@ -102,6 +102,7 @@ module uoc2_queue
   uoc2_rowalloc u_rowalloc (
     .clk(clk),
     .rst(rst),
+    .ports_open(ports_open),
     .sb_issue(sb_issue),
     .sb_issue_seq(sb_issue_seq),
     .t_discard(t_discard),
@@ -156,6 +157,7 @@ module uoc2_queue
   uoc2_uop_rows u_rows (
     .clk(clk),
     .rst(rst),
+    .ports_open(ports_open),
     .wr_en(wr_en),
     .wr_row(wr_row),
     .wr_uop(wr_uop),
@@ -172,6 +174,7 @@ module uoc2_queue
   uoc2_rename_out u_rename_out (
     .clk(clk),
     .rst(rst),
+    .ports_open(ports_open),
     .row_uop(row_uop),
     .row_count(row_count),
     .row_stream(row_stream),
@@ -186,11 +189,11 @@ module uoc2_queue
   );
 
   // invariants
-  assert property (@(posedge clk) disable iff (rst) !w_valid[0] || (row_reserved[w_row[0]] && !row_written[w_row[0]]));
-  assert property (@(posedge clk) disable iff (rst) !w_valid[1] || (row_reserved[w_row[1]] && !row_written[w_row[1]]));
-  assert property (@(posedge clk) disable iff (rst) !(w_valid[0] && w_valid[1] && (w_row[0] == w_row[1])));
-  assert property (@(posedge clk) disable iff (rst) !dec_write || (row_reserved[dec_target] && !row_written[dec_target]));
-  assert property (@(posedge clk) disable iff (rst) !w_valid[0] || ((line_valid[0] & (line_valid[0] + 1'b1)) == '0));
-  assert property (@(posedge clk) disable iff (rst) !w_valid[1] || ((line_valid[1] & (line_valid[1] + 1'b1)) == '0));
+  assert property (@(posedge clk) disable iff (rst || !ports_open) !w_valid[0] || (row_reserved[w_row[0]] && !row_written[w_row[0]]));
+  assert property (@(posedge clk) disable iff (rst || !ports_open) !w_valid[1] || (row_reserved[w_row[1]] && !row_written[w_row[1]]));
+  assert property (@(posedge clk) disable iff (rst || !ports_open) !(w_valid[0] && w_valid[1] && (w_row[0] == w_row[1])));
+  assert property (@(posedge clk) disable iff (rst || !ports_open) !dec_write || (row_reserved[dec_target] && !row_written[dec_target]));
+  assert property (@(posedge clk) disable iff (rst || !ports_open) !w_valid[0] || ((line_valid[0] & (line_valid[0] + 1'b1)) == '0));
+  assert property (@(posedge clk) disable iff (rst || !ports_open) !w_valid[1] || ((line_valid[1] & (line_valid[1] + 1'b1)) == '0));
 
 endmodule

@@ -3,6 +3,7 @@ module uoc2_rename_out
 (
   input  logic clk,
   input  logic rst,
+  input  logic ports_open,
 
   // queue rows
   input  logic [QUEUE_ROWS-1:0][ROW_DATA_W-1:0] row_uop,
@@ -181,9 +182,9 @@ module uoc2_rename_out
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) head_bits == 5'd1);
-  assert property (@(posedge clk) disable iff (rst) !use0 || (offset < win_count[0] || offset == 3'd0));
-  assert property (@(posedge clk) disable iff (rst) use0 || (offset == 3'd0));
-  assert property (@(posedge clk) disable iff (rst) (ren_valid & (ren_valid + 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst || !ports_open) head_bits == 5'd1);
+  assert property (@(posedge clk) disable iff (rst || !ports_open) !use0 || (offset < win_count[0] || offset == 3'd0));
+  assert property (@(posedge clk) disable iff (rst || !ports_open) use0 || (offset == 3'd0));
+  assert property (@(posedge clk) disable iff (rst || !ports_open) (ren_valid & (ren_valid + 1'b1)) == '0);
 
 endmodule

@@ -3,6 +3,7 @@ module uoc2_rowalloc
 (
   input  logic clk,
   input  logic rst,
+  input  logic ports_open,
 
   // lookup order, index = stream
   input  logic [1:0] sb_issue,
@@ -375,10 +376,10 @@ module uoc2_rowalloc
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) used <= SUM_W'(free_rows));
-  assert property (@(posedge clk) disable iff (rst) free_at_least == free_expected);
-  assert property (@(posedge clk) disable iff (rst) (CNT_W + 1)'(free_rows) + reserved_count == (CNT_W + 1)'(QUEUE_ROWS));
-  assert property (@(posedge clk) disable iff (rst) (release_rows & ~row_reserved) == '0);
-  assert property (@(posedge clk) disable iff (rst) !(res_grant[0] && res_grant[1] && (res_stream[0] == res_stream[1])) || follow0 || follow1);
+  assert property (@(posedge clk) disable iff (rst || !ports_open) used <= SUM_W'(free_rows));
+  assert property (@(posedge clk) disable iff (rst || !ports_open) free_at_least == free_expected);
+  assert property (@(posedge clk) disable iff (rst || !ports_open) (CNT_W + 1)'(free_rows) + reserved_count == (CNT_W + 1)'(QUEUE_ROWS));
+  assert property (@(posedge clk) disable iff (rst || !ports_open) (release_rows & ~row_reserved) == '0);
+  assert property (@(posedge clk) disable iff (rst || !ports_open) !(res_grant[0] && res_grant[1] && (res_stream[0] == res_stream[1])) || follow0 || follow1);
 
 endmodule

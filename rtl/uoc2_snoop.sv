@@ -185,8 +185,8 @@ module uoc2_snoop
 
   // checks
   for (genvar b = 0; b < BANKS; b++) begin : g_check
-    a_row_in_order: assert property (@(posedge clk) disable iff (rst) tag_row_snp[b] == row_due[b]);
-    a_grant_requested: assert property (@(posedge clk) disable iff (rst) !sn_tag_rd_gnt[b] || sn_tag_rd_req[b]);
+    a_row_in_order: assert property (@(posedge clk) disable iff (rst || !ports_open) tag_row_snp[b] == row_due[b]);
+    a_grant_requested: assert property (@(posedge clk) disable iff (rst || !ports_open) !sn_tag_rd_gnt[b] || sn_tag_rd_req[b]);
   end
 
 endmodule

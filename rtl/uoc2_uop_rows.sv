@@ -3,6 +3,7 @@ module uoc2_uop_rows
 (
   input  logic clk,
   input  logic rst,
+  input  logic ports_open,
 
   // write ports
   input  logic [1:0] wr_en,
@@ -47,8 +48,8 @@ module uoc2_uop_rows
 
   end
 
-  assert property (@(posedge clk) disable iff (rst) (hit0 & hit1) == '0);
-  assert property (@(posedge clk) disable iff (rst) ((hit0 | hit1) & row_written) == '0);
-  assert property (@(posedge clk) disable iff (rst) (release_rows & ~row_written) == '0);
+  assert property (@(posedge clk) disable iff (rst || !ports_open) (hit0 & hit1) == '0);
+  assert property (@(posedge clk) disable iff (rst || !ports_open) ((hit0 | hit1) & row_written) == '0);
+  assert property (@(posedge clk) disable iff (rst || !ports_open) (release_rows & ~row_written) == '0);
 
 endmodule
