@@ -22,9 +22,11 @@ test:
 	bash tb/run_bench.sh
 
 # synthesis
-synth: $(SYNTH_NETLIST)
+SYNTH_TARGET := $(abspath $(SYNTH_NETLIST))
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SCRIPT) constraints/uoc2_func.sdc
+synth: $(SYNTH_TARGET)
+
+$(SYNTH_TARGET): $(RTL_FILES) $(SYNTH_SCRIPT) constraints/uoc2_func.sdc
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_CMD)
 
@@ -32,18 +34,18 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SCRIPT) constraints/uoc2_func.sdc
 place: pnr-place
 
 # equivalence of the synthesized netlist and the RTL
-equiv: $(SYNTH_NETLIST)
+equiv: $(SYNTH_TARGET)
 	$(EQUIV_CMD)
 
 # sign-off
 signoff-ci:
-	signoff run signoff/uoc2.toml --only lock,design,bench
+	signoff run signoff/uoc2.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
 
 early: $(PNR_DIR)/3_place.def
-	signoff run signoff/uoc2.toml --early $(PNR_DIR)/3_place.def
+	signoff run signoff/uoc2.toml --early $(PNR_DIR)/3_place.def --out $(BUILD)/signoff/early
 
-ci-gate:
-	python3 scripts/ci_gate.py --pending signoff/pending --place-log $(PNR_DIR)/logs
+ci-gate: $(PNR_DIR)/3_place.timing
+	python3 scripts/ci_gate.py --pending signoff/pending --timing $(PNR_DIR)/3_place.timing
 
 model:
 	$(MAKE) -C model
@@ -53,3 +55,7 @@ ci:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQUIV_DIR) $(BUILD)/signoff $(BUILD)/tb
+
+# a negative slack and unconstrained endpoints that no pending row lists must fail the gate
+ci-gate-bad:
+	python3 scripts/ci_gate.py --pending tests/cases/gate_empty.pending --timing tests/cases/gate_bad.timing; test $$? -eq 1

@@ -550,10 +550,47 @@ reset clears it, or a later block replaces it.
 
 A later block replaces a valid block of its set only when the lines of the
 set's valid blocks and the new block exceed its enabled ways, or when a
-lookup still holds ways that a snoop has just cleared. Which valid block is
-replaced is not specified, so a testbench accepts a hit with the block's
-exact micro-ops or a miss for every block of such a set. A block evicted
-again while it is stored keeps one copy.
+lookup still holds ways that a snoop has just cleared. The victims follow
+the replacement rule below, so the replaced block is known where every
+lookup and fill of the set is known. A block evicted again while it is stored
+keeps one copy.
+
+Replacement
+~~~~~~~~~~~
+
+Each set has a 7-bit pseudo-LRU tree, zero after a core reset. Every bit
+names the side that holds the next victim, 0 for the lower ways.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - chooses between
+   * - 0
+     - ways 0 to 3 and ways 4 to 7
+   * - 1
+     - ways 0 and 1 and ways 2 and 3
+   * - 2
+     - ways 4 and 5 and ways 6 and 7
+   * - 3 + k
+     - way 2k and way 2k+1 (k = 0 to 3)
+
+Marking way w most recently used sets the three bits on its path to point
+away from it: bit 0 to ``!w[2]``, bit ``1 + w[2]`` to ``!w[1]``, and bit
+``3 + w[2:1]`` to ``!w[0]``. A way is marked when a lookup reads one of its
+lines from the store (one mark per line, in line order, for hits that do not
+come from the fill buffer), and when a commit sets the valid bits of its
+lines (the new block's ways in increasing order, after any lookup mark of the
+same cycle).
+
+A commit of n lines that does not reuse its own earlier copy picks n ways,
+one at a time, from the candidates: enabled ways that no lookup holds and
+that are not yet picked. If a candidate is invalid, or belongs to an earlier
+copy of the same block, the lowest such way is picked. Otherwise the tree is
+walked from the root, and at each bit the side it names is taken if it holds
+a candidate, else the other side. After each pick the working copy of the
+tree is marked at the picked way, so the next pick avoids it. The set's tree
+itself changes only by the marks above.
 
 After a miss on stream N, every lookup of stream N accepted after the missed
 one, up to the edge at which ``lkpN_ready`` falls, is answered dropped and
@@ -625,7 +662,9 @@ AXI4-Lite
 
 The slave takes one read and one write at a time. The write address and
 write data are accepted independently, in any order, and the write is
-performed when both have been accepted. Every response is OKAY. A new
+performed when both have been accepted. While ``s_axi_bvalid`` is high,
+``s_axi_awready`` and ``s_axi_wready`` are low, and while ``s_axi_rvalid`` is
+high, ``s_axi_arready`` is low. Every response is OKAY. A new
 configuration value takes effect, with its clear, at a core edge after both
 write handshakes and no later than the edge at which ``s_axi_bvalid`` rises.
 A read of an address outside the map returns 0, and a write to it or to a

@@ -87,3 +87,16 @@ check-floorplan: $(PNR_DIR)/3_place.def
 # a small layout with a plain flop, a pin on the wrong edge and no macros must fail
 check-floorplan-bad:
 	$(PNR_CHECK) --def $(UOC2_ROOT)/tests/cases/floorplan_bad.def; test $$? -eq 1
+
+# slow-corner timing of the placed design, for records and the CI gate
+PNR_SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+  $(foreach m,fakeram_256x128 fakeram7_64x256 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
+
+.PHONY: pnr-timing
+pnr-timing: $(PNR_DIR)/3_place.timing
+
+$(PNR_DIR)/3_place.timing: $(PNR_DIR)/3_place.def $(UOC2_ROOT)/flow/report_timing.tcl
+	cd $(PNR_DIR) && PNR_IN=$(PNR_RESULTS)/3_place.odb PNR_SDC=$(PNR_SDC) PNR_REPORT=$@ \
+	  PNR_SLOW_LIBS="$(PNR_SLOW_LIBS)" $(OPENROAD_EXE) -exit -no_init -threads $(PNR_THREADS) \
+	  $(UOC2_ROOT)/flow/report_timing.tcl > $(PNR_DIR)/logs/3_place_timing.log 2>&1
+	cat $@

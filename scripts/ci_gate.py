@@ -1,0 +1,74 @@
+#!/usr/bin/env python3
+"""Fails on placed-design timing misses or unconstrained paths that signoff/pending does not list."""
+import argparse
+import re
+import sys
+
+
+def read_pending(path):
+    rows = {}
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            key, _, reason = line.partition(" ")
+            rows[key] = reason.strip()
+    return rows
+
+
+def read_figures(path):
+    figures = {}
+    with open(path) as handle:
+        for line in handle:
+            parts = line.split()
+            if len(parts) != 2:
+                raise SystemExit(f"{path}: unparsed line: {line.rstrip()}")
+            figures[parts[0]] = float(parts[1])
+    for name in ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps"):
+        if name not in figures:
+            raise SystemExit(f"{path}: no {name}")
+    return figures
+
+
+def unconstrained_count(path):
+    count = 0
+    with open(path) as handle:
+        text = handle.read()
+    for match in re.finditer(r"Warning: There (?:is|are) (\d+) (unconstrained endpoints?|unclocked register|"
+                             r"input ports? missing set_input_delay|output ports? missing set_output_delay)", text):
+        count += int(match.group(1))
+    return count
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--pending", required=True)
+    parser.add_argument("--timing", required=True, help="figures written by flow/report_timing.tcl")
+    args = parser.parse_args()
+
+    pending = read_pending(args.pending)
+    figures = read_figures(args.timing)
+    misses = {
+        "placed_setup_wns": figures["setup_wns_ps"] < 0,
+        "placed_unconstrained": unconstrained_count(args.timing + ".check_setup") > 0,
+    }
+
+    failed = False
+    for key, missed in misses.items():
+        listed = key in pending
+        if missed and not listed:
+            print(f"FAIL {key}: not listed in {args.pending}")
+            failed = True
+        elif listed and not missed:
+            print(f"FAIL {key}: listed in {args.pending}, but nothing fails under it")
+            failed = True
+        else:
+            print(f"ok   {key}: {'listed miss' if missed else 'met'}")
+    print(f"placed setup WNS {figures['setup_wns_ps']:.1f} ps, TNS {figures['setup_tns_ps']:.1f} ps, "
+          f"hold WNS {figures['hold_wns_ps']:.1f} ps (slow corner, placement parasitics)")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
