@@ -77,7 +77,7 @@ module uoc2_fill
   //   ANALYZE     otherwise                                -> PICK
   //   PICK        last victim chosen                       -> CLEAR
   //   CLEAR       valid bits cleared                       -> SETTLE
-  //   SETTLE      no chosen way held                       -> DATA_WRITE
+  //   SETTLE      second cycle, no chosen way held         -> DATA_WRITE
   //   DATA_WRITE  last line written                        -> TAG_WRITE
   //   TAG_WRITE   tag write granted                        -> VALIDATE
   //   VALIDATE    valid bits set                           -> RELEASE
@@ -109,8 +109,8 @@ module uoc2_fill
   logic first_line;
   logic [1:0] expected_pos;
   logic pos_error;
-  logic line_fits;
   logic line_drop;
+  logic [1:0] bank_drop;
   logic in_block;
   logic [1:0] line_count;
   logic [LINE_W-1:0] packed_slots;
@@ -160,6 +160,8 @@ module uoc2_fill
   logic [1:0] data_index;
   logic [WAYS-1:0] enabled;
   logic [WAYS-1:0] held;
+  logic [WAYS-1:0] held_q;
+  logic settling_q;
   logic [WAYS-1:0] valid_now;
   logic [WAYS-1:0] candidates;
   logic [WAYS-1:0] free_ways;
@@ -270,13 +272,18 @@ module uoc2_fill
   assign first_line = !in_block;
   assign expected_pos = first_line ? 2'd0 : line_count;
   assign pos_error = evict_pos != expected_pos || evict_pos == 2'd3 || (evict_pos == 2'd2 && !evict_last);
-  assign line_fits = {1'b0, evict_pos} < enabled_count(cfg_mask[evict_addr[5]]);
+
+  // both banks checked before the late address bit selects one
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_drop[b] = {1'b0, evict_pos} >= enabled_count(cfg_mask[b]) || cfg_clear[b];
+    end
+  end
 
   assign line_drop = (first_line ? pending_q || (port_hit && !offer_accepted_q) : block_cancel)
       || pos_error
-      || !line_fits
-      || !cfg_enable
-      || cfg_clear[evict_addr[5]];
+      || bank_drop[evict_addr[5]]
+      || !cfg_enable;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -402,7 +409,7 @@ module uoc2_fill
         state_next = SETTLE;
       end
       SETTLE: begin
-        if (!conflict) begin
+        if (settling_q && !conflict) begin
           state_next = DATA_WRITE;
         end
       end
@@ -466,6 +473,15 @@ module uoc2_fill
     end
   end
 
+  // The commit works on the holds of the previous cycle, to keep the pipe
+  // registers off the victim and state logic. A lookup that hit a chosen way
+  // at T in the clear cycle is seen one cycle late, so the settle takes at
+  // least two cycles. Holds on chosen ways only fall after that.
+  always_ff @(posedge clk) begin
+    held_q <= held;
+    settling_q <= state == SETTLE;
+  end
+
   // tag row, kept for the merged write
   assign row_in = tag_row[bank_q];
 
@@ -522,7 +538,7 @@ module uoc2_fill
   assign reuse = old_single && chain_lines[old_head] == lines_q && (old_mask & ~enabled) == '0;
 
   // victim choice, one way a cycle
-  assign candidates = enabled & ~held & ~chosen_q;
+  assign candidates = enabled & ~held_q & ~chosen_q;
   assign free_ways = candidates & (~valid_now | old_mask_q);
   assign victim = free_ways != '0 ? lowest_way(free_ways) : plru_victim(plru_q, candidates);
 
@@ -558,7 +574,7 @@ module uoc2_fill
     end
   end
 
-  assign conflict = (held & chosen_q) != '0;
+  assign conflict = (held_q & chosen_q) != '0;
 
   // line and tag writes
   always_ff @(posedge clk) begin
@@ -601,7 +617,8 @@ module uoc2_fill
       end else if (wait_count != 5'(FORCE_WAIT)) begin
         wait_count <= wait_count + 1'b1;
       end
-      if (state_next == RECEIVE || state_next == RELEASE) begin
+      // the same as a next state of RECEIVE or RELEASE, without the accept path
+      if (!commit || state == VALIDATE || block_cancel) begin
         force_q <= 1'b0;
       end else if (waiting && wait_count == 5'(FORCE_WAIT - 1)) begin
         force_q <= 1'b1;

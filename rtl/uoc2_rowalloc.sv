@@ -38,6 +38,7 @@ module uoc2_rowalloc
 
   localparam int SEQS = 1 << SEQ_W;
   localparam int SUM_W = CNT_W + 2;
+  localparam int FREE_W = QUEUE_ROWS < 7 ? 8 : QUEUE_ROWS + 1;
 
   localparam logic [1:0] WAIT_NONE = 2'd0;
   localparam logic [1:0] WAIT_PIPE0 = 2'd1;
@@ -81,7 +82,7 @@ module uoc2_rowalloc
   // grant in age order
   logic [ROW_W-1:0] tail;
   logic [CNT_W-1:0] free_rows;
-  logic [7:0] free_at_least;
+  logic [FREE_W-1:0] free_at_least;
   logic [1:0] waiting;
   logic [1:0] waiting_next;
   logic [2:0] want;
@@ -107,6 +108,9 @@ module uoc2_rowalloc
   // a requester's rows start after everything requested ahead of it; a requester that
   // does not fit blocks all behind it, because their offsets are larger
   logic [2:0] fits;
+  logic [7:0] free_low;
+
+  assign free_low = free_at_least[7:0];
   logic [2:0] refused;
   logic [2:0] rank_first;
   logic [2:0] rank_second;
@@ -150,7 +154,7 @@ module uoc2_rowalloc
       end
     end
     for (int k = 0; k < 3; k++) begin
-      fits[k] = free_at_least[offset[k][2:0] + 3'(need[k])];
+      fits[k] = free_low[offset[k][2:0] + 3'(need[k])];
       grant[k] = asks[k] && fits[k];
       refused[k] = asks[k] && !fits[k];
     end
@@ -199,47 +203,53 @@ module uoc2_rowalloc
   assign dec_grant = grant[2];
   assign dec_row = tail_plus[offset[2][2:0]];
 
-  // release_load is late, so both sums are formed before the select
-  logic [CNT_W-1:0] free_hold;
-  logic [CNT_W-1:0] free_release;
-
-  assign free_hold = free_rows - CNT_W'(used);
-  assign free_release = free_hold + CNT_W'(release_count);
-
-  logic [CNT_W-1:0] free_next;
-
-  assign free_next = release_load ? free_release : free_hold;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       tail <= '0;
-      free_rows <= CNT_W'(QUEUE_ROWS);
       waiting <= WAIT_NONE;
     end else begin
       tail <= tail_plus[used[2:0]];
-      free_rows <= free_next;
       waiting <= waiting_next;
     end
   end
 
-  // free rows as a thermometer, so a grant needs no compare
-  logic [7:0] hold_at_least;
-  logic [7:0] release_at_least;
+  // Free rows are kept only as a thermometer, bit k set for at least k free
+  // rows. A grant shifts it down by the rows used and a release up by the
+  // rows freed, so the late grant and release_load only steer muxes.
+  logic [FREE_W-1:0] hold_at_least;
+  logic [FREE_W-1:0] release_at_least;
 
   always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      hold_at_least[k] = SUM_W'(k) <= SUM_W'(free_hold);
-      release_at_least[k] = SUM_W'(k) <= SUM_W'(free_release);
+    for (int k = 0; k < FREE_W; k++) begin
+      hold_at_least[k] = 1'b0;
+      for (int u = 0; u < 8; u++) begin
+        if (used[2:0] == 3'(u) && k + u < FREE_W) begin
+          hold_at_least[k] = free_at_least[k+u];
+        end
+      end
+      release_at_least[k] = 1'b1;
+      for (int r = 0; r < 4; r++) begin
+        if (release_count == 2'(r) && k >= r) begin
+          release_at_least[k] = hold_at_least[k-r];
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int k = 0; k < 8; k++) begin
+      for (int k = 0; k < FREE_W; k++) begin
         free_at_least[k] <= k <= QUEUE_ROWS;
       end
     end else begin
       free_at_least <= release_load ? release_at_least : hold_at_least;
+    end
+  end
+
+  always_comb begin
+    free_rows = '0;
+    for (int k = 1; k < FREE_W; k++) begin
+      free_rows = free_rows + CNT_W'(free_at_least[k]);
     end
   end
 
@@ -287,54 +297,63 @@ module uoc2_rowalloc
     return bits;
   endfunction
 
-  // the grant clears are applied after the rotation, which keeps them late in the path
+  // oldest and second oldest, found on a ring that begins at start
+  function automatic logic [1:0][SEQS-1:0] oldest_two(input logic [SEQS-1:0] bits, input logic [SEQ_W-1:0] start);
+    logic [SEQS-1:0] ring;
+    logic [1:0][SEQS-1:0] first;
+    logic [1:0] found;
+    ring = ring_down(bits, start);
+    first = '0;
+    found = '0;
+    for (int k = 0; k < SEQS; k++) begin
+      if (ring[k]) begin
+        if (found == 2'd0) begin
+          first[0][k] = 1'b1;
+        end
+        if (found == 2'd1) begin
+          first[1][k] = 1'b1;
+        end
+        if (found != 2'd2) begin
+          found = found + 2'd1;
+        end
+      end
+    end
+    first[0] = ring_up(first[0], start);
+    first[1] = ring_up(first[1], start);
+    return first;
+  endfunction
+
+  // The ring starts after the next number to issue, which is a register, and
+  // an issue always lands in its youngest place. The discards come from the
+  // tag compare, so the order is found for each pair of discards and they
+  // select the result last.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
+      logic [SEQ_W-1:0] start;
       logic [SEQS-1:0] kept;
-      logic [1:0][SEQS-1:0] granted_seq;
-      logic [SEQS-1:0] ring;
-      logic [1:0] found;
+      logic [1:0][SEQS-1:0] ended;
+      logic [3:0][1:0][SEQS-1:0] order;
+      start = issue_next[s] + SEQ_W'(1);
       kept = outstanding[s];
       if (sb_issue[s]) begin
         kept[sb_issue_seq[s]] = 1'b1;
       end
       for (int b = 0; b < 2; b++) begin
-        if (t_discard[b] && (t_discard_stream[b] == s[0])) begin
-          kept[t_discard_seq[b]] = 1'b0;
+        if (grant[b] && (res_stream[b] == s[0])) begin
+          kept[res_seq[b]] = 1'b0;
         end
-        granted_seq[b] = '0;
-        if (res_stream[b] == s[0]) begin
-          granted_seq[b][res_seq[b]] = 1'b1;
+        ended[b] = '0;
+        if (t_discard_stream[b] == s[0]) begin
+          ended[b][t_discard_seq[b]] = 1'b1;
         end
+      end
+      for (int c = 0; c < 4; c++) begin
+        order[c] = oldest_two(kept & ~(c[0] ? ended[0] : '0) & ~(c[1] ? ended[1] : '0), start);
       end
       issue_next_next[s] = sb_issue[s] ? sb_issue_seq[s] + SEQ_W'(1) : issue_next[s];
-      ring = ring_down(kept, issue_next_next[s]);
-      for (int b = 0; b < 2; b++) begin
-        if (grant[b]) begin
-          ring = ring & ~ring_down(granted_seq[b], issue_next_next[s]);
-        end
-      end
-      outstanding_next[s] = ring_up(ring, issue_next_next[s]);
-
-      // oldest and second oldest
-      found = '0;
-      oldest_next[s] = '0;
-      second_next[s] = '0;
-      for (int k = 0; k < SEQS; k++) begin
-        if (ring[k]) begin
-          if (found == 2'd0) begin
-            oldest_next[s][k] = 1'b1;
-          end
-          if (found == 2'd1) begin
-            second_next[s][k] = 1'b1;
-          end
-          if (found != 2'd2) begin
-            found = found + 2'd1;
-          end
-        end
-      end
-      oldest_next[s] = ring_up(oldest_next[s], issue_next_next[s]);
-      second_next[s] = ring_up(second_next[s], issue_next_next[s]);
+      outstanding_next[s] = kept & ~(t_discard[0] ? ended[0] : '0) & ~(t_discard[1] ? ended[1] : '0);
+      oldest_next[s] = order[t_discard][0];
+      second_next[s] = order[t_discard][1];
     end
   end
 
@@ -364,12 +383,8 @@ module uoc2_rowalloc
 
   // invariants
   logic [CNT_W:0] reserved_count;
-  logic [7:0] free_expected;
 
   always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      free_expected[k] = SUM_W'(k) <= SUM_W'(free_rows);
-    end
     reserved_count = '0;
     for (int r = 0; r < QUEUE_ROWS; r++) begin
       reserved_count = reserved_count + (CNT_W + 1)'(row_reserved[r]);
@@ -377,7 +392,9 @@ module uoc2_rowalloc
   end
 
   assert property (@(posedge clk) disable iff (rst || !ports_open) used <= SUM_W'(free_rows));
-  assert property (@(posedge clk) disable iff (rst || !ports_open) free_at_least == free_expected);
+  assert property (@(posedge clk) disable iff (rst || !ports_open) free_at_least[0] && (free_at_least & (free_at_least + 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst || !ports_open) !sb_issue[0] || (sb_issue_seq[0] == issue_next[0] && !outstanding[0][issue_next[0]]));
+  assert property (@(posedge clk) disable iff (rst || !ports_open) !sb_issue[1] || (sb_issue_seq[1] == issue_next[1] && !outstanding[1][issue_next[1]]));
   assert property (@(posedge clk) disable iff (rst || !ports_open) (CNT_W + 1)'(free_rows) + reserved_count == (CNT_W + 1)'(QUEUE_ROWS));
   assert property (@(posedge clk) disable iff (rst || !ports_open) (release_rows & ~row_reserved) == '0);
   assert property (@(posedge clk) disable iff (rst || !ports_open) !(res_grant[0] && res_grant[1] && (res_stream[0] == res_stream[1])) || follow0 || follow1);
