@@ -220,13 +220,17 @@ class Store:
                 break
         ev_after = after_reset("ev")
         fills = []
+        # blocks that the case itself makes sure are discarded through evict_last
+        discarded = []
         walk_started = False
         for c, post in zip(cmds["ev"], ev_after):
             if c.op == "waitsnp":
                 walk_started = True
-            if c.op == "fill":
+            last_line = c.op == "line" and c.args[2] == blocks[c.args[0]].lines - 1
+            if c.op == "fill" or last_line:
                 before_walk = len(fills) < settled
                 fills.append((c.args[0], c.args[1], post, walk_started or before_walk))
+                discarded.append(getattr(c, "discarded", False))
 
         # start state seen by post-reset traffic
         start = {b: State(set(s.present), s.absent) for b, s in self.state.items()}
@@ -242,8 +246,10 @@ class Store:
             for x, blk in blocks.items():
                 if blk.bank == b:
                     end[x] = State(set(), True)
-        for x, v, post, walk_fixed in fills:
+        for k, (x, v, post, walk_fixed) in enumerate(fills):
             blk = blocks[x]
+            if discarded[k]:
+                continue
             if not post:
                 # a fill sent before the reset may still arrive after it
                 possible_fills += 1
@@ -288,7 +294,7 @@ class Store:
         for k, (x, v, post, _) in enumerate(fills):
             blk = blocks[x]
             clean[k] = (
-                post and not reset and enable_always_on and blk.bank not in changed
+                not discarded[k] and post and not reset and enable_always_on and blk.bank not in changed
                 and blk.lines <= self.enabled_ways(blk.bank) and blk.set_key not in pressure
                 and not any(self.snoop_matches(blk, p) for p in snoops)
                 and sum(1 for y, _ in fill_order if y == x) == 1
@@ -303,6 +309,13 @@ class Store:
                     continue
                 x = c.args[0]
                 blk = blocks[x]
+                pin = getattr(c, "pin", None)
+                if pin is not None:
+                    # outcome fixed by the case, for orders the model does not follow
+                    c.exp, c.vermask = pin[0], vmask(pin[1])
+                    c.lost_possible = False
+                    lookups[stream].append(c)
+                    continue
                 if not post:
                     versions = set(self.state[x].present) | filled_here.get(x, set())
                     c.exp, c.vermask = EXP_EITHER, vmask(versions)

@@ -45,6 +45,12 @@ module uoc2_tb;
   localparam int OP_RST = 15;
   localparam int OP_CHK = 16;
   localparam int OP_WAITFILL = 17;
+  localparam int OP_LINE = 18;
+  localparam int OP_WAITLINE = 19;
+  localparam int OP_WAITAX = 20;
+
+  // lookup whose block must reach rename within a bound
+  localparam int MEAS_BOUND = 4;
 
   // expected lookup outcomes
   localparam int EXP_HIT = 0;
@@ -267,6 +273,8 @@ module uoc2_tb;
   logic rst_seen;
   logic snp_seen;
   int fills_done;
+  int lines_done;
+  int ax_writes;
   int rst_left;
   int rcnt;
   logic reset_done;
@@ -285,6 +293,7 @@ module uoc2_tb;
   int off_mask [2];
   int off_meas [2];
   int off_pc [2];
+  int off_bound [2];
   logic [LTAG_W-1:0] tag_next [2];
   int if_count [2];
   int if_head [2];
@@ -294,6 +303,7 @@ module uoc2_tb;
   int if_mask [2][IFQ];
   int if_meas [2][IFQ];
   int if_acc [2][IFQ];
+  int if_bound [2][IFQ];
   logic [LTAG_W-1:0] if_tag [2][IFQ];
   logic if_drop [2][IFQ];
   logic [1:0] miss_wait;
@@ -320,6 +330,14 @@ module uoc2_tb;
   int rq_acc [2][RQ];
   int rq_idx [2][RQ];
   int rq_total [2][RQ];
+  int rq_bound [2][RQ];
+
+  // bounded block per stream, that no later lookup of the other stream may pass
+  int wait_acc [2];
+  int wait_bound [2];
+  logic wait_started [2];
+  logic wait_late [2];
+  logic wait_passed [2];
 
   // branch record expectations, per stream
   logic bq_valid [2][BQ];
@@ -340,13 +358,19 @@ module uoc2_tb;
 
   // eviction agent
   logic ev_busy;
+  logic ev_single;
   int ev_blk;
   int ev_ver;
   int ev_line;
+  int ev_offer;
+  int ev_first_acc;
+  int ev_done_offer;
+  int ev_done_first_acc;
 
   // snoop agent
   int snp_acc_last;
   int snp_acc_prev;
+  int snp_rise;
 
   // AXI agent
   int ax_state;
@@ -438,6 +462,9 @@ module uoc2_tb;
       "rnd": return OP_RND;
       "rst": return OP_RST;
       "chk": return OP_CHK;
+      "line": return OP_LINE;
+      "waitline": return OP_WAITLINE;
+      "waitax": return OP_WAITAX;
       default: return -1;
     endcase
   endfunction
@@ -560,7 +587,7 @@ module uoc2_tb;
 
   // expectations
   function automatic void push_rename(input int s, input int blk, input logic from_dec,
-                                      input int cand, input int meas, input int acc);
+                                      input int cand, input int meas, input int acc, input int bound);
     int slot;
     int total;
     if (rq_count[s] >= RQ) begin
@@ -581,6 +608,7 @@ module uoc2_tb;
     rq_acc[s][slot] = acc;
     rq_idx[s][slot] = 0;
     rq_total[s][slot] = total;
+    rq_bound[s][slot] = bound;
     rq_count[s]++;
   endfunction
 
@@ -612,6 +640,7 @@ module uoc2_tb;
     int blk;
     int cand;
     int keep;
+    int other;
     logic [UOP_W-1:0] want;
     s = int'(s_bit);
     if (rq_count[s] == 0) begin
@@ -629,6 +658,24 @@ module uoc2_tb;
     if (rq_meas[s][slot] == 3) begin
       if (sus_first < 0) sus_first = cycle;
       sus_last = cycle;
+    end
+
+    // bounded block and the other stream behind it
+    if (rq_idx[s][slot] == 0 && rq_meas[s][slot] == MEAS_BOUND) begin
+      wait_started[s] = 1'b1;
+      $display("INFO bounded block %0d of stream %0d: first micro-op %0d cycles after its lookup, bound %0d",
+               blk, s, cycle - rq_acc[s][slot], rq_bound[s][slot]);
+      if (cycle - rq_acc[s][slot] > rq_bound[s][slot] && !wait_late[s]) begin
+        wait_late[s] = 1'b1;
+        fail($sformatf("stream %0d block %0d reached rename %0d cycles after its lookup, bound %0d", s, blk,
+                       cycle - rq_acc[s][slot], rq_bound[s][slot]));
+      end
+    end
+    other = 1 - s;
+    if (wait_acc[other] >= 0 && rq_acc[s][slot] > wait_acc[other] + 1 && !wait_passed[other]) begin
+      wait_passed[other] = 1'b1;
+      fail($sformatf("stream %0d block %0d, looked up in cycle %0d, reached rename ahead of the waiting block of stream %0d looked up in cycle %0d",
+                     s, blk, rq_acc[s][slot], other, wait_acc[other]));
     end
     if (rq_dec[s][slot]) begin
       want = miss_uop(blk, rq_idx[s][slot]);
@@ -652,6 +699,7 @@ module uoc2_tb;
     end
     rq_idx[s][slot]++;
     if (rq_idx[s][slot] >= rq_total[s][slot]) begin
+      if (rq_meas[s][slot] == MEAS_BOUND) wait_acc[s] = -1;
       rq_head[s] = (rq_head[s] + 1) % RQ;
       rq_count[s]--;
     end
@@ -680,6 +728,16 @@ module uoc2_tb;
       end
     end
     if (cycle < MAX_CYCLES) ren_per_cycle[cycle] = taken;
+  endfunction
+
+  function automatic void check_bound();
+    for (int s = 0; s < 2; s++) begin
+      if (wait_acc[s] >= 0 && !wait_started[s] && !wait_late[s] && cycle - wait_acc[s] > wait_bound[s]) begin
+        wait_late[s] = 1'b1;
+        fail($sformatf("stream %0d block looked up in cycle %0d has no micro-op at rename after %0d cycles, ren_valid %b",
+                       s, wait_acc[s], wait_bound[s], ren_valid));
+      end
+    end
   endfunction
 
   // branch records
@@ -760,7 +818,7 @@ module uoc2_tb;
         if (if_exp[s][h] == EXP_EITHER) n_either_hit++;
         own_hits[s]++;
         n_hit[s]++;
-        push_rename(s, if_blk[s][h], 1'b0, if_mask[s][h], if_meas[s][h], if_acc[s][h]);
+        push_rename(s, if_blk[s][h], 1'b0, if_mask[s][h], if_meas[s][h], if_acc[s][h], if_bound[s][h]);
         push_records(s, if_blk[s][h], tag, if_mask[s][h], if_meas[s][h]);
       end
       RESP_MISS: begin
@@ -778,7 +836,8 @@ module uoc2_tb;
 
         // every younger lookup will be dropped, so the front end resumes behind the miss
         resend_pc[s] = if_pc[s][h] + 1;
-        push_rename(s, if_blk[s][h], 1'b1, 0, 0, if_acc[s][h]);
+        if (if_meas[s][h] == MEAS_BOUND) wait_acc[s] = -1;
+        push_rename(s, if_blk[s][h], 1'b1, 0, 0, if_acc[s][h], 0);
         if (job_count >= JQ) begin
           fail("decoder job overflow");
         end else begin
@@ -817,6 +876,14 @@ module uoc2_tb;
     if_mask[s][t] = off_mask[s];
     if_meas[s][t] = off_meas[s];
     if_acc[s][t] = cycle;
+    if_bound[s][t] = off_bound[s];
+    if (off_meas[s] == MEAS_BOUND) begin
+      wait_acc[s] = cycle;
+      wait_bound[s] = off_bound[s];
+      wait_started[s] = 1'b0;
+      wait_late[s] = 1'b0;
+      wait_passed[s] = 1'b0;
+    end
     if_tag[s][t] = tag_next[s];
     if_drop[s][t] = miss_wait[s];
     if_count[s]++;
@@ -839,6 +906,7 @@ module uoc2_tb;
       for (int i = 0; i < BQ; i++) bq_valid[s][i] = 1'b0;
       own_hits[s] = 0;
       own_misses[s] = 0;
+      wait_acc[s] = -1;
     end
     job_count = 0;
     job_head = 0;
@@ -909,6 +977,20 @@ module uoc2_tb;
       end
       return 1'b1;
     end
+    if (op == OP_WAITLINE) begin
+      if (lines_done >= int'(cmd_arg[ch][pc[ch]][0])) begin
+        pc[ch]++;
+        return 1'b0;
+      end
+      return 1'b1;
+    end
+    if (op == OP_WAITAX) begin
+      if (ax_writes >= int'(cmd_arg[ch][pc[ch]][0])) begin
+        pc[ch]++;
+        return 1'b0;
+      end
+      return 1'b1;
+    end
     return 1'b1;
   endfunction
 
@@ -932,6 +1014,7 @@ module uoc2_tb;
         off_exp[s] = int'(cmd_arg[s][pc[s]][1]);
         off_mask[s] = int'(cmd_arg[s][pc[s]][2]);
         off_meas[s] = int'(cmd_arg[s][pc[s]][3]);
+        off_bound[s] = int'(cmd_arg[s][pc[s]][4]);
         off_pc[s] = pc[s];
         pc[s]++;
         break;
@@ -990,11 +1073,16 @@ module uoc2_tb;
     while (!ev_busy && pc[CH_EV] < cmd_count[CH_EV] && guard < 4) begin
       guard++;
       if (cmd_op[CH_EV][pc[CH_EV]] == OP_SYNC) break;
-      if (cmd_op[CH_EV][pc[CH_EV]] == OP_FILL) begin
+      if (cmd_op[CH_EV][pc[CH_EV]] == OP_FILL || cmd_op[CH_EV][pc[CH_EV]] == OP_LINE) begin
         ev_busy = 1'b1;
+        ev_single = cmd_op[CH_EV][pc[CH_EV]] == OP_LINE;
         ev_blk = int'(cmd_arg[CH_EV][pc[CH_EV]][0]);
         ev_ver = int'(cmd_arg[CH_EV][pc[CH_EV]][1]);
-        ev_line = 0;
+        ev_line = ev_single ? int'(cmd_arg[CH_EV][pc[CH_EV]][2]) : 0;
+        if (ev_line == 0) begin
+          ev_offer = cycle + 1;
+          ev_first_acc = -1;
+        end
         pc[CH_EV]++;
         break;
       end
@@ -1025,6 +1113,17 @@ module uoc2_tb;
         d_snp_page = cmd_arg[CH_SN][pc[CH_SN]][0][PAGE_W-1:0];
         pc[CH_SN]++;
         break;
+      end
+      if (cmd_op[CH_SN][pc[CH_SN]] == OP_CHK && cmd_arg[CH_SN][pc[CH_SN]][0] == 2) begin
+        // the last block must have been offered before the snoop and taken only after the walk
+        $display("INFO block offered in cycle %0d, snoop accepted in cycle %0d, snp_ready high again in cycle %0d, first line taken in cycle %0d",
+                 ev_done_offer, snp_acc_last, snp_rise, ev_done_first_acc);
+        if (ev_done_offer < 0 || snp_acc_last < 0 || snp_rise < 0 || ev_done_offer > snp_acc_last
+            || ev_done_first_acc <= snp_rise) begin
+          fail("the offered line was not held at the eviction port across the whole walk, the case did not arise");
+        end
+        pc[CH_SN]++;
+        continue;
       end
       if (cmd_op[CH_SN][pc[CH_SN]] == OP_CHK) begin
         // back-to-back snoops: the walk takes 64 to 140 cycles, plus the registered ready
@@ -1174,6 +1273,7 @@ module uoc2_tb;
           if (s_axi_bresp !== 2'b00) fail($sformatf("AXI write response %b, expected OKAY", s_axi_bresp));
           d_bready = 1'b0;
           ax_state = 0;
+          ax_writes++;
           pc[CH_AX]++;
         end
       end
@@ -1267,8 +1367,11 @@ module uoc2_tb;
       rst_seen = 1'b0;
       snp_seen = 1'b0;
       fills_done = 0;
+      lines_done = 0;
+      ax_writes = 0;
       snp_acc_last = -1;
       snp_acc_prev = -1;
+      snp_rise = -1;
     end else if (cycle - phase_start > PHASE_CYCLES) begin
       $display("BENCH FAIL cycle %0d phase %0d: phase did not finish in %0d cycles: %s", cycle, phase,
                PHASE_CYCLES, why_not_quiet());
@@ -1429,6 +1532,12 @@ module uoc2_tb;
       off_mask[s] = 0;
       off_meas[s] = 0;
       off_pc[s] = 0;
+      off_bound[s] = 0;
+      wait_acc[s] = -1;
+      wait_bound[s] = 0;
+      wait_started[s] = 1'b0;
+      wait_late[s] = 1'b0;
+      wait_passed[s] = 1'b0;
     end
     n_either_hit = 0;
     n_either_miss = 0;
@@ -1437,11 +1546,19 @@ module uoc2_tb;
     dec_row = 0;
     dec_busy = 1'b0;
     ev_busy = 1'b0;
+    ev_single = 1'b0;
     ev_blk = 0;
     ev_ver = 0;
     ev_line = 0;
+    ev_offer = -1;
+    ev_first_acc = -1;
+    ev_done_offer = -1;
+    ev_done_first_acc = -1;
+    lines_done = 0;
+    ax_writes = 0;
     snp_acc_last = -1;
     snp_acc_prev = -1;
+    snp_rise = -1;
     ax_state = 0;
     ax_aw_done = 1'b0;
     ax_w_done = 1'b0;
@@ -1630,27 +1747,36 @@ module uoc2_tb;
       if (bpu0_valid === 1'b1) check_record(0, bpu0_stream, bpu0_tag, bpu0_pos, bpu0_last, bpu0_rec);
       if (bpu1_valid === 1'b1) check_record(1, bpu1_stream, bpu1_tag, bpu1_pos, bpu1_last, bpu1_rec);
       check_rename();
+      check_bound();
       if (dec_valid && dec_busy && dec_ready === 1'b1) take_dec_accept();
       if (evict_valid && ev_busy && evict_ready === 1'b1) begin
+        lines_done++;
+        if (ev_line == 0) ev_first_acc = cycle;
         if (ev_line == blk_lines[ev_blk] - 1) begin
           ev_busy = 1'b0;
           fills_done++;
+          ev_done_offer = ev_offer;
+          ev_done_first_acc = ev_first_acc;
+        end else if (ev_single) begin
+          ev_busy = 1'b0;
         end else begin
           ev_line++;
         end
       end
+      if (snp_acc_last >= 0 && snp_rise < 0 && cycle > snp_acc_last && snp_ready === 1'b1) snp_rise = cycle;
       if (snp_valid && snp_ready === 1'b1 && d_snp_valid) begin
         d_snp_valid = 1'b0;
         snp_seen = 1'b1;
         snp_acc_prev = snp_acc_last;
         snp_acc_last = cycle;
+        snp_rise = -1;
       end
     end else if (in_window) begin
       // taken at the edge that first samples rst_n low, then lost in the reset
       if (lkp0_valid && lkp0_ready === 1'b1) off_valid[0] = 1'b0;
       if (lkp1_valid && lkp1_ready === 1'b1) off_valid[1] = 1'b0;
       if (evict_valid && ev_busy && evict_ready === 1'b1) begin
-        if (ev_line == blk_lines[ev_blk] - 1) ev_busy = 1'b0;
+        if (ev_line == blk_lines[ev_blk] - 1 || ev_single) ev_busy = 1'b0;
         else ev_line++;
       end
       if (snp_valid && snp_ready === 1'b1) d_snp_valid = 1'b0;

@@ -9,7 +9,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 
 import uoc2_ref as ref  # noqa: E402
-from uoc2_ref import (Block, Line, Phase, EMPTY, PLAIN, LONG, IMM,  # noqa: E402
+from uoc2_ref import (Block, Line, Phase, EMPTY, PLAIN, LONG, IMM, EXP_HIT, EXP_MISS,  # noqa: E402
                       REG_CTRL, REG_WAYDIS0, REG_WAYDIS1, REG_STATUS, REG_HIT0,
                       REG_MISS0, REG_HIT1, REG_MISS1, REG_FILL)
 
@@ -27,6 +27,8 @@ def queue_rows():
 
 
 QUEUE_ROWS = queue_rows()
+MEAS_BOUND = 4
+ROW_WAIT_BOUND = 64
 COUNTERS = (REG_HIT0, REG_MISS0, REG_HIT1, REG_MISS1, REG_FILL)
 
 
@@ -62,21 +64,28 @@ class Case:
         rng.shuffle(units)
         return [k for unit in units for k in unit]
 
-    def block(self, bank, set_index, uops, page=None, cross=0, versions=1, low=None,
-              plain=False):
-        """uops is a list with the micro-op count of each line."""
-        rng = self.rng
-        ident = len(self.blocks)
+    def address(self, bank, set_index, page, low):
         page = self.page() if page is None else page
-        low = rng.randrange(32) if low is None else low
+        low = self.rng.randrange(32) if low is None else low
         addr = ref.make_addr(page, bank, set_index, low)
         while addr in self.addresses:
             low = (low + 1) % 32
             addr = ref.make_addr(page, bank, set_index, low)
         self.addresses.add(addr)
+        return addr
+
+    def block(self, bank, set_index, uops, page=None, cross=0, versions=1, low=None,
+              plain=False, reshape=None):
+        """uops is a list with the micro-op count of each line, reshape the same for
+        each later version, which then gets slot kinds of its own."""
+        rng = self.rng
+        ident = len(self.blocks)
+        addr = self.address(bank, set_index, page, low)
         blk = Block(ident, addr, cross)
         layouts = [[PLAIN] * n + [EMPTY] * (6 - n) if plain else self.layout(n) for n in uops]
         for v in range(versions):
+            if reshape and v > 0:
+                layouts = [self.layout(n) for n in reshape[v - 1]]
             lines = []
             for kinds in layouts:
                 slots = [rng.getrandbits(64) for _ in range(ref.SLOTS)]
@@ -86,6 +95,14 @@ class Case:
             count = rng.randint(1, 6)
             blk.dec_rows.append([rng.getrandbits(96) for _ in range(count)])
         self.blocks[ident] = blk
+        return blk
+
+    def exact(self, bank, set_index, lines):
+        """A block of the given lines, whose decoder rows carry the same micro-ops."""
+        blk = Block(len(self.blocks), self.address(bank, set_index, None, None), 0)
+        blk.versions[0] = lines
+        blk.dec_rows = [line.uops() for line in lines]
+        self.blocks[blk.ident] = blk
         return blk
 
     def write(self):
@@ -124,6 +141,8 @@ class Case:
 
 def format_cmd(c):
     a = c.args
+    if c.op == "lk" and len(a) > 2:
+        return "lk %x %x %x %x %x" % (a[0], c.exp, c.vermask, a[1], a[2])
     if c.op == "lk":
         return "lk %x %x %x %x" % (a[0], c.exp, c.vermask, a[1] if len(a) > 1 else 0)
     if c.op == "rd":
@@ -173,6 +192,29 @@ def alternate(blocks_a, blocks_b, count):
         source = blocks_a if i % 2 == 0 else blocks_b
         out.append(source[(i // 2) % len(source)])
     return out
+
+
+def held_refill(case, blk, queue, mask=None):
+    """Rename stops, one stream fills the queue with queue, the other looks up blk,
+    which waits at D while blk is evicted again as version 1."""
+    p = case.phase("refill while a lookup of the block waits at D")
+    p.add("rn", "rdy", 0, 120)
+    lookups(p, "l1", queue)
+    p.add("l0", "gap", 24)
+    p.add("l0", "lk", blk.ident).pin = (EXP_HIT, {0})
+    p.add("ev", "gap", 40)
+    refill = p.add("ev", "fill", blk.ident, 1)
+    if mask is None:
+        p.add("l0", "waitfill", 1)
+        p.add("l0", "lk", blk.ident).pin = (EXP_HIT, {1})
+        p.add("l1", "waitfill", 1)
+        p.add("l1", "lk", blk.ident).pin = (EXP_HIT, {1})
+    else:
+        refill.discarded = True
+        p.add("ax", "waitfill", 1)
+        p.add("ax", "gap", 4)
+        p.add("ax", "wr", REG_WAYDIS0 + 4 * blk.bank, mask, 1)
+    return p
 
 
 def case_workload():
@@ -310,7 +352,54 @@ def case_miss():
 
     p = case.phase("counters")
     read_counters(p)
+
+    # slot kinds to micro-ops, hit path against decoder rows
+    mapped = case.exact(0, 10, slot_lines(case.rng))
+    negative = case.exact(1, 11, [Line([op_slot(0x100 + i, 0x80000000 | case.rng.getrandbits(31))
+                                        for i in range(6)], [PLAIN] * 6, case.rng.getrandbits(64))])
+    p = case.phase("slot mapping through the decoders")
+    lookups(p, "l0", [mapped, negative])
+    lookups(p, "l1", [negative, mapped])
+    p = case.phase("fill the mapped blocks, hit in the buffer")
+    fill_all(p, [mapped, negative])
+    p.add("l0", "waitfill", 1)
+    p.add("l0", "lk", mapped.ident)
+    p = case.phase("slot mapping through the store")
+    lookups(p, "l0", [mapped, negative])
+    lookups(p, "l1", [negative, mapped])
     return case
+
+
+def op_slot(op, imm):
+    return (imm << 32) | op
+
+
+def slot_lines(rng):
+    """Three lines that use every slot kind, with the micro-ops written out from the
+    interface tables rather than taken from the model."""
+    lines = [
+        Line([0xDEADBEEF0BADF00D, op_slot(0x11, 0xFFFFFFF0), op_slot(0x22, 0x5555),
+              0x8000000000000001, 0x1234, op_slot(0x33, 0x7FFFFFFF)],
+             [EMPTY, PLAIN, LONG, IMM, EMPTY, PLAIN], rng.getrandbits(64)),
+        Line([op_slot(0x44, 0xAAAAAAAA), 0xFEDCBA9876543210, op_slot(0x55, 0x80000000),
+              op_slot(0x66, 0), 0xFFFFFFFFFFFFFFFF, 0x0123456789ABCDEF],
+             [LONG, IMM, PLAIN, PLAIN, EMPTY, EMPTY], rng.getrandbits(64)),
+        Line([0x5A5A5A5A5A5A5A5A, op_slot(0x77, 0xFFFFFFFF), op_slot(0x88, 0xC0000000),
+              0x00000000FFFFFFFF, op_slot(0x99, 0x1), 0x7FFFFFFFFFFFFFFF],
+             [EMPTY, PLAIN, LONG, IMM, LONG, IMM], rng.getrandbits(64)),
+    ]
+    ones = 0xFFFFFFFF
+    written = [
+        [(0xFFFFFFFFFFFFFFF0 << 32) | 0x11, (0x8000000000000001 << 32) | 0x22,
+         (0x7FFFFFFF << 32) | 0x33],
+        [(0xFEDCBA9876543210 << 32) | 0x44, (0xFFFFFFFF80000000 << 32) | 0x55, 0x66],
+        [(((ones << 32) | ones) << 32) | 0x77, (0x00000000FFFFFFFF << 32) | 0x88,
+         (0x7FFFFFFFFFFFFFFF << 32) | 0x99],
+    ]
+    for line, uops in zip(lines, written):
+        if line.uops() != uops:
+            raise SystemExit("model micro-ops differ from the interface mapping")
+    return lines
 
 
 def case_fillbuf():
@@ -424,6 +513,23 @@ def case_evict():
     p = case.phase("one-line blocks end at their own line")
     lookups(p, "l0", rest + [chain] + first)
     lookups(p, "l1", [chain] + rest[::-1])
+
+    # refill of a stored block while a lookup of it waits at D
+    page = case.page()
+    ring = [case.block(0, 40, [4]) for _ in range(4)]
+    gone = [case.block(0, 40, [5], page=page) for _ in range(2)]
+    twice = case.block(0, 40, [6, 4], versions=2, reshape=[[3, 5]])
+    queue = [case.block(1, 40 + k, [6], plain=True) for k in range(16)]
+    p = case.phase("six one-line blocks, two of one page")
+    fill_all(p, ring[:2] + gone[:1] + ring[2:] + gone[1:] + queue)
+    p = case.phase("free ways 2 and 5")
+    p.add("sn", "snp", page)
+    p = case.phase("two-line block into ways 2 and 5")
+    p.add("ev", "fill", twice.ident, 0)
+    held_refill(case, twice, queue)
+    p = case.phase("the new copy stays")
+    lookups(p, "l0", [twice] + ring)
+    lookups(p, "l1", ring + [twice])
     return case
 
 
@@ -464,6 +570,30 @@ def case_snoop():
     p.add("sn", "snp", case.page())
     lookups(p, "l0", elsewhere)
     p.add("sn", "chk", 1)
+
+    # line of the snooped page held at the eviction port through the walk
+    held_page = case.page()
+    buffered = case.block(0, 20, [5, 6])
+    offered = case.block(0, 21, [4, 6], page=held_page)
+    queue = [case.block(1, 20 + k, [6], plain=True) for k in range(16)]
+    p = case.phase("fill the queue blocks")
+    fill_all(p, queue)
+    p = case.phase("offered line of the snooped page waits out the walk")
+    p.add("rn", "rdy", 0, 260)
+    lookups(p, "l1", queue)
+    p.add("ev", "gap", 30)
+    p.add("ev", "fill", buffered.ident, 0)
+    p.add("ev", "fill", offered.ident, 0).discarded = True
+    p.add("l0", "waitfill", 1)
+    lookups(p, "l0", [buffered, buffered])
+    p.add("sn", "waitfill", 1)
+    p.add("sn", "gap", 8)
+    p.add("sn", "snp", held_page)
+    p.add("sn", "waitfill", 2)
+    p.add("sn", "chk", 2)
+    p = case.phase("the block offered during the walk misses")
+    lookups(p, "l0", [offered, buffered])
+    lookups(p, "l1", [buffered, offered])
     return case
 
 
@@ -537,6 +667,81 @@ def case_waydis():
     lookups(p, "l0", bank0[:3])
     lookups(p, "l1", bank1[:3])
     read_counters(p)
+
+    # enable changes inside a block
+    split = case.block(0, 40, [5, 6, 4])
+    early = case.block(0, 41, [6, 4, 5])
+    late = case.block(0, 42, [4, 6, 5])
+    after = case.block(0, 42, [6, 5])
+    p = case.phase("store disabled before a split block")
+    p.add("ax", "wr", REG_CTRL, 0, 1)
+    p = case.phase("first line dropped, store enabled, last lines sent")
+    p.add("ev", "line", split.ident, 0, 0)
+    p.add("ev", "waitax", 1)
+    p.add("ev", "line", split.ident, 0, 1)
+    p.add("ev", "line", split.ident, 0, 2).discarded = True
+    p.add("ax", "waitline", 1)
+    p.add("ax", "wr", REG_CTRL, 1, 1)
+    p = case.phase("a block without its first line misses")
+    lookups(p, "l0", [split])
+    lookups(p, "l1", [split])
+
+    p = case.phase("store disabled and enabled after the first line")
+    p.add("ev", "line", early.ident, 0, 0)
+    p.add("ev", "waitax", 2)
+    p.add("ev", "line", early.ident, 0, 1)
+    p.add("ev", "line", early.ident, 0, 2).discarded = True
+    p.add("ax", "waitline", 1)
+    p.add("ax", "wr", REG_CTRL, 0, 1)
+    p.add("ax", "wr", REG_CTRL, 1, 1)
+    p = case.phase("the block split by a disable misses")
+    lookups(p, "l0", [early])
+    lookups(p, "l1", [early])
+    p = case.phase("store disabled after the first line, last lines dropped")
+    p.add("ev", "line", late.ident, 0, 0)
+    p.add("ev", "waitax", 1)
+    p.add("ev", "line", late.ident, 0, 1)
+    p.add("ev", "line", late.ident, 0, 2).discarded = True
+    p.add("ax", "waitline", 1)
+    p.add("ax", "wr", REG_CTRL, 0, 1)
+    p.add("ax", "waitline", 3)
+    p.add("ax", "wr", REG_CTRL, 1, 1)
+    p = case.phase("next block after the enable")
+    p.add("ev", "fill", after.ident, 0)
+    p = case.phase("partial blocks miss, the next block hits")
+    lookups(p, "l0", [early, late, after, split])
+    lookups(p, "l1", [after, split, late, early])
+
+    # mask changes during a commit, on the way the fill takes
+    fresh = case.block(0, 44, [6, 6, 5])
+    busy = [case.block(0, 45 + k, [5]) for k in range(4)]
+    p = case.phase("blocks that keep bank 0 busy")
+    fill_all(p, busy)
+    p = case.phase("way 0 disabled while a block commits into ways 0 to 2")
+    p.add("ev", "fill", fresh.ident, 0)
+    lookups(p, "l0", busy * 6)
+    lookups(p, "l1", busy[::-1] * 6)
+    p.add("ax", "waitfill", 1)
+    p.add("ax", "wr", REG_WAYDIS0, 0x01, 1)
+    p = case.phase("the block committed across the mask write misses")
+    p.add("l0", "lk", fresh.ident).pin = (EXP_MISS, set())
+    p.add("l1", "lk", fresh.ident).pin = (EXP_MISS, set())
+
+    kept = case.block(0, 46, [5, 6], versions=2, reshape=[[6, 3]])
+    queue = [case.block(1, 40 + k, [6], plain=True) for k in range(16)]
+    p = case.phase("all ways of bank 0 enabled")
+    p.add("ax", "wr", REG_WAYDIS0, 0, 1)
+    p = case.phase("queue blocks and a two-line block in ways 0 and 1")
+    fill_all(p, queue + [kept])
+    held_refill(case, kept, queue, mask=0x02)
+    p = case.phase("no valid line in the disabled way")
+    lookups(p, "l0", [kept])
+    lookups(p, "l1", [kept])
+    p = case.phase("the block stored again around the disabled way")
+    p.add("ev", "fill", kept.ident, 1)
+    p = case.phase("new copy hits")
+    lookups(p, "l0", [kept])
+    p.add("ax", "wr", REG_WAYDIS0, 0, 1)
     return case
 
 
@@ -676,6 +881,20 @@ def case_stall():
         if k in (2, 4):
             p.add("l0", "lk", absent[k // 2].ident)
             lookups(p, "l0", blocks[:3])
+
+    # three-line blocks behind a stream of one-line hits
+    singles = [case.block(1, 48 + k, [6], plain=True) for k in range(12)]
+    triples = [case.block(0, 48 + k, [6, 5, 6]) for k in range(3)]
+    p = case.phase("fill for the reservation order")
+    fill_all(p, singles + triples)
+
+    # rename takes eight micro-ops every fourth cycle, which frees one or two rows
+    p = case.phase("three-line blocks wait for rows against one-line hits")
+    p.add("rn", "pat", 0b0001, 4, 600)
+    lookups(p, "l1", singles * 10)
+    for k, blk in enumerate(triples):
+        p.add("l0", "gap", 40 + 7 * k)
+        p.add("l0", "lk", blk.ident, MEAS_BOUND, ROW_WAIT_BOUND)
     return case
 
 
