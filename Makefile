@@ -10,6 +10,8 @@ MACRO_MODELS := $(wildcard rtl/macros/*.sv)
 -include tools/tools.mk
 -include tools/pnr.mk
 -include flow/flow.mk
+-include flow/route.mk
+include tests/checks.mk
 
 .PHONY: all lint test synth place equiv signoff-ci early model ci ci-gate clean
 
