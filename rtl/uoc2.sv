@@ -149,17 +149,16 @@ module uoc2
   logic [1:0][SET_W-1:0] ls_touch_set;
   logic [1:0][WAY_W-1:0] ls_touch_way;
   logic [1:0][SET_W-1:0] ls_f_set;
-  logic [1:0][WAYS-1:0] ls_f_valid;
+  logic [1:0][WAYS-1:0] ls_f_valid_next;
   logic [1:0][WAYS-2:0] ls_f_plru;
-  logic [1:0] ls_f_clr;
+  logic [1:0][SETS-1:0] ls_f_sel;
   logic [1:0][WAYS-1:0] ls_f_clr_mask;
-  logic [1:0] ls_f_setv;
-  logic [1:0][WAYS-1:0] ls_f_setv_mask;
+  logic [1:0][3:0][WAYS-1:0] ls_f_set_mask;
+  logic [1:0] ls_f_set_keep;
   logic [1:0][SET_W-1:0] ls_s_set;
-  logic [1:0][WAYS-1:0] ls_s_valid;
-  logic [1:0] ls_s_clr;
-  logic [1:0][SET_W-1:0] ls_s_clr_set;
-  logic [1:0][WAYS-1:0] ls_s_clr_mask;
+  logic [1:0][WAYS-1:0] ls_s_valid_next;
+  logic [1:0][SETS-1:0] ls_s_sel;
+  logic [1:0][3:0][WAYS-1:0] ls_s_clr_mask;
 
   // fill access to the banks
   logic [1:0] fm_tag_rd_req;
@@ -351,16 +350,15 @@ module uoc2
       .touch_set(ls_touch_set[b]),
       .touch_way(ls_touch_way[b]),
       .f_set(ls_f_set[b]),
-      .f_valid(ls_f_valid[b]),
+      .f_valid_next(ls_f_valid_next[b]),
       .f_plru(ls_f_plru[b]),
-      .f_clr(ls_f_clr[b]),
+      .f_sel(ls_f_sel[b]),
       .f_clr_mask(ls_f_clr_mask[b]),
-      .f_setv(ls_f_setv[b]),
-      .f_setv_mask(ls_f_setv_mask[b]),
+      .f_set_mask(ls_f_set_mask[b]),
+      .f_set_keep(ls_f_set_keep[b]),
       .s_set(ls_s_set[b]),
-      .s_valid(ls_s_valid[b]),
-      .s_clr(ls_s_clr[b]),
-      .s_clr_set(ls_s_clr_set[b]),
+      .s_valid_next(ls_s_valid_next[b]),
+      .s_sel(ls_s_sel[b]),
       .s_clr_mask(ls_s_clr_mask[b])
     );
 
@@ -447,12 +445,12 @@ module uoc2
     .hold_set(hold_set),
     .hold_ways(hold_ways),
     .ls_f_set(ls_f_set),
-    .ls_f_valid(ls_f_valid),
+    .ls_f_valid_next(ls_f_valid_next),
     .ls_f_plru(ls_f_plru),
-    .ls_f_clr(ls_f_clr),
+    .ls_f_sel(ls_f_sel),
     .ls_f_clr_mask(ls_f_clr_mask),
-    .ls_f_setv(ls_f_setv),
-    .ls_f_setv_mask(ls_f_setv_mask),
+    .ls_f_set_mask(ls_f_set_mask),
+    .ls_f_set_keep(ls_f_set_keep),
     .fb_valid(fb_valid),
     .fb_addr(fb_addr),
     .fb_lines(fb_lines),
@@ -479,9 +477,8 @@ module uoc2
     .tag_row(tag_row),
     .tag_row_snp(tag_row_snp),
     .ls_s_set(ls_s_set),
-    .ls_s_valid(ls_s_valid),
-    .ls_s_clr(ls_s_clr),
-    .ls_s_clr_set(ls_s_clr_set),
+    .ls_s_valid_next(ls_s_valid_next),
+    .ls_s_sel(ls_s_sel),
     .ls_s_clr_mask(ls_s_clr_mask),
     .sn_active(sn_active),
     .sn_page(sn_page)

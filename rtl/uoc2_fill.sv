@@ -45,12 +45,12 @@ module uoc2_fill
 
   // line state, index = bank
   output logic [1:0][SET_W-1:0] ls_f_set,
-  input  logic [1:0][WAYS-1:0] ls_f_valid,
+  input  logic [1:0][WAYS-1:0] ls_f_valid_next,
   input  logic [1:0][WAYS-2:0] ls_f_plru,
-  output logic [1:0] ls_f_clr,
+  output logic [1:0][SETS-1:0] ls_f_sel,
   output logic [1:0][WAYS-1:0] ls_f_clr_mask,
-  output logic [1:0] ls_f_setv,
-  output logic [1:0][WAYS-1:0] ls_f_setv_mask,
+  output logic [1:0][3:0][WAYS-1:0] ls_f_set_mask,
+  output logic [1:0] ls_f_set_keep,
 
   // fill buffer, searched by the pipes
   output logic fb_valid,
@@ -113,6 +113,10 @@ module uoc2_fill
   logic [1:0] bank_drop;
   logic in_block;
   logic [1:0] line_count;
+  logic line_valid_q;
+  logic [1:0] line_pos_q;
+  logic [LINE_W-1:0] line_slot_q;
+  logic [KIND_W-1:0] line_kind_q;
   logic [LINE_W-1:0] packed_slots;
   logic [KIND_W-1:0] packed_kinds;
 
@@ -163,6 +167,7 @@ module uoc2_fill
   logic [WAYS-1:0] held_q;
   logic settling_q;
   logic [WAYS-1:0] valid_now;
+  logic [WAYS-1:0] valid_now_q;
   logic [WAYS-1:0] candidates;
   logic [WAYS-1:0] free_ways;
   logic [WAY_W-1:0] victim;
@@ -247,6 +252,25 @@ module uoc2_fill
   assign bank_q = addr_q[5];
   assign set_q = addr_q[11:6];
 
+  // Accepted lines are registered as they arrive and packed in the next
+  // cycle. The pipes read the buffered slots at R at the earliest, two
+  // cycles after a lookup could first match the block.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      line_valid_q <= 1'b0;
+    end else begin
+      line_valid_q <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      line_pos_q <= evict_pos;
+      line_slot_q <= evict_slot;
+      line_kind_q <= evict_kind;
+    end
+  end
+
   // slot packing
   always_comb begin
     logic [2:0] filled;
@@ -254,11 +278,11 @@ module uoc2_fill
     packed_kinds = '0;
     filled = '0;
     for (int i = 0; i < SLOTS; i++) begin
-      if (evict_kind[2*i +: 2] != KIND_EMPTY) begin
+      if (line_kind_q[2*i +: 2] != KIND_EMPTY) begin
         for (int j = 0; j < SLOTS; j++) begin
           if (filled == j[2:0]) begin
-            packed_slots[SLOT_W*j +: SLOT_W] = evict_slot[SLOT_W*i +: SLOT_W];
-            packed_kinds[2*j +: 2] = evict_kind[2*i +: 2];
+            packed_slots[SLOT_W*j +: SLOT_W] = line_slot_q[SLOT_W*i +: SLOT_W];
+            packed_kinds[2*j +: 2] = line_kind_q[2*i +: 2];
           end
         end
         filled = filled + 1'b1;
@@ -312,9 +336,14 @@ module uoc2_fill
 
   for (genvar i = 0; i < MAX_LINES; i++) begin : g_entry
     always_ff @(posedge clk) begin
-      if (accept && evict_pos == i) begin
+      if (line_valid_q && line_pos_q == i) begin
         slots_q[i] <= packed_slots;
         kinds_q[i] <= packed_kinds;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (accept && evict_pos == i) begin
         br_q[i] <= evict_br;
       end
     end
@@ -461,8 +490,14 @@ module uoc2_fill
   assign fb_br = br_q;
 
   // set state of the bank
+  // The valid bits of the set are registered from the line state's next
+  // value. The set stays fixed from the first line to the end of the commit.
   assign enabled = ~cfg_mask[bank_q];
-  assign valid_now = ls_f_valid[bank_q];
+  assign valid_now = valid_now_q;
+
+  always_ff @(posedge clk) begin
+    valid_now_q <= ls_f_valid_next[bank_q];
+  end
 
   always_comb begin
     held = '0;
@@ -639,10 +674,26 @@ module uoc2_fill
     assign fm_line[b] = slots_q[data_index];
     assign fm_br[b] = br_q[data_index];
     assign ls_f_set[b] = set_q;
-    assign ls_f_clr[b] = state == CLEAR && bank_q == b;
-    assign ls_f_clr_mask[b] = clear_mask;
-    assign ls_f_setv[b] = state == VALIDATE && !block_cancel && bank_q == b;
-    assign ls_f_setv_mask[b] = chosen_q;
+    assign ls_f_clr_mask[b] = state == CLEAR && bank_q == b ? clear_mask : '0;
+    assign ls_f_set_keep[b] = state == VALIDATE && !block_cancel;
+
+    always_ff @(posedge clk) begin
+      for (int s = 0; s < SETS; s++) begin
+        ls_f_sel[b][s] <= bank_q == b && set_q == s[SET_W-1:0];
+      end
+    end
+
+    // Chosen ways are settled from the clear on. The copies follow them in
+    // every cycle and the keep, late with the cancel, allows the set.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        ls_f_set_mask[b] <= '0;
+      end else begin
+        for (int q = 0; q < 4; q++) begin
+          ls_f_set_mask[b][q] <= bank_q == b ? chosen_q : '0;
+        end
+      end
+    end
   end
 
   assign ev_fill = state == VALIDATE && !block_cancel;

@@ -12,21 +12,20 @@ module uoc2_line_state
   input  logic [SET_W-1:0] touch_set,
   input  logic [WAY_W-1:0] touch_way,
 
-  // fill
+  // fill, requests registered with one mask copy per quarter of the sets
   input  logic [SET_W-1:0] f_set,
-  output logic [WAYS-1:0] f_valid,
+  output logic [WAYS-1:0] f_valid_next,
   output logic [WAYS-2:0] f_plru,
-  input  logic f_clr,
+  input  logic [SETS-1:0] f_sel,
   input  logic [WAYS-1:0] f_clr_mask,
-  input  logic f_setv,
-  input  logic [WAYS-1:0] f_setv_mask,
+  input  logic [3:0][WAYS-1:0] f_set_mask,
+  input  logic f_set_keep,
 
   // snoop
   input  logic [SET_W-1:0] s_set,
-  output logic [WAYS-1:0] s_valid,
-  input  logic s_clr,
-  input  logic [SET_W-1:0] s_clr_set,
-  input  logic [WAYS-1:0] s_clr_mask
+  output logic [WAYS-1:0] s_valid_next,
+  input  logic [SETS-1:0] s_sel,
+  input  logic [3:0][WAYS-1:0] s_clr_mask
 );
 
   // Pseudo-LRU tree per set. Every bit names the side that holds the next
@@ -65,28 +64,49 @@ module uoc2_line_state
     return result;
   endfunction
 
-  // read ports
+  // The fill and the snoop hand in a registered one-hot set select and
+  // registered masks, so a set decode and a mask bit each reach 16 sets at
+  // most. The clear masks are zero outside the cycle of their clear. The
+  // fill's set mask needs its keep, which is late with the cancel.
+  logic [3:0][WAYS-1:0] set_mask;
+
+  for (genvar q = 0; q < 4; q++) begin : g_quarter
+    assign set_mask[q] = f_set_mask[q] & {WAYS{f_set_keep}};
+  end
+
+  function automatic logic [WAYS-1:0] updated(
+    input logic [WAYS-1:0] bits,
+    input logic fill,
+    input logic snoop,
+    input logic [WAYS-1:0] fill_set,
+    input logic [WAYS-1:0] fill_clear,
+    input logic [WAYS-1:0] snoop_clear,
+    input logic clear
+  );
+    logic [WAYS-1:0] result;
+    result = bits;
+    if (fill) begin
+      result = (result | fill_set) & ~fill_clear;
+    end
+    if (snoop) begin
+      result = result & ~snoop_clear;
+    end
+    if (clear) begin
+      result = '0;
+    end
+    return result;
+  endfunction
+
+  // read ports, the fill and snoop see the bits of the next cycle
   assign t_valid = valid[t_set];
-  assign f_valid = valid[f_set];
   assign f_plru = plru[f_set];
-  assign s_valid = valid[s_set];
+  assign f_valid_next = updated(valid[f_set], f_sel[f_set], s_sel[f_set], set_mask[0], f_clr_mask, s_clr_mask[0], clear_all);
+  assign s_valid_next = updated(valid[s_set], f_sel[s_set], s_sel[s_set], set_mask[0], f_clr_mask, s_clr_mask[0], clear_all);
 
   // valid bits, clears win over the set
   always_comb begin
     for (int s = 0; s < SETS; s++) begin
-      valid_next[s] = valid[s];
-      if (f_setv && f_set == s[SET_W-1:0]) begin
-        valid_next[s] = valid_next[s] | f_setv_mask;
-      end
-      if (f_clr && f_set == s[SET_W-1:0]) begin
-        valid_next[s] = valid_next[s] & ~f_clr_mask;
-      end
-      if (s_clr && s_clr_set == s[SET_W-1:0]) begin
-        valid_next[s] = valid_next[s] & ~s_clr_mask;
-      end
-      if (clear_all) begin
-        valid_next[s] = '0;
-      end
+      valid_next[s] = updated(valid[s], f_sel[s], s_sel[s], set_mask[s/16], f_clr_mask, s_clr_mask[s/16], clear_all);
     end
   end
 
@@ -106,7 +126,7 @@ module uoc2_line_state
         plru_next[s] = plru_touch(plru_next[s], touch_way);
       end
       for (int w = 0; w < WAYS; w++) begin
-        if (f_setv && f_set == s[SET_W-1:0] && f_setv_mask[w]) begin
+        if (f_sel[s] && set_mask[s/16][w]) begin
           plru_next[s] = plru_touch(plru_next[s], w[WAY_W-1:0]);
         end
       end

@@ -56,7 +56,8 @@ module uoc2_lookup_in
 
   logic [1:0] push;
   logic [1:0] pop;
-  logic [1:0] miss_now;
+  logic [1:0] resp_miss;
+  logic [1:0] miss_wait_q;
   logic [1:0] head_load;
   logic [1:0] head_valid_next;
   logic [1:0] tail_valid_next;
@@ -72,7 +73,12 @@ module uoc2_lookup_in
   logic [1:0][1:0] resp_kind_next;
   logic [1:0][LTAG_W-1:0] resp_ltag_next;
 
-  assign lkp_ready = ready_q & {2{ports_open}};
+  // The miss of the registered response closes the port and drops the younger
+  // lookups, so the tag compare at T reaches only the response registers.
+  assign resp_miss[0] = lkp_resp_valid[0] && lkp_resp_kind[0] == RESP_MISS;
+  assign resp_miss[1] = lkp_resp_valid[1] && lkp_resp_kind[1] == RESP_MISS;
+  assign miss_wait = miss_wait_q | resp_miss;
+  assign lkp_ready = ready_q & ~resp_miss & {2{ports_open}};
 
   // bank arbitration, stream 0 first
   always_comb begin
@@ -96,18 +102,6 @@ module uoc2_lookup_in
   assign sb_issue = pop;
   assign sb_issue_seq = seq;
 
-  // misses at T
-  always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      miss_now[s] = 1'b0;
-      for (int b = 0; b < 2; b++) begin
-        if (t_resp_valid[b] && (t_resp_stream[b] == s[0]) && (t_resp_kind[b] == RESP_MISS)) begin
-          miss_now[s] = 1'b1;
-        end
-      end
-    end
-  end
-
   // register occupancy
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -115,7 +109,7 @@ module uoc2_lookup_in
       head_load[s] = pop[s] | !head_valid[s];
       head_valid_next[s] = (head_valid[s] & !pop[s]) | tail_valid[s] | push[s];
       tail_valid_next[s] = pop[s] ? (tail_valid[s] & push[s]) : (tail_valid[s] | (head_valid[s] & push[s]));
-      miss_wait_next[s] = miss_now[s] | (miss_wait[s] & !dec_last_acc[s]);
+      miss_wait_next[s] = miss_wait[s] & !dec_last_acc[s];
     end
   end
 
@@ -124,13 +118,13 @@ module uoc2_lookup_in
       head_valid <= '0;
       tail_valid <= '0;
       ready_q <= '0;
-      miss_wait <= '0;
+      miss_wait_q <= '0;
       seq <= '0;
     end else begin
       head_valid <= head_valid_next;
       tail_valid <= tail_valid_next;
       ready_q <= ~tail_valid_next & ~miss_wait_next;
-      miss_wait <= miss_wait_next;
+      miss_wait_q <= miss_wait_next;
       for (int s = 0; s < 2; s++) begin
         if (pop[s]) begin
           seq[s] <= seq[s] + 1'b1;
@@ -139,22 +133,22 @@ module uoc2_lookup_in
     end
   end
 
-  // entries; a miss marks every entry of its stream, the incoming one included
+  // entries, a miss marks every entry of its stream
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       if (head_load[s]) begin
         head_addr[s] <= tail_valid[s] ? tail_addr[s] : lkp_addr[s];
         head_ltag[s] <= tail_valid[s] ? tail_ltag[s] : lkp_tag[s];
-        head_drop[s] <= (tail_valid[s] & tail_drop[s]) | miss_now[s];
+        head_drop[s] <= (tail_valid[s] & tail_drop[s]) | resp_miss[s];
       end else begin
-        head_drop[s] <= head_drop[s] | miss_now[s];
+        head_drop[s] <= head_drop[s] | resp_miss[s];
       end
       if (push[s]) begin
         tail_addr[s] <= lkp_addr[s];
         tail_ltag[s] <= lkp_tag[s];
-        tail_drop[s] <= miss_now[s];
+        tail_drop[s] <= resp_miss[s];
       end else begin
-        tail_drop[s] <= tail_drop[s] | miss_now[s];
+        tail_drop[s] <= tail_drop[s] | resp_miss[s];
       end
     end
   end

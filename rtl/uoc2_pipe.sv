@@ -288,9 +288,21 @@ module uoc2_pipe
     end
   end
 
-  assign t_discard = at_valid & !t_hit;
-  assign t_discard_stream = at_stream;
-  assign t_discard_seq = at_seq;
+  // Discards reach the order scoreboard a cycle late, to keep the tag compare
+  // off it. A younger lookup of the stream reaches D two cycles after this T
+  // at the earliest, so it still finds its place in age order.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      t_discard <= 1'b0;
+    end else begin
+      t_discard <= at_valid & !t_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    t_discard_stream <= at_stream;
+    t_discard_seq <= at_seq;
+  end
 
   // T hold and D registers
   assign d_go = d_valid & (d_granted | res_grant);

@@ -94,7 +94,7 @@ module uoc2_queue
   );
 
   // row reservation
-  logic release_load;
+  logic [1:0] release_idle;
   logic [1:0] release_count;
   logic [QUEUE_ROWS-1:0] release_rows;
   logic [QUEUE_ROWS-1:0] row_reserved;
@@ -118,9 +118,10 @@ module uoc2_queue
     .dec_stream(dec_row_stream),
     .dec_grant(dec_grant),
     .dec_row(dec_grant_row),
-    .release_load(release_load),
+    .release_idle(release_idle[0]),
     .release_count(release_count),
     .release_rows(release_rows),
+    .ren_ready(ren_ready),
     .row_reserved(row_reserved)
   );
 
@@ -163,7 +164,9 @@ module uoc2_queue
     .wr_uop(wr_uop),
     .wr_count(wr_count),
     .wr_stream(wr_stream),
+    .release_idle(release_idle[1]),
     .release_rows(release_rows),
+    .ren_ready(ren_ready),
     .row_uop(row_uop),
     .row_count(row_count),
     .row_stream(row_stream),
@@ -179,7 +182,7 @@ module uoc2_queue
     .row_count(row_count),
     .row_stream(row_stream),
     .row_written(row_written),
-    .release_load(release_load),
+    .release_idle(release_idle),
     .release_count(release_count),
     .release_rows(release_rows),
     .ren_valid(ren_valid),

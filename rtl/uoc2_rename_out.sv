@@ -12,7 +12,7 @@ module uoc2_rename_out
   input  logic [QUEUE_ROWS-1:0] row_written,
 
   // rows released into the rename register
-  output logic release_load,
+  output logic [1:0] release_idle,
   output logic [1:0] release_count,
   output logic [QUEUE_ROWS-1:0] release_rows,
 
@@ -133,11 +133,21 @@ module uoc2_rename_out
     end
   end
 
-  // rename register, ren_ready is late and only selects
+  // rename register
+  // Every register that ren_ready reaches has its next value for a stall
+  // worked out beforehand, and ren_ready selects between the two last. The
+  // empty flag is kept in four copies, one for each group of loads, so that
+  // ren_ready drives a few gates and no shared load net.
+  logic [3:0] idle_q;
+  logic idle;
   logic load;
   logic [QUEUE_ROWS-1:0] head_next;
+  logic [QUEUE_ROWS-1:0] head_stall;
+  logic [2:0] offset_stall;
+  logic [REN_UOPS-1:0] valid_stall;
 
-  assign load = ren_ready || !ren_valid[0];
+  assign idle = idle_q[0];
+  assign load = ren_ready || idle_q[1];
 
   always_comb begin
     case (shift)
@@ -148,15 +158,29 @@ module uoc2_rename_out
     endcase
   end
 
+  assign head_stall = idle ? head_next : head;
+  assign offset_stall = idle ? offset_next : offset;
+  assign valid_stall = idle ? lane_valid : ren_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle_q <= '1;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        idle_q[k] <= !lane_valid[0] && (ren_ready || idle_q[0]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       head <= QUEUE_ROWS'(1);
       offset <= '0;
       ren_valid <= '0;
-    end else if (load) begin
-      head <= head_next;
-      offset <= offset_next;
-      ren_valid <= lane_valid;
+    end else begin
+      head <= ren_ready ? head_next : head_stall;
+      offset <= ren_ready ? offset_next : offset_stall;
+      ren_valid <= ren_ready ? lane_valid : valid_stall;
     end
   end
 
@@ -167,10 +191,10 @@ module uoc2_rename_out
     end
   end
 
-  // released rows
-  assign release_load = load;
+  // rows that a load releases
+  assign release_idle = idle_q[3:2];
   assign release_count = shift;
-  assign release_rows = load ? ((pick[0] & {QUEUE_ROWS{done0}}) | (pick[1] & {QUEUE_ROWS{done1}}) | (pick[2] & {QUEUE_ROWS{done2}})) : '0;
+  assign release_rows = (pick[0] & {QUEUE_ROWS{done0}}) | (pick[1] & {QUEUE_ROWS{done1}}) | (pick[2] & {QUEUE_ROWS{done2}});
 
   // invariants
   logic [4:0] head_bits;
@@ -186,5 +210,6 @@ module uoc2_rename_out
   assert property (@(posedge clk) disable iff (rst || !ports_open) !use0 || (offset < win_count[0] || offset == 3'd0));
   assert property (@(posedge clk) disable iff (rst || !ports_open) use0 || (offset == 3'd0));
   assert property (@(posedge clk) disable iff (rst || !ports_open) (ren_valid & (ren_valid + 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst || !ports_open) idle_q == {4{!ren_valid[0]}});
 
 endmodule

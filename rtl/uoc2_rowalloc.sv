@@ -29,9 +29,10 @@ module uoc2_rowalloc
   output logic [ROW_W-1:0] dec_row,
 
   // rows released by the rename register
-  input  logic release_load,
+  input  logic release_idle,
   input  logic [1:0] release_count,
   input  logic [QUEUE_ROWS-1:0] release_rows,
+  input  logic ren_ready,
 
   output logic [QUEUE_ROWS-1:0] row_reserved
 );
@@ -69,6 +70,20 @@ module uoc2_rowalloc
   logic [1:0] pipe_follows;
   logic dec_eligible;
 
+  // Discards arrive a cycle after T and leave the scoreboard at the next
+  // edge. A decoder row already counts them as gone, so that it is granted
+  // in the same cycle as before the delay.
+  logic [1:0][SEQS-1:0] leaving;
+
+  always_comb begin
+    leaving = '0;
+    for (int b = 0; b < 2; b++) begin
+      if (t_discard[b]) begin
+        leaving[t_discard_stream[b]][t_discard_seq[b]] = 1'b1;
+      end
+    end
+  end
+
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       logic behind_dec;
@@ -76,7 +91,7 @@ module uoc2_rowalloc
       pipe_eligible[b] = oldest[res_stream[b]][res_seq[b]] && !behind_dec;
       pipe_follows[b] = second[res_stream[b]][res_seq[b]] && !behind_dec && res_req[1-b] && (res_stream[1-b] == res_stream[b]) && oldest[res_stream[b]][res_seq[1-b]];
     end
-    dec_eligible = (outstanding[dec_stream] & ~after_dec[dec_stream]) == '0;
+    dec_eligible = (outstanding[dec_stream] & ~after_dec[dec_stream] & ~leaving[dec_stream]) == '0;
   end
 
   // grant in age order
@@ -215,9 +230,11 @@ module uoc2_rowalloc
 
   // Free rows are kept only as a thermometer, bit k set for at least k free
   // rows. A grant shifts it down by the rows used and a release up by the
-  // rows freed, so the late grant and release_load only steer muxes.
+  // rows freed. The count for a stalled rename register is found beforehand,
+  // so the late ren_ready only selects at the register.
   logic [FREE_W-1:0] hold_at_least;
   logic [FREE_W-1:0] release_at_least;
+  logic [FREE_W-1:0] stall_at_least;
 
   always_comb begin
     for (int k = 0; k < FREE_W; k++) begin
@@ -236,13 +253,15 @@ module uoc2_rowalloc
     end
   end
 
+  assign stall_at_least = release_idle ? release_at_least : hold_at_least;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int k = 0; k < FREE_W; k++) begin
         free_at_least[k] <= k <= QUEUE_ROWS;
       end
     end else begin
-      free_at_least <= release_load ? release_at_least : hold_at_least;
+      free_at_least <= ren_ready ? release_at_least : stall_at_least;
     end
   end
 
@@ -255,6 +274,8 @@ module uoc2_rowalloc
 
   // reserved rows, tail to tail + used - 1
   logic [QUEUE_ROWS-1:0] reserve_rows;
+  logic [QUEUE_ROWS-1:0] kept_load;
+  logic [QUEUE_ROWS-1:0] kept_stall;
 
   always_comb begin
     for (int r = 0; r < QUEUE_ROWS; r++) begin
@@ -267,11 +288,14 @@ module uoc2_rowalloc
     end
   end
 
+  assign kept_load = row_reserved & ~release_rows;
+  assign kept_stall = release_idle ? kept_load : row_reserved;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       row_reserved <= '0;
     end else begin
-      row_reserved <= (row_reserved & ~release_rows) | reserve_rows;
+      row_reserved <= (ren_ready ? kept_load : kept_stall) | reserve_rows;
     end
   end
 
@@ -396,7 +420,7 @@ module uoc2_rowalloc
   assert property (@(posedge clk) disable iff (rst || !ports_open) !sb_issue[0] || (sb_issue_seq[0] == issue_next[0] && !outstanding[0][issue_next[0]]));
   assert property (@(posedge clk) disable iff (rst || !ports_open) !sb_issue[1] || (sb_issue_seq[1] == issue_next[1] && !outstanding[1][issue_next[1]]));
   assert property (@(posedge clk) disable iff (rst || !ports_open) (CNT_W + 1)'(free_rows) + reserved_count == (CNT_W + 1)'(QUEUE_ROWS));
-  assert property (@(posedge clk) disable iff (rst || !ports_open) (release_rows & ~row_reserved) == '0);
+  assert property (@(posedge clk) disable iff (rst || !ports_open) !(ren_ready || release_idle) || (release_rows & ~row_reserved) == '0);
   assert property (@(posedge clk) disable iff (rst || !ports_open) !(res_grant[0] && res_grant[1] && (res_stream[0] == res_stream[1])) || follow0 || follow1);
 
 endmodule

@@ -19,10 +19,9 @@ module uoc2_snoop
 
   // line state, index = bank
   output logic [1:0][SET_W-1:0] ls_s_set,
-  input  logic [1:0][WAYS-1:0] ls_s_valid,
-  output logic [1:0] ls_s_clr,
-  output logic [1:0][SET_W-1:0] ls_s_clr_set,
-  output logic [1:0][WAYS-1:0] ls_s_clr_mask,
+  input  logic [1:0][WAYS-1:0] ls_s_valid_next,
+  output logic [1:0][SETS-1:0] ls_s_sel,
+  output logic [1:0][3:0][WAYS-1:0] ls_s_clr_mask,
 
   // walk in progress, for the fill unit
   output logic sn_active,
@@ -44,11 +43,9 @@ module uoc2_snoop
   tag_entry_t [1:0][WAYS-1:0] row_entry;
 
   // compare stage, index = bank
-  logic [1:0] match_valid;
-  logic [1:0][SET_W-1:0] match_set;
-  logic [1:0][WAYS-1:0] match_head;
-  logic [1:0][WAYS-1:0][WAY_W-1:0] match_next;
-  logic [1:0][WAYS-1:0] match_last;
+  logic [1:0][WAYS-1:0] row_head;
+  logic [1:0][WAYS-1:0][WAY_W-1:0] row_next;
+  logic [1:0][WAYS-1:0] row_last;
   logic [1:0][WAYS-1:0] clear_mask;
 
   assign snp_ready = ports_open && !walking;
@@ -113,42 +110,45 @@ module uoc2_snoop
     end
 
     // page compare on the returned row
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        match_valid[b] <= 1'b0;
-      end else begin
-        match_valid[b] <= row_due[b];
-      end
-    end
-
     assign row_entry[b] = tag_row[b];
 
-    always_ff @(posedge clk) begin
-      if (row_due[b]) begin
-        match_set[b] <= row_set[b];
-        for (int w = 0; w < WAYS; w++) begin
-          match_head[b][w] <= row_hit(row_entry[b][w].head, row_entry[b][w].crosses, row_entry[b][w].tag[TAG_W-1:TAG_W-PAGE_W], page_q, page_before_q);
-          match_next[b][w] <= row_entry[b][w].next;
-          match_last[b][w] <= row_entry[b][w].last;
-        end
+    always_comb begin
+      for (int w = 0; w < WAYS; w++) begin
+        row_head[b][w] = row_hit(row_entry[b][w].head, row_entry[b][w].crosses, row_entry[b][w].tag[TAG_W-1:TAG_W-PAGE_W], page_q, page_before_q);
+        row_next[b][w] = row_entry[b][w].next;
+        row_last[b][w] = row_entry[b][w].last;
       end
     end
 
-    // clear every line of a matching valid block
-    assign ls_s_set[b] = match_set[b];
+    // Every line of a matching block is cleared, if its head is valid in the
+    // clear cycle. The mask is found as the row returns, on the valid bits
+    // that the line state will hold then, and registered for the clear.
+    assign ls_s_set[b] = row_set[b];
 
     always_comb begin
       clear_mask[b] = '0;
       for (int w = 0; w < WAYS; w++) begin
-        if (match_head[b][w] && ls_s_valid[b][w]) begin
-          clear_mask[b] = clear_mask[b] | block_ways(w[WAY_W-1:0], match_next[b], match_last[b]);
+        if (row_head[b][w] && ls_s_valid_next[b][w]) begin
+          clear_mask[b] = clear_mask[b] | block_ways(w[WAY_W-1:0], row_next[b], row_last[b]);
         end
       end
     end
 
-    assign ls_s_clr[b] = match_valid[b] && (clear_mask[b] != '0);
-    assign ls_s_clr_set[b] = match_set[b];
-    assign ls_s_clr_mask[b] = clear_mask[b];
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        ls_s_clr_mask[b] <= '0;
+      end else begin
+        for (int q = 0; q < 4; q++) begin
+          ls_s_clr_mask[b][q] <= row_due[b] ? clear_mask[b] : '0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int s = 0; s < SETS; s++) begin
+        ls_s_sel[b][s] <= row_set[b] == s[SET_W-1:0];
+      end
+    end
 
   end
 

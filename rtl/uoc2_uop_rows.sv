@@ -13,7 +13,9 @@ module uoc2_uop_rows
   input  logic [1:0] wr_stream,
 
   // rows taken by rename
+  input  logic release_idle,
   input  logic [QUEUE_ROWS-1:0] release_rows,
+  input  logic ren_ready,
 
   // row contents
   output logic [QUEUE_ROWS-1:0][ROW_DATA_W-1:0] row_uop,
@@ -24,6 +26,8 @@ module uoc2_uop_rows
 
   logic [QUEUE_ROWS-1:0] hit0;
   logic [QUEUE_ROWS-1:0] hit1;
+  logic [QUEUE_ROWS-1:0] kept_load;
+  logic [QUEUE_ROWS-1:0] kept_stall;
 
   for (genvar r = 0; r < QUEUE_ROWS; r++) begin : g_row
 
@@ -38,11 +42,15 @@ module uoc2_uop_rows
       end
     end
 
+    // ren_ready selects last
+    assign kept_load[r] = row_written[r] && !release_rows[r];
+    assign kept_stall[r] = release_idle ? kept_load[r] : row_written[r];
+
     always_ff @(posedge clk) begin
       if (rst) begin
         row_written[r] <= 1'b0;
       end else begin
-        row_written[r] <= (row_written[r] && !release_rows[r]) || hit0[r] || hit1[r];
+        row_written[r] <= (ren_ready ? kept_load[r] : kept_stall[r]) || hit0[r] || hit1[r];
       end
     end
 
@@ -50,6 +58,6 @@ module uoc2_uop_rows
 
   assert property (@(posedge clk) disable iff (rst || !ports_open) (hit0 & hit1) == '0);
   assert property (@(posedge clk) disable iff (rst || !ports_open) ((hit0 | hit1) & row_written) == '0);
-  assert property (@(posedge clk) disable iff (rst || !ports_open) (release_rows & ~row_written) == '0);
+  assert property (@(posedge clk) disable iff (rst || !ports_open) !(ren_ready || release_idle) || (release_rows & ~row_written) == '0);
 
 endmodule
