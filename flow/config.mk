@@ -32,7 +32,10 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PRE_IO_PLACEMENT_TCL = $(UOC2_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(UOC2_FLOW_DIR)/scan_swap.tcl
 export PDN_TCL = $(UOC2_FLOW_DIR)/pdn.tcl
-export REMOVE_ABC_BUFFERS = 0
+# The floorplan only strips the synthesis buffers. Its other choice, timing
+# repair on wire-load models, moved most cells and flops to RVT and took
+# barred cells, because the dont-use list is not yet set at that step.
+export REMOVE_ABC_BUFFERS = 1
 
 # routing layers
 # the platform gives M1 no capacitance and its rails and pins fill it, so
@@ -46,6 +49,7 @@ export IO_PLACER_V = M5 M7
 # placement
 export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(UOC2_FLOW_DIR)/place_skip_io.tcl
+export POST_RESIZE_TCL = $(UOC2_FLOW_DIR)/repair_place.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100

@@ -99,15 +99,23 @@ proc place {inst x y bank orient} {
 
 # tag and branch columns
 # The western column is mirrored so that both columns have their pins on the
-# compare channel.
+# compare channel. A branch macro stacks on its tag macro as placed, because
+# snapping can move the tag macro of bank 1 down by up to a row pitch.
+proc beyond {inst bank} {
+  set box [$inst getBBox]
+  if {$bank == 0} {
+    return [um [$box yMax]]
+  }
+  return [expr {2 * $::core_y + $::core_h - [um [$box yMin]]}]
+}
 set west_column [expr {$core_x + $west_strip}]
 set east_column [expr {$west_column + $tag_w + $compare_channel}]
 foreach bank {0 1} {
   place $macro($bank,tag0) $west_column $core_y $bank MY
   place $macro($bank,tag1) $east_column $core_y $bank R0
   place $macro($bank,branch0) [expr {$west_column + $tag_w - $branch_w}] \
-    [expr {$core_y + $tag_h}] $bank MY
-  place $macro($bank,branch1) $east_column [expr {$core_y + $tag_h}] $bank R0
+    [beyond $macro($bank,tag0) $bank] $bank MY
+  place $macro($bank,branch1) $east_column [beyond $macro($bank,tag1) $bank] $bank R0
 }
 
 # data pairs

@@ -7,8 +7,10 @@ PNR_RESULTS = $(PNR_DIR)/results/asap7/uoc2/base
 PNR_THREADS = 8
 
 # DONT_USE_CELLS goes on the command line, where the platform cannot
-# overwrite it; DFFHQx4 has no scan twin
-PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# overwrite it; DFFHQx4 has no scan twin. RVT stays loaded for the inverters
+# and buffers that synthesis chose, but repair may not pick it, because
+# timing-driven placement otherwise moved some 48,000 LVT gates to RVT.
+PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PNR_CONFIG) WORK_HOME=$(PNR_DIR) UOC2_PNR_DIR=$(PNR_DIR) \
@@ -29,33 +31,57 @@ define pnr-def
 	  > $(PNR_DIR)/logs/$(2)_def.log 2>&1
 endef
 
-.PHONY: pnr-floorplan pnr-place pnr-global-place pnr-repair pnr-detail-place pnr-clean
+# input stamps
+# A stage waits on a stamp that holds a hash of its inputs and settings,
+# not on the inputs' dates. The stamp is written anew only when the hash
+# changes, so a fresh checkout, whose files all carry new dates, rebuilds only
+# what has changed.
+PNR_STAMPS = $(PNR_DIR)/stamps
+PNR_SETTINGS = $(PNR_DONT_USE) $(PNR_THREADS)
+
+define pnr-stamp
+$(PNR_STAMPS)/$(1): $(2) pnr-always
+	@mkdir -p $(PNR_STAMPS)
+	@set -o pipefail; { echo '$(PNR_SETTINGS)'; cat $(2) | sha256sum; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+.PHONY: pnr-always
+$(eval $(call pnr-stamp,outline,$(PNR_NETLIST) $(UOC2_ROOT)/flow/outline.py))
+$(eval $(call pnr-stamp,synth,$(PNR_NETLIST) $(PNR_SDC)))
+$(eval $(call pnr-stamp,floorplan,$(addprefix $(UOC2_ROOT)/flow/,config.mk floorplan.tcl pdn.tcl scan_swap.tcl)))
+$(eval $(call pnr-stamp,place,$(addprefix $(UOC2_ROOT)/flow/,pins.tcl place_skip_io.tcl spares.tcl scan_stitch.tcl)))
+$(eval $(call pnr-stamp,repair,$(UOC2_ROOT)/flow/repair_place.tcl))
+$(eval $(call pnr-stamp,timing,$(PNR_SDC) $(UOC2_ROOT)/flow/report_timing.tcl))
+$(eval $(call pnr-stamp,picture,$(UOC2_ROOT)/flow/picture.tcl))
+
+# stages
+.PHONY: pnr-floorplan pnr-place pnr-global-place pnr-repair pnr-detail-place pnr-picture pnr-clean
 
 pnr-floorplan: $(PNR_DIR)/2_floorplan.def
 pnr-global-place: $(PNR_DIR)/3_3_place_gp.def
 pnr-repair: $(PNR_DIR)/3_4_place_resized.def
-pnr-detail-place pnr-place: $(PNR_DIR)/3_place.def
+pnr-detail-place pnr-place: $(PNR_DIR)/3_place.def $(PNR_DIR)/placed.png
+pnr-picture: $(PNR_DIR)/placed.png
 
-$(PNR_DIR)/outline.mk: $(PNR_NETLIST) $(UOC2_ROOT)/flow/outline.py $(PNR_CONFIG)
+$(PNR_DIR)/outline.mk: $(PNR_STAMPS)/outline
 	mkdir -p $(PNR_DIR)/logs
 	python3 $(UOC2_ROOT)/flow/outline.py --netlist $(PNR_NETLIST) --lef $(PNR_LEFS) \
 	  --utilization 62 --aspect 1.6 > $@.tmp
 	mv $@.tmp $@
 	cat $@
 
-$(PNR_RESULTS)/1_synth.odb: $(PNR_DIR)/outline.mk $(PNR_NETLIST) $(PNR_SDC)
+$(PNR_RESULTS)/1_synth.odb: $(PNR_DIR)/outline.mk $(PNR_STAMPS)/synth
 	mkdir -p $(PNR_RESULTS)
 	cp -p $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v
 	cp -p $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc
 	$(ORFS_MAKE) do-1_synth
 
-$(PNR_DIR)/2_floorplan.def: $(PNR_RESULTS)/1_synth.odb \
-  $(addprefix $(UOC2_ROOT)/flow/,floorplan.tcl pdn.tcl scan_swap.tcl config.mk)
+$(PNR_DIR)/2_floorplan.def: $(PNR_RESULTS)/1_synth.odb $(PNR_STAMPS)/floorplan
 	$(ORFS_MAKE) do-floorplan
 	$(call pnr-def,2_floorplan,2_floorplan)
 
-$(PNR_DIR)/3_1_place_gp_skip_io.def: $(PNR_DIR)/2_floorplan.def \
-  $(addprefix $(UOC2_ROOT)/flow/,place_skip_io.tcl spares.tcl scan_stitch.tcl pins.tcl)
+$(PNR_DIR)/3_1_place_gp_skip_io.def: $(PNR_DIR)/2_floorplan.def $(PNR_STAMPS)/place
 	$(ORFS_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop
 	$(call pnr-def,3_2_place_iop,3_1_place_gp_skip_io)
 
@@ -63,7 +89,7 @@ $(PNR_DIR)/3_3_place_gp.def: $(PNR_DIR)/3_1_place_gp_skip_io.def
 	$(ORFS_MAKE) do-3_3_place_gp
 	$(call pnr-def,3_3_place_gp,3_3_place_gp)
 
-$(PNR_DIR)/3_4_place_resized.def: $(PNR_DIR)/3_3_place_gp.def
+$(PNR_DIR)/3_4_place_resized.def: $(PNR_DIR)/3_3_place_gp.def $(PNR_STAMPS)/repair
 	$(ORFS_MAKE) do-3_4_place_resized
 	$(call pnr-def,3_4_place_resized,3_4_place_resized)
 
@@ -71,9 +97,19 @@ $(PNR_DIR)/3_place.def: $(PNR_DIR)/3_4_place_resized.def
 	$(ORFS_MAKE) do-3_5_place_dp do-3_place do-3_place.sdc
 	$(call pnr-def,3_place,3_place)
 
+# layout picture
+# The router draws no pictures, so OpenROAD itself renders the placed DEF.
+PNR_PICTURE_EXE ?= openroad
+
+$(PNR_DIR)/placed.png: $(PNR_DIR)/3_place.def $(PNR_STAMPS)/picture
+	cd $(PNR_DIR) && QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PNR_LEFS)" \
+	  PICTURE_DEF=$(PNR_DIR)/3_place.def PICTURE_OUT=$@ \
+	  $(PNR_PICTURE_EXE) -exit -no_init $(UOC2_ROOT)/flow/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1
+
 pnr-clean:
 	rm -rf $(PNR_DIR)/results $(PNR_DIR)/logs $(PNR_DIR)/objects $(PNR_DIR)/reports \
-	  $(PNR_DIR)/*.def $(PNR_DIR)/outline.mk
+	  $(PNR_DIR)/stamps $(PNR_DIR)/*.def $(PNR_DIR)/outline.mk $(PNR_DIR)/placed.png \
+	  $(PNR_DIR)/3_place.timing*
 
 # floorplan and scan check
 PNR_CHECK = python3 $(UOC2_ROOT)/scripts/check_floorplan.py --config $(PNR_CONFIG) \
@@ -84,7 +120,8 @@ PNR_CHECK = python3 $(UOC2_ROOT)/scripts/check_floorplan.py --config $(PNR_CONFI
 check-floorplan: $(PNR_DIR)/3_place.def
 	$(PNR_CHECK) --def $(PNR_DIR)/3_place.def --floorplan-def $(PNR_DIR)/2_floorplan.def
 
-# a small layout with a plain flop, a pin on the wrong edge and no macros must fail
+# a small layout with a plain flop, a pin on the wrong edge, no macros, too
+# much SLVT and a barred cell must fail
 check-floorplan-bad:
 	$(PNR_CHECK) --def $(UOC2_ROOT)/tests/cases/floorplan_bad.def; test $$? -eq 1
 
@@ -95,8 +132,8 @@ PNR_SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap
 .PHONY: pnr-timing
 pnr-timing: $(PNR_DIR)/3_place.timing
 
-$(PNR_DIR)/3_place.timing: $(PNR_DIR)/3_place.def $(UOC2_ROOT)/flow/report_timing.tcl
+$(PNR_DIR)/3_place.timing: $(PNR_DIR)/3_place.def $(PNR_STAMPS)/timing
 	cd $(PNR_DIR) && PNR_IN=$(PNR_RESULTS)/3_place.odb PNR_SDC=$(PNR_SDC) PNR_REPORT=$@ \
 	  PNR_SLOW_LIBS="$(PNR_SLOW_LIBS)" $(OPENROAD_EXE) -exit -no_init -threads $(PNR_THREADS) \
 	  $(UOC2_ROOT)/flow/report_timing.tcl > $(PNR_DIR)/logs/3_place_timing.log 2>&1
-	cat $@
+	cat $@ $@.units

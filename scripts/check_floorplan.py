@@ -18,6 +18,8 @@ SPARE_REACH_UM = 30.0
 MIN_HALO_UM = 1.0
 SITE_UM = 0.054
 ROW_UM = 0.27
+SLVT_SHARE = 28.0
+BARRED = re.compile(r"x1p|xp")
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 POWER_LAYERS = {"M8", "M9"}
 
@@ -155,7 +157,7 @@ def read_make_vars(path):
 
 
 def is_repeater(components, name):
-    return re.match(r"^(BUF|INV|HB)", components[name]["master"]) is not None
+    return re.match(r"^(BUF|INV|HB|CKINV)", components[name]["master"]) is not None
 
 
 def box_of(component, lef, dbu):
@@ -340,40 +342,35 @@ def main():
     for net, names in loads.items():
         si_loads[net] = [inst for inst in names if inst in flops]
 
-    def next_flop(net, end):
-        # buffers and inverters that repair put on the chain are passed through
+    def follow(net):
+        # through the buffers and inverters that repair puts on a chain
+        reached = []
         frontier = [net]
-        for _ in range(6):
-            found = [inst for n in frontier for inst in si_loads.get(n, []) if inst not in visited]
-            if len(found) == 1:
-                return found[0]
-            if found or end in frontier:
-                return None
-            frontier = [pins_of[inst].get("Y") for n in frontier for inst in loads.get(n, [])
-                        if inst not in flops]
-        return None
-
-    def reaches(net, end):
-        frontier = [net]
-        for _ in range(6):
-            if end in frontier:
-                return True
-            frontier = [pins_of[inst].get("Y") for n in frontier for inst in loads.get(n, [])
-                        if inst not in flops]
-        return False
+        while frontier:
+            current = frontier.pop()
+            if current is None or current in reached:
+                continue
+            reached.append(current)
+            frontier += [pins_of[inst].get("Y") for inst in loads.get(current, []) if inst not in flops]
+        return reached
 
     for chain in range(CHAINS):
         net = port_net.get(f"scan_in[{chain}]")
         end = port_net.get(f"scan_out[{chain}]")
         length = 0
-        while net is not None and not reaches(net, end):
-            flop = next_flop(net, end)
-            if flop is None:
+        whole = False
+        while net is not None:
+            reached = follow(net)
+            if end in reached:
+                whole = length > 0
                 break
-            visited.add(flop)
+            found = [inst for current in reached for inst in si_loads.get(current, []) if inst not in visited]
+            if len(found) != 1:
+                break
+            visited.add(found[0])
             length += 1
-            net = pins_of[flop].get("QN")
-        if net is None or not reaches(net, end) or length == 0:
+            net = pins_of[found[0]].get("QN")
+        if not whole:
             broken.append(chain)
         lengths.append(length)
     visited &= flops
@@ -384,6 +381,40 @@ def main():
                  f"{len(plain)} without scan")
     report.check("chain balance", max(lengths) - min(lengths) <= max(2, 0.02 * max(lengths)),
                  f"lengths {min(lengths)} to {max(lengths)}")
+
+    # cells by kind and threshold voltage
+    placed = {name: c["master"] for name, c in components.items()
+              if name not in macros and lef[c["master"]]["class"] in ("CORE", "CORE TIEHIGH", "CORE TIELOW")}
+    kinds = defaultdict(int)
+    flavours = defaultdict(int)
+    for name, master in placed.items():
+        if name.startswith("spare_"):
+            kind = "spare cells"
+        elif re.match(r"^(SDF|DFF)", master):
+            kind = "flops"
+        elif master.startswith("ICG"):
+            kind = "clock gates"
+        elif re.match(r"^(input|output)\d+$", name):
+            kind = "port buffers"
+        elif re.match(r"^(BUF|INV|HB|CKINV)", master):
+            kind = "buffers and inverters"
+        elif master.startswith("TIE"):
+            kind = "tie cells"
+        else:
+            kind = "logic"
+        kinds[kind] += 1
+        flavour = re.search(r"_ASAP7_75t_(SL|L|R)$", master)
+        flavours[flavour.group(1) if flavour else "other"] += 1
+    count = max(len(placed), 1)
+    print(f"INFO cells: {len(placed)} placed without taps, end caps and fill: "
+          + ", ".join(f"{kinds[k]} {k}" for k in sorted(kinds, key=kinds.get, reverse=True)))
+    shares = {flavour: 100.0 * flavours[flavour] / count for flavour in ("SL", "L", "R")}
+    report.check("vt mix", shares["SL"] <= SLVT_SHARE,
+                 f"SLVT {shares['SL']:.1f}% (limit {SLVT_SHARE:g}%), LVT {shares['L']:.1f}%, RVT {shares['R']:.1f}%")
+    barred = sorted({master for master in placed.values() if BARRED.search(master)})
+    report.check("barred cells", not barred,
+                 f"{sum(1 for m in placed.values() if BARRED.search(m))} cells of barred sizes"
+                 + (f", such as {barred[0]}" if barred else ""))
 
     # layers
     low = settings.get("MIN_ROUTING_LAYER", "")

@@ -28,6 +28,10 @@ step early-signoff make early
 step floorplan-check make check-floorplan
 step floorplan-check-catches-bad-input make check-floorplan-bad
 step equivalence make equiv
+step four-state make xcheck
+step four-state-catches-bad-input make xcheck-bad
+step scan-shift make scan-shift
+step scan-shift-catches-broken-chain make scan-shift-bad
 step gate make ci-gate
 step gate-catches-bad-input make ci-gate-bad
 

@@ -6,11 +6,14 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 24320 12800 ) ;
 ROW ROW_0 asap7sc7p5t 2160 2160 N DO 370 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 2160 2430 FS DO 370 BY 1 STEP 54 0 ;
-COMPONENTS 4 ;
+COMPONENTS 7 ;
     - flop_a SDFHx1_ASAP7_75t_L + PLACED ( 4320 2160 ) N ;
     - flop_b DFFHQNx1_ASAP7_75t_L + PLACED ( 8640 2160 ) N ;
     - spare_0_0 NAND2x1_ASAP7_75t_L + FIXED ( 12960 2430 ) FS ;
     - buffer_a BUFx2_ASAP7_75t_L + PLACED ( 21600 2430 ) FS ;
+    - logic_a NAND2x1_ASAP7_75t_SL + PLACED ( 15120 2430 ) FS ;
+    - logic_b NOR2x1_ASAP7_75t_SL + PLACED ( 16200 2430 ) FS ;
+    - logic_c INVxp33_ASAP7_75t_SL + PLACED ( 17280 2430 ) FS ;
 END COMPONENTS
 PINS 4 ;
     - dec_valid + NET dec_valid + DIRECTION INPUT + USE SIGNAL
