@@ -191,7 +191,7 @@ class Store:
         enable, mask = self.enable, list(self.mask)
         for c in cmds["ax"]:
             if c.op == "wr":
-                address, data, strb = c.args
+                address, data, strb = c.args[:3]
                 if strb & 1:
                     if address == REG_CTRL:
                         enable = data & 1
@@ -423,6 +423,208 @@ class Store:
             c.lo = c.hi = 0
 
 
+def plru_mark(tree, way):
+    """Points the three bits on the path of way away from it."""
+    bits = ((0, not way & 4), (1 + (way >> 2 & 1), not way & 2), (3 + (way >> 1 & 3), not way & 1))
+    for bit, value in bits:
+        tree = (tree | (1 << bit)) if value else (tree & ~(1 << bit))
+    return tree
+
+
+def plru_path(way):
+    return (1 << 0) | (1 << (1 + (way >> 2 & 1))) | (1 << (3 + (way >> 1 & 3)))
+
+
+def plru_walk(tree, candidates, known=0x7F):
+    """Victim among the candidate ways: each bit's side if it holds one, else the
+    other. A bit that decides between two sides with candidates must be known."""
+    base, node = 0, 0
+    for width in (4, 2, 1):
+        low = ((1 << width) - 1) << base
+        high = low << width
+        if candidates & low and candidates & high and not known >> node & 1:
+            raise ValueError("victim walk through an unknown tree bit %d" % node)
+        if tree >> node & 1:
+            upper = candidates & high != 0
+        else:
+            upper = candidates & low == 0
+        if upper:
+            base += width
+        node = 1 + base // 4 if width == 4 else 3 + base // 2
+    return base
+
+
+def lowest(mask):
+    return (mask & -mask).bit_length() - 1
+
+
+class TrackedSet:
+    """Tag entries, valid bits and pseudo-LRU tree of one set. Tracking starts
+    with every valid bit clear and, unless the set saw no traffic before, with
+    the tree unknown until marks have set each bit."""
+
+    def __init__(self, members, known):
+        self.members = members
+        self.entry = [None] * WAYS
+        self.ways = {}
+        self.valid = [False] * WAYS
+        self.tree = 0
+        self.known = known
+
+    def mark(self, way):
+        self.tree = plru_mark(self.tree, way)
+        self.known |= plru_path(way)
+
+    def heads(self):
+        return [w for w in range(WAYS) if self.valid[w] and self.entry[w][2] == 0]
+
+    def find(self, ident):
+        for w in self.heads():
+            if self.entry[w][0] == ident:
+                return w
+        return None
+
+    def complete(self, head):
+        return all(self.valid[w] for w in self.ways[head])
+
+    def lookup(self, ident):
+        head = self.find(ident)
+        if head is None or not self.complete(head):
+            return None
+        for w in self.ways[head]:
+            self.mark(w)
+        return self.entry[head][1]
+
+    def commit(self, ident, version, lines, enabled):
+        old = [w for w in self.heads() if self.entry[w][0] == ident]
+        old_mask = 0
+        for w in old:
+            old_mask |= sum(1 << v for v in self.ways[w])
+        valid = sum(1 << w for w in range(WAYS) if self.valid[w])
+        if len(old) == 1 and len(self.ways[old[0]]) == lines and old_mask & ~enabled == 0:
+            ways = list(self.ways[old[0]])
+        else:
+            ways = []
+            work, known = self.tree, self.known
+            for _ in range(lines):
+                candidates = enabled & ~sum(1 << w for w in ways)
+                free = candidates & (~valid | old_mask)
+                way = lowest(free) if free else plru_walk(work, candidates, known)
+                ways.append(way)
+                work = plru_mark(work, way)
+                known |= plru_path(way)
+        chosen = sum(1 << w for w in ways)
+        clear = chosen | old_mask
+        for w in self.heads():
+            owned = sum(1 << v for v in self.ways[w])
+            if owned & chosen:
+                clear |= owned
+        for w in range(WAYS):
+            if clear >> w & 1:
+                self.valid[w] = False
+        for pos, way in enumerate(ways):
+            self.entry[way] = (ident, version, pos)
+            self.ways[way] = ways if pos == 0 else []
+        for way in sorted(ways):
+            self.valid[way] = True
+            self.mark(way)
+
+    def snoop(self, blocks, page):
+        for w in self.heads():
+            blk = blocks[self.entry[w][0]]
+            if blk.page == page or (blk.cross and blk.page == page - 1):
+                for v in self.ways[w]:
+                    self.valid[v] = False
+
+    def clear(self):
+        self.valid = [False] * WAYS
+
+
+class ExactSets:
+    """Exact outcome of every lookup in the tracked sets. In each phase a tracked
+    set may see lookups of one stream, or fills, or snoops and configuration
+    writes, so that the order of its marks and commits is known."""
+
+    def __init__(self, blocks, tracked):
+        self.blocks = blocks
+        self.tracked = dict(tracked)
+        self.sets = {}
+        self.enable = 1
+        self.mask = [0, 0]
+        self.phase = 0
+
+    def run_phase(self, phase, store):
+        cmds = phase.cmds
+        enable, mask = self.enable, list(self.mask)
+        changed = set()
+        for c in cmds["ax"]:
+            if c.op == "wr" and c.args[2] & 1:
+                address, data = c.args[0], c.args[1]
+                if address == REG_CTRL and enable != data & 1:
+                    enable = data & 1
+                    changed |= {0, 1}
+                elif address in (REG_WAYDIS0, REG_WAYDIS1):
+                    bank = (address - REG_WAYDIS0) // 4
+                    if mask[bank] != data & 0xFF:
+                        mask[bank] = data & 0xFF
+                        changed.add(bank)
+            elif c.op == "arst":
+                changed |= {0, 1}
+        reset = any(c.op == "rst" for c in cmds["ct"]) or any(c.op == "rstrd" for c in cmds["ax"])
+        for key, start in self.tracked.items():
+            if start == self.phase:
+                members = {x for x, blk in self.blocks.items() if blk.set_key == key}
+                self.sets[key] = TrackedSet(members, 0x7F if start == 0 else 0)
+        if reset and self.sets:
+            raise ValueError("a core reset while sets are tracked")
+        touched = {}
+        for channel in ("l0", "l1", "ev"):
+            for c in cmds[channel]:
+                if c.op in ("lk", "fill", "line"):
+                    key = self.blocks[c.args[0]].set_key
+                    if key in self.sets:
+                        touched.setdefault(key, {"l0": [], "l1": [], "ev": []})[channel].append(c)
+        pages = [c.args[0] for c in cmds["sn"] if c.op == "snp"]
+        for key, st in self.sets.items():
+            bank = key[0]
+            own = touched.get(key, {"l0": [], "l1": [], "ev": []})
+            fills = own["ev"]
+            hit_pages = [p for p in pages
+                         if any(store.snoop_matches(self.blocks[x], p) for x in st.members)]
+            busy = own["l0"] or own["l1"] or fills
+            if (own["l0"] and own["l1"]) or ((own["l0"] or own["l1"]) and fills):
+                raise ValueError("set %s: lookups of both streams or beside a fill" % (key,))
+            if busy and (hit_pages or bank in changed):
+                raise ValueError("set %s: traffic beside a snoop or a configuration change" % (key,))
+            if any(c.op == "line" or getattr(c, "discarded", False) for c in fills):
+                raise ValueError("set %s: partial or discarded block" % (key,))
+            if bank in changed:
+                st.clear()
+            for p in hit_pages:
+                st.snoop(self.blocks, p)
+            enabled = ~mask[bank] & 0xFF
+            for c in fills:
+                blk = self.blocks[c.args[0]]
+                if enable and blk.lines <= bin(enabled).count("1"):
+                    st.commit(c.args[0], c.args[1], blk.lines, enabled)
+            for c in own["l0"] + own["l1"]:
+                if getattr(c, "pin", None) is not None:
+                    raise ValueError("set %s: pinned lookup" % (key,))
+                version = st.lookup(c.args[0]) if enable else None
+                exp = EXP_MISS if version is None else EXP_HIT
+                if c.exp != EXP_EITHER and c.exp != exp:
+                    raise ValueError("set %s: block %d predicted %d, exactly %d" % (key, c.args[0], c.exp, exp))
+                c.exp, c.vermask = exp, 0 if version is None else 1 << version
+            for x in st.members:
+                head = st.find(x)
+                if head is not None and st.complete(head):
+                    store.state[x] = State({st.entry[head][1]}, False)
+                else:
+                    store.state[x] = State(set(), True)
+        self.enable, self.mask = enable, mask
+        self.phase += 1
+
+
 def vmask(versions):
     mask = 0
     for v in versions:
@@ -430,11 +632,14 @@ def vmask(versions):
     return mask
 
 
-def annotate(blocks, phases):
-    """Fill in every lookup's expected outcome and every read's expected value."""
+def annotate(blocks, phases, tracked=()):
+    """Fill in every lookup's expected outcome and every read's expected value.
+    tracked holds (set key, first phase) of the sets whose outcomes are exact."""
     store = Store(blocks)
+    exact = ExactSets(blocks, tracked)
     for phase in phases:
         store.run_phase(phase)
+        exact.run_phase(phase, store)
     return store
 
 

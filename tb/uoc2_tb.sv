@@ -4,16 +4,16 @@ module uoc2_tb;
   import uoc2_pkg::*;
 
   // limits of the case tables
-  localparam int MAXB = 256;
+  localparam int MAXB = 4096;
   localparam int MAXV = 3;
-  localparam int MAXC = 2048;
+  localparam int MAXC = 8192;
   localparam int NCH = 7;
   localparam int RQ = 64;
   localparam int BQ = 64;
   localparam int IFQ = 16;
   localparam int JQ = 16;
-  localparam int MAX_CYCLES = 60000;
-  localparam int PHASE_CYCLES = 8000;
+  localparam int MAX_CYCLES = 400000;
+  localparam int PHASE_CYCLES = 20000;
   localparam int QUIET_CYCLES = 16;
   localparam int MAX_ERRORS = 5;
 
@@ -51,6 +51,13 @@ module uoc2_tb;
 
   // lookup whose block must reach rename within a bound
   localparam int MEAS_BOUND = 4;
+
+  // lookup whose response must come exactly RESP_CYCLES after its acceptance
+  localparam int MEAS_RESP = 5;
+  localparam int RESP_CYCLES = 3;
+
+  // snp_ready high again at the latest this many cycles after the handshake
+  localparam int WALK_CYCLES = 140;
 
   // expected lookup outcomes
   localparam int EXP_HIT = 0;
@@ -371,6 +378,8 @@ module uoc2_tb;
   int snp_acc_last;
   int snp_acc_prev;
   int snp_rise;
+  int resp_meas_acc;
+  logic snp_late;
 
   // AXI agent
   int ax_state;
@@ -383,6 +392,8 @@ module uoc2_tb;
   logic [31:0] ax_expect;
   logic ax_first_edge;
   int ax_left;
+  logic ax_resp_seen;
+  logic [31:0] ax_resp_data;
 
   // figures
   int lat_max;
@@ -798,6 +809,10 @@ module uoc2_tb;
     h = if_head[s];
     if_head[s] = (h + 1) % IFQ;
     if_count[s]--;
+    if (if_meas[s][h] == MEAS_RESP && cycle - if_acc[s][h] != RESP_CYCLES) begin
+      fail($sformatf("lkp%0d: response to block %0d %0d cycles after its acceptance, expected %0d", s,
+                     if_blk[s][h], cycle - if_acc[s][h], RESP_CYCLES));
+    end
     if (tag !== if_tag[s][h]) begin
       fail($sformatf("lkp%0d: response tag %0d, expected %0d (block %0d)", s, tag, if_tag[s][h], if_blk[s][h]));
     end
@@ -877,6 +892,7 @@ module uoc2_tb;
     if_meas[s][t] = off_meas[s];
     if_acc[s][t] = cycle;
     if_bound[s][t] = off_bound[s];
+    if (off_meas[s] == MEAS_RESP) resp_meas_acc = cycle;
     if (off_meas[s] == MEAS_BOUND) begin
       wait_acc[s] = cycle;
       wait_bound[s] = off_bound[s];
@@ -1125,6 +1141,15 @@ module uoc2_tb;
         pc[CH_SN]++;
         continue;
       end
+      if (cmd_op[CH_SN][pc[CH_SN]] == OP_CHK && cmd_arg[CH_SN][pc[CH_SN]][0] == 3) begin
+        // the lookup must reach A in the first cycle of the walk
+        if (resp_meas_acc != snp_acc_last) begin
+          fail($sformatf("lookup accepted in cycle %0d, snoop in cycle %0d, the case did not arise", resp_meas_acc,
+                         snp_acc_last));
+        end
+        pc[CH_SN]++;
+        continue;
+      end
       if (cmd_op[CH_SN][pc[CH_SN]] == OP_CHK) begin
         // back-to-back snoops: the walk takes 64 to 140 cycles, plus the registered ready
         delta = snp_acc_last - snp_acc_prev;
@@ -1265,22 +1290,31 @@ module uoc2_tb;
         end
         if (ax_aw_done && ax_w_done) begin
           ax_state = 2;
-          d_bready = 1'b1;
+          ax_left = int'(cmd_arg[CH_AX][pc[CH_AX]][3]);
+          ax_resp_seen = 1'b0;
+          d_bready = (ax_left == 0);
         end
       end
       2: begin
-        if (s_axi_bvalid === 1'b1) begin
+        if (ax_resp_seen && s_axi_bvalid !== 1'b1) fail("AXI bvalid fell before bready");
+        if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
           if (s_axi_bresp !== 2'b00) fail($sformatf("AXI write response %b, expected OKAY", s_axi_bresp));
           d_bready = 1'b0;
           ax_state = 0;
           ax_writes++;
           pc[CH_AX]++;
+        end else begin
+          ax_resp_seen = s_axi_bvalid === 1'b1;
+          if (ax_left > 0) ax_left--;
+          if (ax_left == 0) d_bready = 1'b1;
         end
       end
       3: begin
         if (s_axi_arready === 1'b1) begin
           d_arvalid = 1'b0;
-          d_rready = 1'b1;
+          ax_left = (cmd_op[CH_AX][pc[CH_AX]] == OP_RD) ? int'(cmd_arg[CH_AX][pc[CH_AX]][5]) : 0;
+          ax_resp_seen = 1'b0;
+          d_rready = (ax_left == 0);
           ax_state = 4;
           if (ax_mode != 0) begin
             if (ax_first_edge && rcnt > 0 && aclk_since_fall == 1) begin
@@ -1293,11 +1327,19 @@ module uoc2_tb;
         end
       end
       4: begin
-        if (s_axi_rvalid === 1'b1) begin
+        if (ax_resp_seen && (s_axi_rvalid !== 1'b1 || s_axi_rdata !== ax_resp_data)) begin
+          fail("AXI rvalid fell or rdata changed before rready");
+        end
+        if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
           check_read(s_axi_rdata, s_axi_rresp);
           d_rready = 1'b0;
           ax_state = 0;
           pc[CH_AX]++;
+        end else begin
+          ax_resp_seen = s_axi_rvalid === 1'b1;
+          ax_resp_data = s_axi_rdata;
+          if (ax_left > 0) ax_left--;
+          if (ax_left == 0) d_rready = 1'b1;
         end
       end
       default: ;
@@ -1419,6 +1461,10 @@ module uoc2_tb;
                        s_axi_wready));
       end
     end
+    if (s_axi_bvalid === 1'b1 && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0)) begin
+      fail($sformatf("AXI awready %b wready %b while bvalid is high", s_axi_awready, s_axi_wready));
+    end
+    if (s_axi_rvalid === 1'b1 && s_axi_arready !== 1'b0) fail("AXI arready high while rvalid is high");
     if (ax_state != 2 && s_axi_bvalid === 1'b1 && !(ax_state == 1)) fail("AXI write response with no write outstanding");
     if (ax_state != 4 && ax_state != 3 && s_axi_rvalid === 1'b1) fail("AXI read response with no read outstanding");
   endfunction
@@ -1569,6 +1615,10 @@ module uoc2_tb;
     ax_expect = 0;
     ax_first_edge = 1'b0;
     ax_left = 0;
+    ax_resp_seen = 1'b0;
+    ax_resp_data = '0;
+    resp_meas_acc = -1;
+    snp_late = 1'b0;
     lat_max = 0;
     lat_count = 0;
     burst_first = -1;
@@ -1763,13 +1813,26 @@ module uoc2_tb;
           ev_line++;
         end
       end
-      if (snp_acc_last >= 0 && snp_rise < 0 && cycle > snp_acc_last && snp_ready === 1'b1) snp_rise = cycle;
+      if (snp_acc_last >= 0 && snp_rise < 0 && cycle > snp_acc_last && snp_ready === 1'b1) begin
+        snp_rise = cycle;
+        $display("INFO snp_ready high again %0d cycles after the snoop handshake", snp_rise - snp_acc_last);
+        if (snp_rise - snp_acc_last > WALK_CYCLES && !snp_late) begin
+          fail($sformatf("snp_ready high again %0d cycles after the snoop handshake, at most %0d", snp_rise - snp_acc_last,
+                         WALK_CYCLES));
+        end
+      end
+      if (snp_acc_last >= 0 && snp_rise < 0 && cycle - snp_acc_last > WALK_CYCLES && snp_ready !== 1'b1
+          && !snp_late) begin
+        snp_late = 1'b1;
+        fail($sformatf("snp_ready still low %0d cycles after the snoop handshake", cycle - snp_acc_last));
+      end
       if (snp_valid && snp_ready === 1'b1 && d_snp_valid) begin
         d_snp_valid = 1'b0;
         snp_seen = 1'b1;
         snp_acc_prev = snp_acc_last;
         snp_acc_last = cycle;
         snp_rise = -1;
+        snp_late = 1'b0;
       end
     end else if (in_window) begin
       // taken at the edge that first samples rst_n low, then lost in the reset
