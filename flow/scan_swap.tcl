@@ -60,6 +60,44 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# clock gates
+# Synthesis ties the test enable of inferred gates low; in shift every gate
+# must pass the clock, so the test enable goes to scan_en.
+set gates 0
+set orphans {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set old_net [$test_enable getNet]
+  if {$old_net == $scan_enable} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  if {$old_net != "NULL"} {
+    lappend orphans $old_net
+  }
+  incr gates
+}
+
+# ties left without a load
+set ties 0
+foreach net [lsort -unique $orphans] {
+  if {[llength [$net getITerms]] != 1} {
+    continue
+  }
+  set driver [[lindex [$net getITerms] 0] getInst]
+  if {![string match TIE* [[$driver getMaster] getName]]} {
+    continue
+  }
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr ties
+}
+puts "scan swap: $gates clock gates now enabled by scan_en, $ties tie cells removed"
+
 if {[llength $refused] > 0} {
   error "scan swap: no scan twin for [llength $refused] flops, such as [lindex $refused 0]"
 }
