@@ -1,7 +1,7 @@
 package uoc2_pkg;
 
   // sizing
-  localparam int QUEUE_ROWS = 12;
+  localparam int QUEUE_ROWS = 5;
   localparam int ROW_W = $clog2(QUEUE_ROWS);
   localparam int CNT_W = $clog2(QUEUE_ROWS + 1);
 
