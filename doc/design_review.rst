@@ -1,16 +1,17 @@
 Ridgefield-UOC2 design review
 =============================
 
-The specification was reviewed against the requirements before any design
-work, and the detailed design decisions were reviewed again in the same way.
-Every finding was shown with a failing case and has been answered in the
+The plan was reviewed against the requirements before any design work, and a
+second review of the plan followed while the design was written. Every
+finding was shown with a failing case and has been answered in the
 specification. Severity is high when the block would fail its requirements
 or could not be built as specified, low for a fault of wording, margin or a
 minor function, and none when no fault remains.
 
-The last column names the testbench run or flow run that must cover each
-finding. None of these runs has been made yet, so no finding is closed by a
-result.
+The last column names the testbench run or flow run that covers each finding
+and its result. The testbench runs are those of ``design.json`` (``+test=NAME``);
+each passed in sign-off's bench check at the commit that set the queue to five
+rows. The B-step runs have not been made.
 
 Review of the specification
 ---------------------------
@@ -31,7 +32,7 @@ Review of the specification
      - high
      - A block reserves all its rows at D and its pipe waits there. The T
        result stays registered and no tag read is issued behind it.
-     - test=stall
+     - test=stall, passed
    * - R2
      - Stream 0 looks up A, B and C. A misses, B and C hit, and B and C
        reached rename ahead of A's decoded rows, and twice when the front end
@@ -39,7 +40,7 @@ Review of the specification
      - high
      - Younger accepted lookups of the stream are answered dropped, and the
        stream's port stays closed until the decoder row with ``dec_last``.
-     - test=miss
+     - test=miss, passed
    * - R3
      - A block that hit waits at D with the queue full. A forced fill into
        the same set chooses its second way as a victim, and the block
@@ -47,7 +48,7 @@ Review of the specification
      - high
      - Victims exclude the ways held in the bank's T hold and D registers. A
        forced fill holds new lookups at L and lets T and D drain.
-     - test=fill
+     - test=evict (fill into the set of a block held at D), passed
    * - R4
      - A lookup matched block F in the fill buffer. F committed and the buffer
        took block G before the lookup reached R, so the bypass returned G's
@@ -55,7 +56,7 @@ Review of the specification
      - high
      - Only complete blocks match. The buffer keeps a matched block, with
        ``evict_ready`` low, until every lookup that matched it has passed R.
-     - test=fill
+     - test=fillbuf, passed
    * - R5
      - Making a pipe wait for an older block of its stream in the other pipe
        gave 1.5 lines per cycle for two-line blocks on one stream and
@@ -64,14 +65,14 @@ Review of the specification
      - Rows are reserved in each stream's order and read in row order, so the
        pipes never wait for each other. Branch records leave per pipe with
        stream and tag.
-     - test=workload
+     - test=mixed (order), passed; the line rate is printed, no limit is set
    * - R6
      - A block evicted twice was stored twice in one set. Both heads matched
        and the combined hit way pointed at other blocks' lines.
      - high
      - The fill compares its tag with the valid heads of the row it reads and
        reuses the matching block's ways.
-     - test=fill
+     - test=evict (duplicate fills), passed
    * - R7
      - The throughput and latency targets could not pass as first written.
        Full lines cannot sustain two lines per cycle into an eight-wide
@@ -80,40 +81,40 @@ Review of the specification
      - The figures are defined as a burst phase, a sustained phase and the
        first micro-op with and without one conflict cycle. The unpack shares
        the W stage, so a lookup takes seven cycles.
-     - test=workload
+     - test=workload, passed (figures in the README)
    * - R8
      - The row turnaround was given as eight cycles, but rows are held only
        from D to Q.
      - low
      - Corrected to four cycles, with 12 rows sustaining eight micro-ops per
        cycle for lines of four or more.
-     - test=workload
+     - test=workload and test=mixed, passed
    * - R9
      - A one-line block whose next pointer was left at 0 chained into another
        block's line in way 0.
      - low
      - The tag entry has a last-line flag.
-     - test=fill
+     - test=evict (one-line block beside a body line in way 0), passed
    * - R10
      - ``dec_ready`` did not allow for the write switch's two ports being
        taken when both pipes write.
      - low
      - A decoder row waits in its input register for reserved rows and a
        free port.
-     - test=miss
+     - test=miss, passed
    * - R11
      - Fill counters per stream cannot be kept, because evictions carry no
        stream.
      - low
      - One fill counter.
-     - test=axi
+     - test=regs (exact counts), passed
    * - R12
      - Stream 1 was said to wait one cycle on a conflict, which is false when
        stream 0 conflicts in every cycle.
      - low
      - Stream 1 waits as long as stream 0 keeps the bank in A0. B0
        alternates.
-     - test=conflicts
+     - test=mixed (conflicts every cycle, A0), passed; B0 not run
    * - R13
      - A lookup held before its result was registered was compared with the
        row of a later snoop or fill read of another set and gave a false
@@ -121,7 +122,7 @@ Review of the specification
      - high
      - The T result is always registered, and a held pipe issues no tag
        read.
-     - test=snoop
+     - test=snoop, passed
    * - R14
      - A snoop dropped a buffered block, or its commit ended, and the freed
        buffer took a new block while a lookup that matched the old one was
@@ -129,7 +130,7 @@ Review of the specification
      - high
      - The buffer is freed only when no matching lookup remains in A/T,
        T hold, D or R.
-     - test=snoop
+     - test=fillbuf, passed
    * - R15
      - A block of page P, evicted before the code write, arrived during the
        walk after the walk had passed its set, was stored and stayed valid.
@@ -137,7 +138,7 @@ Review of the specification
      - During the walk the snoop page is compared with the buffered and
        committing blocks. A match cancels the valid-bit set and discards the
        rest of the block.
-     - test=snoop
+     - test=snoop, passed
    * - R16
      - A mask of ``0xFF`` hung the eviction link, a disabled way was still
        read through a next pointer, and a stale block came back when its way
@@ -146,41 +147,41 @@ Review of the specification
      - Blocks that cannot fit are discarded. A change of the enable or a
        bank's mask, by a write or an AXI4-Lite reset, clears the bank's valid
        bits. Snoops ignore the masks.
-     - test=config
+     - test=waydis, passed
    * - R17
      - With registered ready outputs the AXI4-Lite port can accept a request
        at the first ``aclk`` edge after ``rst_n`` falls.
      - low
      - The specification states that the request completes with the value
        from before the reset.
-     - test=reset
+     - test=reset, passed
    * - R18
      - The B0 clear of the sticky status bit, from AXI4-Lite write data into
        a spare flip-flop on ``clk``, had about -28 ps of slack.
      - low
      - A0 registers the AXI4-Lite inputs on ``aclk``, and spare groups are
        placed near the AXI4-Lite registers.
-     - B-step sign-off run
+     - B-step sign-off run, not made
    * - R19
      - Tag macros over branch macros in each half, plus a 20 um spine, needed
        197.6 um of a 188.6 um core.
      - high
      - The tag and branch macros stand in two western columns of 177.6 um,
        and the spine starts east of them.
-     - floorplan check
+     - floorplan check (``make check-floorplan``), passed on the placed design
    * - R20
      - The clock periods of 0.952 and 1.904 ns in the sign-off limits were tighter than
        1.05 GHz and 525 MHz.
      - low
      - 0.95238 and 1.90476 ns.
-     - sign-off sdc check
+     - sign-off early check (``make early``), passed on the placed design
    * - R21
      - The cell-area estimate is low, and the eastern 50 um would be about
        70% full.
      - low
      - The area, the outline and the eastern region's width are recomputed
        from the first synthesis.
-     - first synthesis record
+     - first synthesis and placement records in ``runs/``
    * - R22
      - The size ceiling of 160,000 cells in the sign-off limits is twice the planned
        80,000 and above the 110,000 cells that one-level sign-off handles on
@@ -189,14 +190,7 @@ Review of the specification
      - No change. It is the size check's ceiling, set at twice the estimate
        because synthesis settings alone move the count by half. The planned
        size stays 80,000 placed cells, reported by the project's own figure.
-     - first synthesis record
-
-Review of the detailed design
------------------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 5 38 7 32 18
+     - first synthesis and placement records in ``runs/``
 
    * - id
      - failing case
@@ -210,7 +204,7 @@ Review of the detailed design
      - high
      - Reservation is oldest first. While an eligible block waits for rows,
        neither the other pipe nor the decoders may reserve.
-     - rule in the specification; test in the bench plan (test=stall)
+     - test=stall (three-line blocks against single-line hits), passed
    * - D2
      - A block already in the store is evicted again. The fill reuses its
        ways and overwrites lines that a lookup stalled in D still has to
@@ -218,7 +212,7 @@ Review of the detailed design
      - high
      - After clearing the valid bits, the fill delays its first write until
        no lookup in T hold or D holds any chosen way, reused ways included.
-     - rule in the specification; test in the bench plan (test=fill)
+     - test=evict (refill while a lookup waits at D), passed
    * - D3
      - With the buffer full, an evicted line of page P is offered during a
        snoop walk of P, the walk ends, and the line is then accepted and
@@ -226,7 +220,7 @@ Review of the detailed design
      - high
      - During a walk the offered line is compared too. A match discards its
        block through ``evict_last`` when it is accepted, even after the walk.
-     - rule in the specification; test in the bench plan (test=snoop)
+     - test=snoop (offered line outlasts the walk), passed
    * - D4
      - The enable or a mask changes in the middle of an evicted block, which
        is then stored with missing lines, or a commit sets valid bits in a
@@ -236,7 +230,7 @@ Review of the detailed design
        sets of the bank and discards its partly received blocks through
        ``evict_last``, including a block whose earlier lines were dropped
        while the store was disabled.
-     - rule in the specification; test in the bench plan (test=config)
+     - test=waydis (enable and mask changes mid-block and mid-commit), passed
    * - D5
      - The mapping from 64-bit slots to 96-bit micro-ops was undefined, so
        the rename output could not be checked.
@@ -246,4 +240,4 @@ Review of the detailed design
        sign-extended, and a long-immediate slot takes the 64-bit immediate
        of the next slot. The
        decoder and rename ports use the same format.
-     - rule in the specification; test in the bench plan (test=random)
+     - test=miss (decoder, fill-buffer and store paths give one format), passed
