@@ -9,6 +9,7 @@ MACRO_MODELS := $(wildcard rtl/macros/*.sv)
 
 -include tools/tools.mk
 -include tools/pnr.mk
+-include tools/route_tools.mk
 -include flow/flow.mk
 -include flow/route.mk
 include tests/checks.mk
