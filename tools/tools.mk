@@ -24,3 +24,7 @@ SIM_VERILATE_CMD = $(SIM) verilate
 # equivalence of the synthesized netlist and the RTL
 EQUIV_DIR := build/eqcheck
 EQUIV_CMD = python3 tools/eqcheck/prove.py --netlist $(SYNTH_NETLIST) --work $(EQUIV_DIR)
+
+# equivalence of the routed netlist and the RTL
+EQUIV_FINAL_DIR := build/eqcheck_final
+EQUIV_FINAL_CMD = python3 tools/eqcheck/prove.py --netlist $(PNR_RESULTS)/6_final.v --work $(EQUIV_FINAL_DIR)

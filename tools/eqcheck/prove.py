@@ -27,7 +27,8 @@ def libraries():
     for flavour in ("LVT", "SLVT", "RVT"):
         for group in ("INVBUF", "SIMPLE", "AO", "OA"):
             found += sorted(platform.glob(f"asap7sc7p5t_{group}_{flavour}_SS_nldm_*.lib.gz"))
-    found.append(platform / "asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib")
+    for flavour in ("LVT", "SLVT", "RVT"):
+        found.append(platform / f"asap7sc7p5t_SEQ_{flavour}_SS_nldm_220123.lib")
     found += [platform / f"{macro}.lib" for macro in ("fakeram_256x128", "fakeram7_64x256", "fakeram_256x64")]
     return found
 
