@@ -14,7 +14,7 @@ MACRO_MODELS := $(wildcard rtl/macros/*.sv)
 -include flow/route.mk
 include tests/checks.mk
 
-.PHONY: all lint test synth place equiv signoff-ci early model ci ci-gate clean
+.PHONY: all lint test synth place route equiv equiv-final signoff signoff-ci early model ci ci-gate ci-gate-bad clean
 
 all: place
 
@@ -33,12 +33,17 @@ $(SYNTH_TARGET): $(RTL_FILES) $(SYNTH_SCRIPT) constraints/uoc2_func.sdc
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_CMD)
 
-# placement, through the flow's stage targets
+# placement and routing, through the flow's stage targets
 place: pnr-place
+
+route: pnr-final
 
 # equivalence of the synthesized netlist and the RTL
 equiv: $(SYNTH_TARGET)
 	$(EQUIV_CMD)
+
+equiv-final: $(PNR_DIR)/final.def
+	$(EQUIV_FINAL_CMD)
 
 # sign-off
 signoff-ci:
@@ -46,6 +51,11 @@ signoff-ci:
 
 early: $(PNR_DIR)/3_place.def
 	signoff run signoff/uoc2.toml --early $(PNR_DIR)/3_place.def --out $(BUILD)/signoff/early
+
+# the whole sign-off: the command on the routed layout, then the project's own checks
+signoff: route
+	signoff run signoff/uoc2.toml --out $(BUILD)/signoff/uoc2
+	$(MAKE) check-floorplan xcheck scan-shift pnr-clock-report equiv-final
 
 ci-gate: $(PNR_DIR)/3_place.timing
 	python3 scripts/ci_gate.py --pending signoff/pending --timing $(PNR_DIR)/3_place.timing

@@ -24,10 +24,11 @@ step() {
 
 step function make signoff-ci
 step placement make place
+step routing make route
 step early-signoff make early
 step floorplan-check make check-floorplan
 step floorplan-check-catches-bad-input make check-floorplan-bad
-step equivalence make equiv
+step equivalence make equiv-final
 step four-state make xcheck
 step four-state-catches-bad-input make xcheck-bad
 step scan-shift make scan-shift
