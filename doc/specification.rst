@@ -336,8 +336,10 @@ stale block returns when a way is enabled again.
 Queue and rename
 ----------------
 
-The queue holds ``QUEUE_ROWS`` rows (planned 12, accepted range 4 to 16) of six
-96-bit micro-op entries, one line per row. Rows are allocated in one circular
+The queue holds ``QUEUE_ROWS`` rows of six 96-bit micro-op entries, one line
+per row. The accepted range is 4 to 16 rows. The block is built with five
+rows, the count that brings the placed design nearest 80,000 cells (see
+"Sizing" below). Rows are allocated in one circular
 order and read in the same order. A block reserves all its rows in its first
 cycle in D, at rows r, r+1 and r+2 modulo ``QUEUE_ROWS``.
 
@@ -604,6 +606,18 @@ The burst figure needs ``min(QUEUE_ROWS, 12)`` free rows, one per line, which
 the empty queue provides, so both pipes write a line in every cycle of the
 burst.
 
+Sizing
+~~~~~~
+
+A queue row costs about 2,300 synthesized cells and places as about 2,700,
+with its share of spare cells and repair buffers. At 12 rows the first
+placement held 98,032 cells, 18% above the planned 80,000. Five rows bring
+the placed design to about 79,000 cells and lower the rename rate from 8 to
+the proportional 8 x 5 / 12 = 3.33 micro-ops per cycle that the specification
+accepts. The workload run measured 6.70 micro-ops per cycle with five rows,
+twice the proportional rate. The burst figure takes ``min(5, 12) / 2`` = 2
+pairs into the five free rows.
+
 Latency
 ~~~~~~~
 
@@ -650,8 +664,8 @@ Capacities
      - size
      - reason
    * - queue
-     - ``QUEUE_ROWS`` = 12 rows of 6 micro-ops (72 micro-ops, 6,912 bits)
-     - turnaround above
+     - ``QUEUE_ROWS`` = 5 rows of 6 micro-ops (30 micro-ops, 2,880 bits)
+     - the cell budget (see "Sizing"); the turnaround above gives the rate
    * - rename register
      - 8 micro-ops
      - rename width
