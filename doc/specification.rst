@@ -314,6 +314,17 @@ Lookups continue during a walk. A lookup that hit at T before its block was
 cleared still delivers the old micro-ops. This is safe because a fill never
 chooses or writes a way held in T or D.
 
+A walk clears by the row it read. When a fill reuses a way of a snooped block
+between that read and the clear, the clear can leave the new block with its
+head valid and a body line invalid, or leave old body lines valid behind an
+invalid head. Neither can deliver a wrong micro-op, because a hit needs the
+head and every line of its chain valid, and a fill clears every chain of a
+valid head that holds a chosen way. Lines left valid behind an invalid head
+are never reached by a hit and are replaced like any valid line. The protocol
+models (*Ridgefield-UOC2 protocol models*) found this case. They assume the
+stronger rule that a fill also clears chains whose head is invalid, which the
+design does not need for correctness.
+
 Way disable and enable
 ----------------------
 
