@@ -35,14 +35,14 @@ endef
 # A stage waits on a stamp that holds a hash of its inputs and settings,
 # not on the inputs' dates. The stamp is written anew only when the hash
 # changes, so a fresh checkout, whose files all carry new dates, rebuilds only
-# what has changed.
+# what has changed. A third argument adds settings of the stage's own.
 PNR_STAMPS = $(PNR_DIR)/stamps
 PNR_SETTINGS = $(PNR_DONT_USE) $(PNR_THREADS)
 
 define pnr-stamp
 $(PNR_STAMPS)/$(1): $(2) pnr-always
 	@mkdir -p $(PNR_STAMPS)
-	@set -o pipefail; { echo '$(PNR_SETTINGS)'; cat $(2) | sha256sum; } > $$@.new
+	@set -o pipefail; { echo '$(PNR_SETTINGS) $(3)'; cat $(2) | sha256sum; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
@@ -115,7 +115,7 @@ pnr-clean:
 PNR_CHECK = python3 $(UOC2_ROOT)/scripts/check_floorplan.py --config $(PNR_CONFIG) \
   --pdn $(UOC2_ROOT)/flow/pdn.tcl --lef $(PNR_LEFS)
 
-.PHONY: check-floorplan check-floorplan-bad
+.PHONY: check-floorplan check-floorplan-bad check-floorplan-macros-bad
 
 check-floorplan: $(PNR_DIR)/3_place.def
 	$(PNR_CHECK) --def $(PNR_DIR)/3_place.def --floorplan-def $(PNR_DIR)/2_floorplan.def
@@ -124,6 +124,13 @@ check-floorplan: $(PNR_DIR)/3_place.def
 # much SLVT and a barred cell must fail
 check-floorplan-bad:
 	$(PNR_CHECK) --def $(UOC2_ROOT)/tests/cases/floorplan_bad.def; test $$? -eq 1
+
+# bank-1 tag macro 24 nm off the M4 tracks, and a data pair 20 nm apart
+check-floorplan-macros-bad:
+	$(PNR_CHECK) --def $(UOC2_ROOT)/tests/cases/floorplan_macros_bad.def > $(PNR_DIR)/macros_bad.log; \
+	  status=$$?; cat $(PNR_DIR)/macros_bad.log; test $$status -eq 1 && \
+	  grep -q "^FAIL macro tracks: 1 macros" $(PNR_DIR)/macros_bad.log && \
+	  grep -q "^FAIL macro gaps: 1 macro pairs" $(PNR_DIR)/macros_bad.log
 
 # slow-corner timing of the placed design, for records and the CI gate
 PNR_SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \

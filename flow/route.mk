@@ -1,6 +1,16 @@
 ROUTE_CONFIG = $(UOC2_ROOT)/flow/route_config.mk
+
+# hold cells
+# From the tree on, the HB delay cells are free, so that hold repair pads a
+# path with one cell where it took three or four BUFx2. The patterns bar
+# every other cell of the barred sizes, as in placement, because dont-use
+# patterns take no character classes.
+ROUTE_DONT_USE = $(filter-out *xp*_ASAP7*,$(PNR_DONT_USE)) \
+  $(foreach letter,A B C D E F G I J K L M N O P Q R S T U V W X Y Z HA,$(letter)*xp*_ASAP7*)
+
 ROUTE_MAKE = $(ORFS_MAKE) DESIGN_CONFIG=$(ROUTE_CONFIG) UOC2_ROUTE_SDC=$(PNR_SDC) \
-  UOC2_CTS_TREE_ARGS='$(PNR_CTS_TREE_ARGS)' CTS_ARGS='$(PNR_CTS_KEEP_ARGS)'
+  UOC2_CTS_TREE_ARGS='$(PNR_CTS_TREE_ARGS)' CTS_ARGS='$(PNR_CTS_KEEP_ARGS)' \
+  DONT_USE_CELLS='$(ROUTE_DONT_USE)'
 ROUTE_REPORTS = $(PNR_DIR)/reports/asap7/uoc2/base
 
 .PHONY: pnr-cts pnr-grt pnr-route pnr-final
@@ -10,29 +20,31 @@ pnr-grt: $(PNR_DIR)/5_1_grt.def
 pnr-route: $(PNR_DIR)/5_route.def
 pnr-final: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 
-# placement is made by pnr-place
-$(PNR_RESULTS)/3_place.odb:
-	@echo "$@ is missing: run make pnr-place first"; exit 1
+# input stamps, as for placement
+ROUTE_SETTINGS = $(PNR_CTS_TREE_ARGS) $(PNR_CTS_KEEP_ARGS) $(ROUTE_DONT_USE)
+$(eval $(call pnr-stamp,cts,$(ROUTE_CONFIG) $(PNR_CONFIG) $(PNR_SDC) \
+  $(addprefix $(UOC2_ROOT)/flow/,cts.tcl post_cts.tcl scan_order.tcl route_report.tcl),$(ROUTE_SETTINGS)))
+$(eval $(call pnr-stamp,grt,$(addprefix $(UOC2_ROOT)/flow/,route_layers.tcl route_grt.tcl)))
+$(eval $(call pnr-stamp,route,$(UOC2_ROOT)/flow/route_drt.tcl))
+$(eval $(call pnr-stamp,final,$(addprefix $(UOC2_ROOT)/flow/,final.tcl final_report.tcl)))
 
-$(PNR_DIR)/4_cts.def: $(PNR_RESULTS)/3_place.odb $(ROUTE_CONFIG) \
-  $(addprefix $(UOC2_ROOT)/flow/,cts.tcl post_cts.tcl route_report.tcl)
+$(PNR_DIR)/4_cts.def: $(PNR_DIR)/3_place.def $(PNR_STAMPS)/cts
 	$(ROUTE_MAKE) do-4_1_cts do-4_cts
 	$(call pnr-def,4_cts,4_cts)
 
-# overflow and congestion are judged in the log before detailed routing
-$(PNR_DIR)/5_1_grt.def: $(PNR_DIR)/4_cts.def \
-  $(addprefix $(UOC2_ROOT)/flow/,route_layers.tcl route_grt.tcl)
+# the stage fails when global routing leaves any overflow, so detailed
+# routing never starts on it
+$(PNR_DIR)/5_1_grt.def: $(PNR_DIR)/4_cts.def $(PNR_STAMPS)/grt
 	$(ROUTE_MAKE) do-5_1_grt
 	$(call pnr-def,5_1_grt,5_1_grt)
 
-$(PNR_DIR)/5_route.def: $(PNR_DIR)/5_1_grt.def $(UOC2_ROOT)/flow/route_drt.tcl
+$(PNR_DIR)/5_route.def: $(PNR_DIR)/5_1_grt.def $(PNR_STAMPS)/route
 	$(ROUTE_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call pnr-def,5_route,5_route)
 
 # the merge takes the final stage's own DEF, written without routing
 # obstructions
-$(PNR_DIR)/final.def $(PNR_DIR)/final.gds &: $(PNR_DIR)/5_route.def \
-  $(addprefix $(UOC2_ROOT)/flow/,final.tcl final_report.tcl)
+$(PNR_DIR)/final.def $(PNR_DIR)/final.gds &: $(PNR_DIR)/5_route.def $(PNR_STAMPS)/final
 	$(ROUTE_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(PNR_RESULTS)/6_final.def $(PNR_DIR)/final.def
 	cp $(PNR_RESULTS)/6_final.gds $(PNR_DIR)/final.gds

@@ -13,47 +13,47 @@ Outline
 
 The outline is computed from the netlist by ``flow/outline.py``. Every flop
 is counted at the size of its scan twin, and the core is sized for 62%
-utilization at 1.6:1. The figures are those of run 9, the latest.
+utilization at 1.6:1. The figures are those of run 13, the latest, on the
+five-row netlist (``QUEUE_ROWS`` = 5).
 
 ============================  ==========================================
 item                          value
 ============================  ==========================================
-cell area with scan           13,437 um2
+cell area with scan           10,438 um2
 macro area                    25,887 um2
-core                          318.82 x 199.26 um
-die                           323.14 x 203.58 um
-utilization at the start      61.9%
-utilization after placement   63.9%
-placed cells                  98,032 (81,718 from synthesis)
-scan flops                    16,716 on 32 chains of 522 to 523
-spare cells                   1,680 in 60 groups, with one tie cell each
-Vt mix                        LVT 86.7%, RVT 5.4%, SLVT 7.9%
+core                          306.29 x 191.43 um
+die                           310.61 x 195.75 um
+utilization at the start      61.8%
+utilization after placement   63.7%
+placed cells                  79,834
+placed cell area              11,466 um2
+scan flops                    12,569 on 32 chains of 392 to 393
+spare cells                   1,440 in 60 groups
+Vt mix                        LVT 85.9%, RVT 6.8%, SLVT 7.4%
 ============================  ==========================================
 
 Cells
 -----
 
 Placed cells are counted without taps, end caps and fill, and with the tie
-cells. ``make check-floorplan`` prints them by kind:
+cells. ``make check-floorplan`` prints them by kind (run 13):
 
 ===========================  ========
 kind                         cells
 ===========================  ========
-logic                        49,834
-buffers and inverters        23,296
-flops                        16,416
-port buffers                 3,093
-tie cells                    1,832
-clock gates                  1,821
-spare cells and their ties   1,740
+logic                        40,514
+buffers and inverters        21,340
+flops                        12,329
+port buffers                 2,965
+spare cells                  1,440
+clock gates                  1,234
+tie cells                    12
 ===========================  ========
 
-The block aims at about 80,000 placed cells. A queue row of about 2,300
-synthesized cells places as 2,600 to 2,750 cells, with its share of spares
-and repair buffers, while port buffers and ties do not grow with the rows.
-``QUEUE_ROWS`` = 5 (seven rows fewer) would give 78,700 to 79,700 placed
-cells and is the nearest of the allowed values. ``QUEUE_ROWS`` = 6 would
-give 81,500 to 82,300.
+The block aims at about 80,000 placed cells, and the five-row netlist
+places at 79,834 to 80,470 (runs 11 to 13), inside the 78,700 to 79,700
+that the twelve-row runs foretold plus the new port buffers. The clock
+tree and hold repair add to this after placement (see ``runs/route.rst``).
 
 Runs
 ----
@@ -77,7 +77,15 @@ run   netlist   flow                                          WNS (ps)  TNS (ns)
 4     second    setup repair after placement                  +21.2     0.0       96,736   10.8%  3.1%
 8     third     as run 4                                      +20.9     0.0       98,901   5.2%   4.3%
 9     fourth    as run 4                                      +59.1     0.0       98,032   7.9%   5.4%
+11    five-row  as run 4                                      +45.3     0.0       79,979   7.2%   6.9%
+12    five-row  macros on the M4 tracks, legal macro gaps     +23.1     0.0       80,470   6.7%   6.8%
+13    five-row  macros snapped to the row grid                +37.1     0.0       79,834   7.4%   6.8%
 ====  ========  ============================================  ========  ========  =======  =====  =====
+
+Runs 11 to 13 place the five-row netlist (``QUEUE_ROWS`` = 5). Hold at the
+slow corner was +8.3, +9.8 and +7.9 ps. The setup figures differ by the
+placer's own scatter, because the macro moves of runs 12 and 13 are under
+3 um and the worst paths stay in ``u_queue.u_rowalloc`` and ``u_regs``.
 
 Before setup repair, after global placement, run 8 stood at -22.0 ps and
 -0.1 ns and run 9 at -71.0 ps and -2.4 ns, so the RTL changes and the
@@ -139,6 +147,42 @@ macro. Bank 1 is placed from the north edge, and its positions snap to the
 2.16 um grid away from that edge, each on its own, so the tag macro moved
 down by 1.26 um and the branch macro below it by only 0.30 um. The branch
 macros are now placed against their tag macros as placed.
+
+**Macros off the M4 tracks.** Up to run 11 every macro was placed on a
+2.16 um grid from the core origin, where rows and M4 tracks coincide. That
+puts the M4 pins of an unflipped macro on a track, but the pins of a
+fakeram LEF lie 12 nm above a track multiple (offset 12 nm, pitch 48 nm),
+and a flip about the x axis turns that into 36 nm. The ten macros of bank 1
+(R180 and MX) therefore had every M4 pin 24 nm off the tracks, and global
+routing found no access point for 2,922 pins. ``flow/floorplan.tcl`` now
+reads the M4 track pattern from the block and each master's pin offset from
+its LEF geometry, for the flip in use, and shifts the macro by less than one
+pitch (up in bank 0, down in bank 1) so that the pins land on a track. The
+script then checks every M4 signal pin of the 20 macros against the tracks
+and stops if one is off. In run 12 the bank-1 macros moved down 24 nm, and
+``make check-floorplan`` (check ``macro tracks``) found no pin off track.
+
+**Macro gaps.** Each macro was snapped to the 0.108 um grid on its own, so
+``u_tag1`` and ``u_data0`` ended 14 nm apart and ``u_data3`` and
+``u_data1``, which were meant to abut, 20 nm apart. The supply pins of a
+fakeram stop 48 nm inside its edge, and the obstruction covers the whole
+edge, so both gaps broke the 72 nm wide-metal spacing of M4 (10 router
+violations and 1,116 markers of the full check). The floorplan now places
+each macro from its western neighbour as placed, at least one gap away. The
+gap is the largest spacing of the layers that the macros obstruct, read from
+the technology (72 nm), rounded up to the 0.108 um grid, so 0.108 um.
+``make check-floorplan`` fails any pair closer than 72 nm that does not abut
+(check ``macro gaps``), and ``make check-floorplan-macros-bad`` runs it on
+``tests/cases/floorplan_macros_bad.def``, which has one macro 24 nm off the
+tracks and one pair 20 nm apart.
+
+**Row grid.** With the 2.16 um grid, bank 1 lost up to 2.1 um at the north
+edge and again between its tag and branch macros, so the gap between the
+column halves, where the compare channel meets the spine, was 9.8 um in run
+12. Global routing left its last overflow there (see ``runs/route.rst``).
+Run 13 snaps each macro to the row height (0.27 um) before the track shift,
+which makes that gap 13.0 um and the spine between the data halves 23.2 um
+(21.8 um in run 12).
 
 **High-fanout inputs.** ``scan_en`` reaches its 16,006 scan enables through
 389 buffers and inverters in run 4, 20 levels deep with at most 129 loads on
@@ -213,6 +257,11 @@ run. On run 9 it timed 79,030 endpoints in 8.5 minutes.
 
 What failed or went unchecked
 -----------------------------
+
+On runs 11 to 13 ``make check-floorplan`` passed every check, the two new
+macro checks included, and ``make scan-shift`` passed (32 chains over 457
+cycles). The early sign-off check and the equivalence check of the placed
+netlist were not run on them.
 
 ``save_image`` wrote no file under ``openroad -gui`` with an offscreen
 display (GUI-0078), so the picture is drawn without the GUI and its display

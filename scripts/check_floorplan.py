@@ -36,6 +36,9 @@ PIN_SIDE = {"tag0": "east", "branch0": "east", "tag1": "west", "branch1": "west"
             "data0": "east", "data1": "east", "data2": "east",
             "data3": "west", "data4": "west", "data5": "west"}
 LEGAL_ORIENT = {"N", "S", "FN", "FS"}
+# M4's wide-metal spacing, the largest spacing on the macros' layers; macros
+# either abut or stand at least this far apart
+MACRO_GAP_UM = 0.072
 
 
 class Report:
@@ -52,6 +55,7 @@ def read_lef(paths):
     macros = {}
     name = None
     pin = None
+    layer = None
     for path in paths:
         with open(path) as lef:
             for line in lef:
@@ -60,7 +64,7 @@ def read_lef(paths):
                     continue
                 if words[0] == "MACRO":
                     name = words[1]
-                    macros[name] = {"size": (0.0, 0.0), "class": "", "pin_x": []}
+                    macros[name] = {"size": (0.0, 0.0), "class": "", "pin_x": [], "m4_y": []}
                 elif name is None:
                     continue
                 elif words[0] == "CLASS" and pin is None:
@@ -69,10 +73,15 @@ def read_lef(paths):
                     macros[name]["size"] = (float(words[1]), float(words[3]))
                 elif words[0] == "PIN":
                     pin = words[1]
+                    layer = None
+                elif words[0] == "LAYER":
+                    layer = words[1]
                 elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                     pin = None
                 elif words[0] == "RECT" and pin not in (None, "VDD", "VSS"):
                     macros[name]["pin_x"].append((float(words[1]) + float(words[3])) / 2)
+                    if layer == "M4":
+                        macros[name]["m4_y"].append((float(words[2]) + float(words[4])) / 2)
                 elif words[0] == "END" and len(words) > 1 and words[1] == name:
                     name = None
     return macros
@@ -80,7 +89,7 @@ def read_lef(paths):
 
 def read_def(path):
     design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "blockages": [],
-              "special_layers": defaultdict(set)}
+              "special_layers": defaultdict(set), "tracks": {}}
     section = None
     entry = ""
     with open(path) as handle:
@@ -91,6 +100,9 @@ def read_def(path):
             elif stripped.startswith("DIEAREA"):
                 numbers = [float(n) for n in re.findall(r"-?\d+", stripped)]
                 design["die"] = numbers[:4]
+            elif stripped.startswith("TRACKS "):
+                words = stripped.split()
+                design["tracks"][(words[1], words[-2])] = (float(words[2]), float(words[6]))
             elif stripped.startswith("ROW "):
                 words = stripped.split()
                 design["rows"].append((float(words[3]), float(words[4]), words[5],
@@ -270,6 +282,35 @@ def main():
     if tag_east > data_west + 1e-3:
         problems.append("tag and branch columns are not west of the data macros")
     report.check("macro placement", not problems, "; ".join(problems[:6]) or f"{len(boxes)} macros as designed")
+
+    # macro pins on the M4 tracks, and room between macros
+    tracks = design["tracks"].get(("Y", "M4")) or start["tracks"].get(("Y", "M4"))
+    if tracks is None:
+        report.check("macro tracks", False, "the DEF has no M4 tracks")
+    else:
+        origin, step = tracks
+        off_track = []
+        for name in sorted(boxes):
+            component = components[name]
+            height = lef[component["master"]]["size"][1]
+            flipped = component["orient"] in ("S", "FS")
+            for y in lef[component["master"]]["m4_y"]:
+                at = component["at"][1] + round((height - y if flipped else y) * dbu)
+                if (at - origin) % step:
+                    off_track.append(name)
+                    break
+        report.check("macro tracks", not off_track,
+                     f"{len(off_track)} macros with M4 pins off the tracks (origin {origin / dbu:.3f} um, "
+                     f"pitch {step / dbu:.3f} um)" + (f", such as {off_track[0]}" if off_track else ""))
+    close = []
+    for i, first in enumerate(names):
+        for second in names[i + 1:]:
+            a, b = boxes[first], boxes[second]
+            gap = max(b[0] - a[2], a[0] - b[2], b[1] - a[3], a[1] - b[3])
+            if 1e-6 < gap < MACRO_GAP_UM - 1e-6:
+                close.append(f"{first} and {second} {gap * 1000:.0f} nm apart")
+    report.check("macro gaps", not close,
+                 f"{len(close)} macro pairs closer than {MACRO_GAP_UM} um" + (f", such as {close[0]}" if close else ""))
 
     # keep-outs
     missing = []

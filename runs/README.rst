@@ -1,0 +1,65 @@
+Runs
+====
+
+This folder holds the records of the layout runs of uoc2. Each run that
+decided something has a short record of its cause, fix and figures in
+``synthesis.rst``, ``placement.rst`` or ``route.rst``, and every placement
+and route run so far is listed in the table below.
+
+Setup slack is read at the slow corner. Hold slack is read at the slow
+corner for placement runs, which have ideal clocks, and at the fast corner
+for route runs. Every figure carries the 5% derates of the constraints.
+Placement figures use placement parasitics, route figures those of the
+stage named (placement estimates after the tree, global route after global
+routing, extraction at ``6_final``). Placed cells are counted without taps,
+end caps and fill. A dash marks a figure that the run did not produce or
+that was not recorded.
+
+Placement runs 0 to 9 placed the twelve-row netlist, and runs 11 to 13 the
+five-row netlist. Route passes A and B routed placements of the twelve-row
+netlist, and pass C those of runs 12 (C1 to C5) and 13 (C6 onwards).
+
+=======  ==========  ========  =========  ========  ========  ===  ==========  ======
+run      stage       WNS (ps)  TNS (ps)   hold      overflow  DRC  area (um2)  cells
+=======  ==========  ========  =========  ========  ========  ===  ==========  ======
+0        3_place     -156.7    -8,800     --        --        --   --          98,318
+1        3_place     -110.1    -31,500    --        --        --   --          100,233
+2        3_place     -108.8    -51,500    --        --        --   --          98,641
+3        3_place     -113.1    -59,600    --        --        --   --          96,929
+4        3_place     +21.2     0          --        --        --   --          96,736
+8        3_place     +20.9     0          --        --        --   --          98,901
+9        3_place     +59.1     0          +8.3      --        --   --          98,032
+11       3_place     +45.3     0          +8.3      --        --   11,499      79,979
+12       3_place     +23.1     0          +9.8      --        --   --          80,470
+13       3_place     +37.1     0          +7.9      --        --   11,466      79,834
+A-cts1   4_cts       -47.6     -918       +10.0     --        --   15,369      --
+A-cts2   4_cts       +2.2      0          +10.0     --        --   15,380      --
+A-grt1   5_1_grt     --        --         --        --        --   --          --
+A-grt2   5_1_grt     --        --         --        16,019    --   --          --
+A-grt3   5_1_grt     --        --         --        392       --   --          --
+A-grt4   5_1_grt     -94.4     -13,603    +10.1     120       --   15,824      --
+A-grt5   5_1_grt     -69.6     -4,076     +10.1     99        --   15,852      --
+A-route  5_route     --        --         --        --        10   15,852      --
+A-final  6_final     -35.3     -1,351     +5.1      --        10   15,852      --
+B-cts    4_cts       -4.6      -8.8       +10.0     --        --   15,352      --
+B-grt    5_1_grt     -78.1     -6,537     +10.1     66        --   15,829      --
+B-route  5_route     --        --         --        --        10   15,829      --
+B-final  6_final     -38.1     -1,028     +6.4      --        10   15,829      --
+C1       5_1_grt     -11.2     -11.2      +9.8      9         --   12,649      92,264
+C2       5_1_grt     -10.1     -20.0      +9.4      6         --   12,765      94,053
+C3       5_1_grt     --        --         --        4         --   --          --
+C4       5_1_grt     --        --         --        1         --   --          --
+C5       5_1_grt     --        --         --        2         --   --          --
+C6       6_final     +13.6     0          +8.5      0         0    12,906      95,472
+C7       5_1_grt     -4.4      -4.4       +10.1     1         --   12,585      93,601
+C8       5_1_grt     +16.7     0          +10.2     1         --   12,560      92,814
+C9       6_final     +2.8      0          +8.5      0         0    12,395      90,090
+C10      6_final     +5.5      0          +10.1     0         0    12,385      89,701
+C11      6_final     +15.9     0          +7.0      0         0    12,342      88,732
+=======  ==========  ========  =========  ========  ========  ===  ==========  ======
+
+A-grt1 stopped in pin access, and the timing of A-grt2 was unusable (see
+``route.rst``). C1 to C5, C7 and C8 stopped at the overflow check of the
+global route stage. The layouts of C6 to C10 have branched scan chains, and
+C10 failed sign-off's electrical check (see ``route.rst``). The DRC count is that of the router after detailed
+routing.
