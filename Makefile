@@ -57,8 +57,9 @@ signoff: route
 	signoff run signoff/uoc2.toml --out $(BUILD)/signoff/uoc2
 	$(MAKE) check-floorplan xcheck scan-shift pnr-clock-report equiv-final
 
-ci-gate: $(PNR_DIR)/3_place.timing
-	python3 scripts/ci_gate.py --pending signoff/pending --timing $(PNR_DIR)/3_place.timing
+ci-gate: $(PNR_DIR)/3_place.timing $(PNR_DIR)/final.def
+	python3 scripts/ci_gate.py --pending signoff/pending --timing $(PNR_DIR)/3_place.timing \
+	  --final $(PNR_DIR)/reports/asap7/uoc2/base/6_final_timing.rpt --drc $(PNR_DIR)/reports/asap7/uoc2/base/5_route_drc.rpt
 
 model:
 	$(MAKE) -C model
@@ -71,4 +72,5 @@ clean:
 
 # a negative slack and unconstrained endpoints that no pending row lists must fail the gate
 ci-gate-bad:
-	python3 scripts/ci_gate.py --pending tests/cases/gate_empty.pending --timing tests/cases/gate_bad.timing; test $$? -eq 1
+	python3 scripts/ci_gate.py --pending tests/cases/gate_empty.pending --timing tests/cases/gate_bad.timing \
+	  --final tests/cases/gate_bad.final --drc tests/cases/gate_bad.drc; test $$? -eq 1
