@@ -74,3 +74,7 @@ clean:
 ci-gate-bad:
 	python3 scripts/ci_gate.py --pending tests/cases/gate_empty.pending --timing tests/cases/gate_bad.timing \
 	  --final tests/cases/gate_bad.final --drc tests/cases/gate_bad.drc; test $$? -eq 1
+
+# the README's picture, drawn from the routed GDS
+picture: $(PNR_DIR)/final.gds
+	$(PYTHON_EXE) scripts/layout_picture.py --gds $(PNR_DIR)/final.gds --out doc/images/routed.png --width 720
