@@ -456,12 +456,16 @@ chains.
 Floorplan
 ---------
 
-The figures in this section are planning estimates. They are recomputed from
-the first synthesis, which has not been run yet.
-
-The core is about 302 um wide (east to west) and 189 um tall, a ratio of 1.6,
-at 62% starting utilization. Bank 0 lies in the southern half and bank 1,
-mirrored, in the northern half.
+The RTL is frozen, and the outline is fixed from the frozen netlist: 10,438
+um2 of cells with scan flops and 25,887 um2 of macros at 62% starting
+utilization and 1.6:1 give a core of 306.288 x 191.430 um (58,633 um2) inside
+a die of 310.608 x 195.750 um (60,801 um2). Bank 0 lies in the southern half
+and bank 1, mirrored, in the northern half. The region widths below are the
+plan's, and the floorplan script derives the placed ones from the core and
+prints them: a west strip of 15.12 um, tag and branch columns of 2 x 33.25 um
+around a compare channel of 16.20 um, three data pairs of 44.24 um with
+channels of 10.80 um, a bus channel of 20 um and an east region of 55.42 um,
+with a spine of 23.43 um between the data halves.
 
 .. list-table::
    :header-rows: 1
@@ -580,18 +584,19 @@ Outline
 ~~~~~~~
 
 The macro area is 12 data macros of 1,404.5 um2, 4 tag macros of 1,556.1 um2
-and 4 branch macros of 702.2 um2, together 25,887 um2. With the estimated
-9,400 um2 of synthesized cells including scan, the area at 62% utilization is
-(25,887 + 9,400) / 0.62 = 56,915 um2, which at 1.6:1 gives 188.6 um by
-301.8 um, rounded to 189 by 302.
+and 4 branch macros of 702.2 um2, together 25,887 um2. The plan estimated
+9,400 um2 of synthesized cells including scan, which at 62% utilization and
+1.6:1 gave 188.6 um by 301.8 um. The frozen netlist (five queue rows) holds
+10,438 um2 of cells when every flop is counted at its scan flop's size, so
+the area is (25,887 + 10,438) / 0.62 = 58,589 um2, and the core is 306.288 um
+by 191.430 um after rounding to the placement grid.
 
-The macro columns use 2 x 46.8 + 2 x 42.0 = 177.6 um of the 189 um height. In
-the data field each half holds one data macro height, so the halves and the
-spine use 2 x 84.0 + 20 = 188 um, leaving 1 um. Across the width the west
-strip, the columns and their channel take 12 + 2 x 33.25 + 12 = 90.5 um, the three data
-pairs 3 x (2 x 16.72 + 10) = 130.3 um, the bus channel 20 um and the east
-region 50 um, 290.8 um of 302. The eastern region was estimated at about 70%
-full, so its width is the first figure to recheck after synthesis.
+The macro columns use 2 x 46.8 + 2 x 42.0 = 177.6 um of the 191.4 um height.
+In the data field each half holds one data macro height, so the halves leave
+191.4 - 2 x 84.0 = 23.4 um for the spine. Across the width the west strip,
+the columns and their channel take 15.12 + 2 x 33.25 + 16.20 = 97.8 um, the
+three data pairs 3 x 44.24 = 132.7 um, the bus channel 20 um and the east
+region 55.4 um, 305.9 um of the 306.3 um width.
 
 Rows and their turnaround
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -40,6 +40,10 @@ LEGAL_ORIENT = {"N", "S", "FN", "FS"}
 # either abut or stand at least this far apart
 MACRO_GAP_UM = 0.072
 
+# the planned size, about 80,000 placed cells
+PLANNED_CELLS = 80000
+CELL_TOLERANCE = 0.15
+
 
 class Report:
     def __init__(self):
@@ -449,6 +453,8 @@ def main():
     count = max(len(placed), 1)
     print(f"INFO cells: {len(placed)} placed without taps, end caps and fill: "
           + ", ".join(f"{kinds[k]} {k}" for k in sorted(kinds, key=kinds.get, reverse=True)))
+    report.check("placed cells", abs(len(placed) - PLANNED_CELLS) <= CELL_TOLERANCE * PLANNED_CELLS,
+                 f"{len(placed)} against about {PLANNED_CELLS} (within {CELL_TOLERANCE:.0%})")
     shares = {flavour: 100.0 * flavours[flavour] / count for flavour in ("SL", "L", "R")}
     report.check("vt mix", shares["SL"] <= SLVT_SHARE,
                  f"SLVT {shares['SL']:.1f}% (limit {SLVT_SHARE:g}%), LVT {shares['L']:.1f}%, RVT {shares['R']:.1f}%")
