@@ -546,6 +546,12 @@ of the workload run.
      -
      - 92
 
+The drop is analysed with the block fed over its supply pins, the M9 straps
+across the whole core, because the chip's grid lands on every strap and its
+bump map is not part of this block. A feed from a few bump points would give
+a larger drop. The first whole sign-off run read 2.98% on VSS and 2.69% on
+VDD, so the margin to the limit is 0.02 points on VSS.
+
 Throughput and latency figures
 ------------------------------
 
