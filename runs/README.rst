@@ -1,10 +1,11 @@
 Runs
 ====
 
-This folder holds the records of the layout runs of uoc2. Each run that
-decided something has a short record of its cause, fix and figures in
-``synthesis.rst``, ``placement.rst`` or ``route.rst``, and every placement
-and route run so far is listed in the table below.
+This folder holds the records of the layout and sign-off runs of uoc2. Each
+run that decided something has a short record of its cause, fix and figures
+in ``synthesis.rst``, ``placement.rst``, ``route.rst`` or ``signoff.rst``,
+and every placement and route run so far is listed in the table below. The
+figures of the last whole sign-off run are in ``signoff.csv``.
 
 Setup slack is read at the slow corner. Hold slack is read at the slow
 corner for placement runs, which have ideal clocks, and at the fast corner

@@ -1,0 +1,113 @@
+Sign-off
+========
+
+The first whole sign-off run (``signoff run signoff/uoc2.toml``) read the
+routed layout of route run C11 (``build/pnr/final.def`` and ``final.gds``),
+the synthesized netlist of the five-row RTL and the committed constraints,
+started at commit d030bfe (RTL unchanged since 747afcf). It took 83
+minutes on this machine, 70 of them in the per-port audits of the timing
+checks. Its figures are in ``signoff.csv``, written with ``--record``. The
+SRAM macros have typical views only, so every timing and power figure that
+involves them is an estimate.
+
+Result
+------
+
+The verdict was SIGNOFF FAIL on one check, ``structure``:
+
+.. code-block:: text
+
+   FAIL  structure    4 of 6 items passed, 88 s
+           fail constant_output: 4 constant outputs not listed under [[allow]] what = "constant_output": s_axi_bresp[0], s_axi_bresp[1], s_axi_rresp[0], s_axi_rresp[1]
+           fail unread_input: 31 unread inputs not listed under [[allow]] what = "unread_input": s_axi_araddr[0], s_axi_araddr[1], s_axi_awaddr[0], s_axi_awaddr[1], s_axi_wdata[10] and 26 more
+
+Both are what the register map specifies: every response is OKAY, the
+registers are word aligned and hold eight bits in byte 0. They are now listed
+under ``[[allow]]`` in ``signoff/uoc2.toml`` with that reason, and a run of
+the check alone on the same layout passed:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 41 s
+           note: constant outputs that are listed: 4
+           note: unread inputs that are listed: 31
+
+Every other check passed or had nothing to judge:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  crossings    2 of 2 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  power        3 of 3 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          20 of 20 items passed
+   PASS  goals        3 of 3 items passed
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, ``func``, SS / TT / FF
+     - +29.0 / +158.3 / +208.8 ps
+   * - hold slack, ``func``, SS / TT / FF
+     - +22.3 / +12.6 / +6.0 ps
+   * - setup slack, ``shift``, SS
+     - +5.43 ns
+   * - hold slack, ``shift``, FF
+     - +6.0 ps
+   * - clock latency (SS), skew, port skew, clock slew (TT)
+     - 380 ps, 49 ps, 22.9 ps, 33.1 ps
+   * - placed cells, cell area, utilization
+     - 88,732, 12,342 um2, 65.7%
+   * - synthesized cells
+     - 66,517
+   * - power at the workload (macros 151.5 mW)
+     - 179.6 mW
+   * - static IR drop, VSS / VDD
+     - 2.98% / 2.69% (20.8 mV)
+   * - router and DRC violations
+     - 0 and 0
+   * - coverage, lines / branches
+     - 99.6% / 99.1%
+   * - mutants caught, all / control
+     - 86.7% / 85.0%
+   * - rename rate ratio, lines per cycle, latency
+     - 2.01, 2.0, 8 cycles
+
+What was not run
+----------------
+
+The B-step has no configuration yet. The port audits of the timing checks
+run one port at a time and dominate the run's time; no setting of the
+project shortens them.
