@@ -123,7 +123,12 @@ end cells. Without taps that is about 2,440 placed cells per row and about
 comes nearest 80,000 (about 80,200). The inverters come from cells that the
 platform bars, and if the scan step stops adding them, 9 rows come nearest
 (about 80,600). The first placement of this netlist decides between the two.
-``uoc2_pkg.sv`` still holds 12.
+
+The first placement settled it: the scan step adds no inverters once it
+swaps to the scan twins of the synthesized flops, but setup repair and the
+spare cells still bring twelve rows to 98,032 placed cells. ``QUEUE_ROWS``
+was therefore set to 5 (commit 747afcf). That netlist holds 66,237 cells
+and placed as 79,979 cells in placement run 11 (``placement.rst``).
 
 Checks
 ------
