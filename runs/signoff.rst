@@ -105,6 +105,17 @@ Figures
    * - rename rate ratio, lines per cycle, latency
      - 2.01, 2.0, 8 cycles
 
+Second run
+----------
+
+A second whole run started at commit 781e19a, with the ``[[allow]]`` entries
+in place, on the same layout. It passed the 23 checks that it finished
+(lock, placement, size, structure, grid, design, bench, macros, coverage,
+crossings, equiv, rtl, mutants, parasitics, electrical, corners, slack, lvs,
+gatesim, power, routing, drc and ir) and was stopped with the session while
+the per-port audits of ``sdc``, ``constrained``, ``exceptions`` and
+``clocks`` were still running, so it gave no verdict.
+
 What was not run
 ----------------
 
