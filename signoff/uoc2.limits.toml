@@ -87,3 +87,15 @@ min = 2.0
 [[goal]]
 figure = "bench_lookup_to_rename_cycles"
 max = 8
+
+# outline, fixed at RTL freeze: 62% starting utilization, core 1.6 times as wide as tall
+[[goal]]
+figure = "die_area_um2"
+min = 60700
+max = 60900
+
+[[goal]]
+figure = "core_aspect_ratio"
+value = "core_width_um / core_height_um"
+min = 1.595
+max = 1.605
