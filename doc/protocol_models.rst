@@ -185,18 +185,21 @@ stream's lookups at T in acceptance order by construction.
 Results
 -------
 
-The runs below were made with rumur 2025.02.02 and gcc 12.4 on four
-threads of a shared machine, and every run ended with "No error found". The
-whole of ``make -C model``, translation and compilation included, took
-7 minutes.
+The runs below were made with rumur 2025.02.02 and gcc 12.4 with the fill
+clearing only chains of valid heads, on three threads of a shared machine
+(``make model THREADS=3``), and every run ended with "No error found". The
+whole of ``make -C model``, translation and compilation included, took about
+9 minutes. The earlier rule, which also cleared chains of invalid heads, gave
+the same counts for the message runs and 1,175,902 states for the pipeline
+run.
 
 =====================  ============  =============  ========
 run                    states        rules fired    time (s)
 =====================  ============  =============  ========
-messages               3,039,146     10,113,076     84
-messages (registers)   910,658       3,593,004      27
-messages (queue)       1,935,022     7,092,848      87
-pipeline               1,175,902     7,431,082      173
+messages               3,039,146     10,113,076     102
+messages (registers)   910,658       3,593,004      38
+messages (queue)       1,935,022     7,092,848      119
+pipeline               1,168,418     7,402,850      214
 =====================  ============  =============  ========
 
 Findings
@@ -209,10 +212,16 @@ cleared way 1, a fill for block 0 chose ways 0 and 1 as victims, wrote them
 and set their valid bits. The walk then cleared way 1, from the row it had
 read, and left block 0 with its head valid and its second line invalid. The
 state is harmless only because a hit needs every line of the block valid,
-and because a fill clears every chain in its row that contains a victim,
-whether that chain's head is valid or not. The specification must state
-both. In the cycle-accurate model the same race needs the valid-bit set and
-the walk's clear in one cycle, where the clear wins.
+and because a fill clears every chain of a valid head in its row that
+contains a victim. The specification must state both. In the cycle-accurate
+model the same race needs the valid-bit set and the walk's clear in one
+cycle, where the clear wins.
+
+The models first cleared the chains of invalid heads as well, which the
+design does not do. With the design's rule, valid heads only, all four runs
+again ended with "No error found", so no counterexample was found and no
+bench test was added. The three message runs explored the same number of
+states as with the earlier rule, and the pipeline model 7,484 fewer.
 
 The one-cycle wait between the victims' clear and the first data write is
 implied by the tag port. The fill's tag read takes the port in the cycle
@@ -252,9 +261,9 @@ state.
    ends the commit, which writes nothing more. The buffer is then released
    as after a commit.
 #. A hit needs the head and every line of its chain valid.
-#. At its tag read the fill clears every chain in the row that contains a
-   chosen way, whatever the head's valid bit, and every valid copy of its own
-   tag whose line count differs.
+#. At its tag read the fill clears every chain of a valid head in the row
+   that contains a chosen way, and every valid copy of its own tag whose
+   line count differs.
 #. A fill reuses the ways of a valid copy of its own tag when the line
    counts are equal. Otherwise it may choose any enabled ways. A held way
    only delays the first data write, which waits until neither T hold nor D

@@ -362,7 +362,8 @@ end;
 
 -- a walk clears ways from the row it read, so a fill that reuses one of them
 -- in between can be left with part of its block valid. Such a block never
--- hits, and the next fill that takes one of its ways clears the rest.
+-- hits. Lines left valid behind an invalid head are cleared only when a fill
+-- takes them as victims.
 function complete(h: way_t): boolean;
 begin
   return valid[h] & tag[h].head & chain_valid(h);
@@ -542,9 +543,9 @@ ruleset w0: way_t; w1: way_t do
       end
   ==>
   begin
-    -- every block that owns a victim, and a stored copy of this block, is cleared
+    -- every valid block that owns a victim, and a stored copy of this block, is cleared
     for h: way_t do
-      if tag[h].head & (in_chain(h, w0) | in_chain(h, w1) | (valid[h] & tag[h].blk = fill.blk)) then
+      if tag[h].head & valid[h] & (in_chain(h, w0) | in_chain(h, w1) | tag[h].blk = fill.blk) then
         clear_chain(h);
       end;
     end;

@@ -487,10 +487,10 @@ ruleset lk_in: 0..2; grant: boolean; ev_in: 0..2; ev_gap: boolean; cw_in: 0..2; 
     case F_CHOSEN:
       assert tag_out_for = P_FILL "tag row on the macro outputs is not the fill's";
       for g: way_t do
-        if tag_out[g].head
+        if tag_out[g].head & valid[g]
            & (in_chain(tag_out, g, fill_way[0])
               | (fill_count = 2 & in_chain(tag_out, g, fill_way[1]))
-              | (valid[g] & tag_out[g].blk = fill_blk)) then
+              | tag_out[g].blk = fill_blk) then
           clr[g] := true;
           if !tag_out[g].last then clr[tag_out[g].next] := true; end;
         end;

@@ -10,7 +10,7 @@ period=0.95238
 mkdir -p "$out"
 python3 tests/cases/gen_cases.py > "$out/gen.log" || exit 1
 
-files="rtl/uoc2_pkg.sv $(ls rtl/*.sv | grep -v uoc2_pkg.sv) rtl/macros/*.sv tb/cells/icg_model.sv tb/uoc2_tb.sv"
+files="rtl/uoc2_pkg.sv $(ls rtl/*.sv | grep -v uoc2_pkg.sv) rtl/macros/*.sv tb/cells/icg_model.sv tb/uoc2_tb.sv tb/uoc2_bounds.sv"
 verilator --binary --timing -j 4 ${VERILATOR_EXTRA:-} -Wno-fatal -Wno-lint -Wno-style --top-module uoc2_tb \
   -Mdir "$out/obj" -o uoc2_tb $files > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
 

@@ -56,6 +56,9 @@ module uoc2_tb;
   localparam int MEAS_RESP = 5;
   localparam int RESP_CYCLES = 3;
 
+  // lines per cycle of the mixed burst, both pipes reading every cycle
+  localparam real MIXED_LINES = 2.0;
+
   // snp_ready high again at the latest this many cycles after the handshake
   localparam int WALK_CYCLES = 140;
 
@@ -1490,6 +1493,11 @@ module uoc2_tb;
     if (burst_first >= 0 && test_name != "workload") begin
       $display("INFO lines per cycle in the measured burst: %0d lines over %0d cycles", burst_lines,
                burst_last - burst_first + 1);
+    end
+    if (test_name == "mixed") begin
+      lines = (burst_first >= 0) ? real'(burst_lines) / real'(burst_last - burst_first + 1) : 0.0;
+      $display("FIGURE mixed_lines_per_cycle %0.4f", lines);
+      if (lines < MIXED_LINES) fail($sformatf("mixed burst gave %0.4f lines per cycle, at least %0.1f", lines, MIXED_LINES));
     end
     if (test_name != "workload") return;
     $display("FIGURE queue_rows %0d", QUEUE_ROWS);

@@ -1,4 +1,4 @@
-.PHONY: xcheck xcheck-bad scan-shift scan-shift-bad
+.PHONY: xcheck xcheck-bad scan-shift scan-shift-bad bounds-bad
 
 XCHECK_FAULT := tests/faults/miss_wait_reset.patch
 
@@ -16,3 +16,7 @@ scan-shift:
 
 scan-shift-bad:
 	bash tools/scan_shift.sh --cut auto; test $$? -eq 1
+
+# every three-entry array read at index 3 by a fault patch must fail the bench
+bounds-bad:
+	bash tb/bounds_bad.sh

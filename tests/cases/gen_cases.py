@@ -30,6 +30,7 @@ QUEUE_ROWS = queue_rows()
 MEAS_BOUND = 4
 MEAS_RESP = 5
 ROW_WAIT_BOUND = 64
+FOLLOW_BOUND = 7
 COUNTERS = (REG_HIT0, REG_MISS0, REG_HIT1, REG_MISS1, REG_FILL)
 
 
@@ -383,11 +384,30 @@ def case_mixed():
     p = case.phase("fill for the block length mix")
     fill_all(p, two + one)
     p = case.phase("two-line blocks on stream 0, one-line blocks on stream 1")
-    lookups(p, "l0", two[:3], meas=2)
-    lookups(p, "l1", one[:6], meas=2)
+    lookups(p, "l0", two[:3])
+    lookups(p, "l1", one[:6])
     p = case.phase("block length mix, sustained")
     lookups(p, "l0", two * 3)
     lookups(p, "l1", one * 4)
+
+    # stream 0's one-line block in pipe 1 is read beside its two-line block in pipe 0
+    lead = case.block(0, 56, [6, 6], plain=True)
+    after = case.block(1, 56, [6], plain=True)
+    other = case.block(1, 57, [6], plain=True)
+
+    # the older block waits in pipe 1's T hold, so both blocks of stream 0 reach D together
+    ahead = case.block(1, 58, [2, 2], plain=True)
+    older = case.block(1, 59, [2], plain=True)
+    younger = case.block(0, 58, [2], plain=True)
+
+    p = case.phase("fill for the mixed burst")
+    fill_all(p, [lead, after, other, ahead, older, younger])
+    p = case.phase("mixed burst into the empty queue")
+    lookups(p, "l0", [lead, after], meas=2)
+    lookups(p, "l1", [other], meas=2)
+    p = case.phase("second block of a stream granted with its first")
+    lookups(p, "l0", [ahead, older])
+    p.add("l0", "lk", younger.ident, MEAS_BOUND, FOLLOW_BOUND)
     return case
 
 
