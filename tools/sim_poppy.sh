@@ -14,6 +14,7 @@ list="$out/files.f"
   ls rtl/macros/*.sv
   echo tb/cells/icg_model.sv
   echo tb/uoc2_tb.sv
+  echo tb/uoc2_bounds.sv
 } > "$list"
 
 runs="workload mixed miss fillbuf evict snoop waydis reset regs stall random_1 random_2"
