@@ -2,8 +2,21 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# group contents, repeated to the group size
-set kinds {SDFHx1 NAND2x1 NOR2x1 INVx2 AOI22x1 SDFHx1 OAI22x1 NAND3x1 AOI21x1 BUFx4f OAI21x1 XOR2x1}
+# group contents
+# Comparators and muxes are the usual metal fixes, so every group holds three
+# XOR2, and AOI22 and OAI22 that make a mux with both polarities of a select.
+set kinds {
+  SDFHx1 SDFHx1 SDFHx1
+  XOR2x1 XOR2x1 XOR2x1
+  AOI22x1 AOI22x1 AOI22x1
+  OAI22x1 OAI22x1
+  NOR2x1 NOR2x1
+  NAND2x1 NAND2x1
+  NAND3x1 NAND3x1
+  NOR3x1 NOR3x1
+  AOI21x1 AOI21x1
+  OAI21x1 INVx2 BUFx4f
+}
 set flavor _ASAP7_75t_L
 
 set cells 0
@@ -33,9 +46,9 @@ for {set i 0} {$i < $columns} {incr i} {
   }
 }
 
-# extra groups at the write switch, the A-stage arbitration and the AXI4-Lite
-# registers, found from their cells; the floorplan regions stand in where the
-# netlist keeps no such names
+# extra groups at the write switch, the A-stage arbitration, the pipes' T hold
+# and D registers, the snoop unit and the AXI4-Lite registers, found from their
+# cells; the floorplan regions stand in where the netlist keeps no such names
 proc centroid {block pattern fallback} {
   set sum_x 0.0
   set sum_y 0.0
@@ -58,6 +71,8 @@ set core_y2 [$core yMax]
 set focus [list \
   [centroid $block {u_queue*} [list [expr {$core_x2 - 0.1 * $core_w}] [expr {$core_y + 0.5 * $core_h}]]] \
   [centroid $block {u_lookup_in*} [list [expr {$core_x + 0.2 * $core_w}] [expr {$core_y + 0.5 * $core_h}]]] \
+  [centroid $block {g_bank*.u_pipe.[td]*_block*} [list [expr {$core_x + 0.3 * $core_w}] [expr {$core_y + 0.5 * $core_h}]]] \
+  [centroid $block {u_snoop*} [list [expr {$core_x + 0.25 * $core_w}] [expr {$core_y + 0.55 * $core_h}]]] \
   [centroid $block {u_regs*} [list [expr {$core_x2 - 0.08 * $core_w}] [expr {$core_y + 0.1 * $core_h}]]] \
 ]
 foreach point $focus {
@@ -65,8 +80,7 @@ foreach point $focus {
   lappend anchors [list [expr {$x - 3.0 * $dbu}] $y] [list [expr {$x + 3.0 * $dbu}] $y]
 }
 
-set spares [expr {int(ceil(0.02 * $cells))}]
-set per_group [expr {int(ceil(double($spares) / [llength $anchors]))}]
+set per_group [llength $kinds]
 
 # free sites by row
 # Macros, fixed cells and hard or partial blockages are taken. The soft
@@ -152,7 +166,7 @@ foreach anchor $anchors {
   $tie setDoNotTouch 1
   place_spare $tie $anchor_x $anchor_y
   for {set k 0} {$k < $per_group} {incr k} {
-    set kind [lindex $kinds [expr {$k % [llength $kinds]}]]
+    set kind [lindex $kinds $k]
     set inst [odb::dbInst_create $block [$db findMaster $kind$flavor] spare_${group}_$k]
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} && [$iterm isInputSignal]} {

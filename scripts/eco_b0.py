@@ -1,0 +1,158 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_plan import EcoPlan, Signal, free_spares  # noqa: E402
+
+parser = argparse.ArgumentParser(description="plan the B0 changes on the spare cells of the routed A0 netlist")
+parser.add_argument("--netlist", required=True)
+parser.add_argument("--def", dest="def_path", required=True)
+parser.add_argument("--libs", required=True)
+parser.add_argument("--tcl", required=True, help="edits for the layout database")
+parser.add_argument("--verilog", help="the netlist with the edits, for the equivalence check")
+parser.add_argument("--report", required=True)
+parser.add_argument("--only", choices=["priority", "status"], help="one change alone")
+args = parser.parse_args()
+
+plan = EcoPlan(args.netlist, args.def_path, args.libs, "eco_b0")
+reg = plan.register_out
+
+
+def flop_name(base, index):
+    return re.escape(f"{base}[{index}]") + r"\$\w+"
+
+
+# bank conflicts alternate
+if args.only != "status":
+    valid0 = reg(flop_name("u_lookup_in.head_valid", 0))
+    valid1 = reg(flop_name("u_lookup_in.head_valid", 1))
+    bank0 = reg(flop_name("u_lookup_in.head_addr", 5))
+    bank1 = reg(flop_name("u_lookup_in.head_addr", 53))
+    seq0 = flop_name("u_lookup_in.seq", 0)
+    seq1 = flop_name("u_lookup_in.seq", 3)
+    reset = reg(re.escape("u_reset.rst") + r"\$\w+")
+
+    prio, prio_flop = plan.flop("prio")
+    differ = plan.gate("XOR2x1", "bank_differ", A=~bank0, B=~bank1)
+    same1 = plan.gate("NOR2x1", "stream1_same_bank", A=~valid1, B=differ)
+    arbitrated = plan.gate("AOI21x1", "valid0_arbitrated", A1=prio, A2=same1, B=~valid0)
+    arbitrated_n = plan.gate("INVx2", "valid0_arbitrated_n", A=arbitrated)
+
+    # a pop toggles bit 0 of its stream's sequence number
+    still0 = plan.gate("XOR2x1", "no_pop0", A=plan.register_in(seq0), B=~reg(seq0))
+    still1 = plan.gate("XOR2x1", "no_pop1", A=plan.register_in(seq1), B=~reg(seq1))
+    popped = plan.gate("NAND2x1", "popped", A=still0, B=still1)
+    hold_n = plan.gate("NAND3x1", "toggle_n", A=valid0, B=same1, C=popped)
+    toggle = plan.gate("INVx2", "toggle", A=hold_n)
+    following = plan.gate("XOR2x1", "prio_next", A=prio, B=toggle)
+    prio_flop.inputs["D"] = plan.gate("NAND2x1", "prio_next_n", A=~reset, B=following)
+
+    # the arbitration reads the gated valid, occupancy the register itself
+    valid0_register = plan.register(flop_name("u_lookup_in.head_valid", 0))
+    bank0_register = plan.register(flop_name("u_lookup_in.head_addr", 5))
+    allowed = {plan.netlist.pins[valid0_register]["QN"], plan.netlist.pins[bank0_register]["QN"]}
+    moved = 0
+    for name, pin, inverted in plan.functional_loads(valid0):
+        outputs = [net for output, net in plan.netlist.pins[name].items()
+                   if output in plan.netlist.functions.get(plan.netlist.cells[name], {})]
+        support = plan.netlist.support(outputs[0], limit=4) if outputs else None
+        if support is not None and support <= allowed:
+            plan.move(name, pin, arbitrated_n if inverted else arbitrated)
+            moved += 1
+    if moved == 0:
+        raise SystemExit("eco: no arbitration gate reads head_valid[0]")
+
+# snoop clears a held block
+# A snoop clears whole blocks, so a held block loses a line exactly when its
+# first line, whose way is way[0] of the block register, is cleared.
+if args.only != "priority":
+    block_fields = {"head_way": 36, "fb": 47, "set": 48}
+    uses = []
+    for bank in (0, 1):
+        for stage in ("th", "d"):
+            pipe = f"g_bank[{bank}].u_pipe"
+            valid = reg(re.escape(f"{pipe}.{stage}_valid") + r"\$\w+")
+            fill_block = reg(flop_name(f"{pipe}.{stage}_block", block_fields["fb"]))
+            held = plan.gate("NOR2x1", f"held_{bank}{stage}", A=~valid, B=fill_block)
+
+            differs = []
+            for bit in range(6):
+                hold_set = reg(flop_name(f"{pipe}.{stage}_block", block_fields["set"] + bit))
+                row_set = reg(flop_name("u_snoop.row_set", 6 * bank + bit))
+                differs.append(plan.gate("XOR2x1", f"set_differ_{bank}{stage}{bit}", A=~hold_set, B=~row_set))
+            low = plan.gate("NOR3x1", f"set_same_low_{bank}{stage}", A=differs[0], B=differs[1], C=differs[2])
+            high = plan.gate("NOR3x1", f"set_same_high_{bank}{stage}", A=differs[3], B=differs[4], C=differs[5])
+
+            # clear mask at the head way, as registered for the clear
+            way = [reg(flop_name(f"{pipe}.{stage}_block", block_fields["head_way"] + bit)) for bit in range(3)]
+            clear = [plan.register_in(flop_name("u_snoop.ls_s_clr_mask", 32 * bank + w)) for w in range(8)]
+            pairs = []
+            for pair in range(4):
+                pairs.append(plan.gate("AOI22x1", f"clear_pair_n_{bank}{stage}{pair}",
+                                       A1=clear[2 * pair], A2=~way[0], B1=clear[2 * pair + 1], B2=way[0]))
+            quads = []
+            for quad in range(2):
+                quads.append(plan.gate("OAI22x1", f"clear_quad_{bank}{stage}{quad}",
+                                       A1=pairs[2 * quad], A2=way[1], B1=pairs[2 * quad + 1], B2=~way[1]))
+            cleared_n = plan.gate("AOI22x1", f"head_cleared_n_{bank}{stage}", A1=quads[0], A2=~way[2], B1=quads[1], B2=way[2])
+
+            match_n = plan.gate("NAND3x1", f"held_same_set_n_{bank}{stage}", A=low, B=high, C=held)
+            uses.append(plan.gate("NOR2x1", f"in_use_{bank}{stage}", A=match_n, B=cleared_n))
+
+    none_low = plan.gate("NOR2x1", "in_use_none_0", A=uses[0], B=uses[1])
+    none_high = plan.gate("NOR2x1", "in_use_none_1", A=uses[2], B=uses[3])
+    in_use = plan.gate("NAND2x1", "snoop_in_use_event", A=none_low, B=none_high)
+
+    # write 1 to clear at word address 3
+    def upper_zero(base):
+        """a net that is 1 when address bits 9 to 2 are all 0, found by function"""
+        leaves = [plan.netlist.pins[plan.register(flop_name(base, bit))]["QN"] for bit in range(2, 10)]
+        signal = plan.find_function(leaves, all)
+        if signal is not None:
+            return signal
+        name = base.split(".")[-1]
+        bits = [reg(flop_name(base, bit)) for bit in range(2, 10)]
+        low = plan.gate("NAND3x1", f"{name}_some_low", A=~bits[0], B=~bits[1], C=~bits[2])
+        middle = plan.gate("NAND3x1", f"{name}_some_middle", A=~bits[3], B=~bits[4], C=~bits[5])
+        high = plan.gate("NAND2x1", f"{name}_some_high", A=~bits[6], B=~bits[7])
+        return plan.gate("NOR3x1", f"{name}_upper_zero", A=low, B=middle, C=high)
+
+    write_upper = upper_zero("u_regs.aw_addr_q")
+    write_low = plan.gate("NOR2x1", "write_word3", A=~reg(flop_name("u_regs.aw_addr_q", 1)),
+                          B=~reg(flop_name("u_regs.aw_addr_q", 0)))
+    write_fire = plan.gate("NOR3x1", "write_fire", A=~reg(re.escape("u_regs.aw_full") + r"\$\w+"),
+                           B=~reg(re.escape("u_regs.w_full") + r"\$\w+"),
+                           C=reg(re.escape("u_regs.s_axi_bvalid") + r"\$\w+"))
+    hit_n = plan.gate("NAND3x1", "status_write_n", A=write_fire, B=write_upper, C=write_low)
+    hit = plan.gate("NOR3x1", "status_clear_hit", A=hit_n, B=~reg(re.escape("u_regs.w_strb_q") + r"\$\w+"),
+                    C=~reg(flop_name("u_regs.w_data_q", 0)))
+    seen, seen_flop = plan.flop("status_clear_seen")
+    seen_flop.inputs["D"] = hit
+    clear_n = plan.gate("NAND2x1", "status_clear_n", A=hit, B=seen)
+
+    status_n, status_flop = plan.flop("snoop_in_use")
+    status = plan.gate("INVx2", "snoop_in_use", A=status_n)
+    kept_n = plan.gate("AOI21x1", "status_kept_n", A1=status, A2=clear_n, B=in_use)
+    counter_clear = reg(flop_name("u_regs.rst_delay", 1))
+    status_flop.inputs["D"] = plan.gate("NOR2x1", "status_next", A=kept_n, B=counter_clear)
+
+    # read data bit 0 at word address 3
+    read_upper = upper_zero("u_regs.ar_addr_q")
+    read_low = plan.gate("NOR2x1", "read_word3", A=~reg(flop_name("u_regs.ar_addr_q", 1)),
+                         B=~reg(flop_name("u_regs.ar_addr_q", 0)))
+    read_full = reg(re.escape("u_regs.ar_full") + r"\$\w+")
+    select_n = plan.gate("NAND3x1", "status_read_n", A=read_full, B=read_upper, C=read_low)
+    shown = plan.gate("NOR2x1", "status_shown", A=select_n, B=status_n)
+    rdata = plan.register(flop_name("u_regs.s_axi_rdata", 0))
+    before = Signal(plan.netlist.pins[rdata]["D"])
+    merged_n = plan.gate("NOR2x1", "rdata0_next_n", A=before, B=shown)
+    plan.move(rdata, "D", plan.gate("INVx2", "rdata0_next", A=merged_n))
+
+plan.assign(free_spares(plan))
+plan.write_tcl(args.tcl)
+if args.verilog:
+    plan.write_verilog(args.verilog)
+plan.write_report(args.report)
