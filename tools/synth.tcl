@@ -47,9 +47,13 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 # design
 # The sources are copied first, so that the netlist and its equivalence check
 # rest on the same text while the RTL is being edited.
+set rtl_dir $repo/rtl
+if {[llength $argv] > 1} {
+    set rtl_dir [file normalize [lindex $argv 1]]
+}
 file delete -force $out/rtl
 file mkdir $out/rtl
-foreach file [glob $repo/rtl/*.sv] {
+foreach file [glob $rtl_dir/*.sv] {
     file copy $file $out/rtl
 }
 set sources [list $out/rtl/uoc2_pkg.sv]

@@ -58,6 +58,8 @@ def main():
     parser.add_argument("--rtl", type=Path, default=build / "synth" / "rtl", help="the sources that synthesis read")
     parser.add_argument("--work", type=Path, default=build / "eqcheck")
     parser.add_argument("--wall", type=int, default=3600, help="seconds for the proof")
+    parser.add_argument("--golden-netlist", type=Path,
+                        help="prove against this synthesized netlist of the same RTL instead of the RTL itself")
     args = parser.parse_args()
 
     # eqcheck refuses paths through a symbolic link and inputs in its own folder
@@ -82,6 +84,10 @@ def main():
         print("prove.py: the reference could not be written", file=sys.stderr)
         return 5
 
+    if args.golden_netlist:
+        golden = without_scan_outputs(args.golden_netlist.resolve().read_text())
+        (inputs / "ref.v").write_text(golden)
+
     findings = {line.split()[0] for line in (inputs / "ref.findings").read_text().splitlines() if line.strip()}
     golden_x = "dont_care" if findings & LOOSE_FINDINGS else "free"
     hints = (inputs / "hints" / "hints.lec").read_text().splitlines()
@@ -92,6 +98,8 @@ def main():
     job = job.replace("@GOLDEN_X@", golden_x)
     job = job.replace("@NEEDED@\n", "".join(f"{key}\n" for key in needed))
     job = job.replace("@WALL@", str(args.wall))
+    if args.golden_netlist:
+        job = job.replace("hints: ['in/hints']\n", "")
     (work / "job.yaml").write_text(job)
 
     print(f"prove.py: golden_x {golden_x} (findings: {', '.join(sorted(findings)) or 'none'})")
