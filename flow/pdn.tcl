@@ -7,12 +7,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # core grid
 # M8 and M9 carry the supply, fed from above. M5 to M7 straps only bring it
 # down to the rails and the macros, at a pitch that leaves most tracks free.
+# M7 runs at the pitch of M6 and M8. At 21.6 um the macro current crossed up
+# to 10 um of the thin M6 straps to reach M7, which doubled the drop across
+# the block.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 21.6 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
 
