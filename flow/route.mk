@@ -25,7 +25,7 @@ ROUTE_SETTINGS = $(PNR_CTS_TREE_ARGS) $(PNR_CTS_KEEP_ARGS) $(ROUTE_DONT_USE)
 $(eval $(call pnr-stamp,cts,$(ROUTE_CONFIG) $(PNR_CONFIG) $(PNR_SDC) \
   $(addprefix $(UOC2_ROOT)/flow/,cts.tcl post_cts.tcl scan_order.tcl route_report.tcl),$(ROUTE_SETTINGS)))
 $(eval $(call pnr-stamp,grt,$(addprefix $(UOC2_ROOT)/flow/,route_layers.tcl route_grt.tcl)))
-$(eval $(call pnr-stamp,route,$(UOC2_ROOT)/flow/route_drt.tcl))
+$(eval $(call pnr-stamp,route,$(addprefix $(UOC2_ROOT)/flow/,route_drt.tcl route_repair.tcl)))
 $(eval $(call pnr-stamp,final,$(addprefix $(UOC2_ROOT)/flow/,final.tcl final_report.tcl)))
 
 $(PNR_DIR)/4_cts.def: $(PNR_DIR)/3_place.def $(PNR_STAMPS)/cts

@@ -1,3 +1,5 @@
+source $::env(UOC2_FLOW_DIR)/route_repair.tcl
+
 set markers 0
 if {[file exists $::env(REPORTS_DIR)/5_route_drc.rpt]} {
   set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
