@@ -3,7 +3,8 @@ Runs
 
 This folder holds the records of the layout and sign-off runs of uoc2. Each
 run that decided something has a short record of its cause, fix and figures
-in ``synthesis.rst``, ``placement.rst``, ``route.rst`` or ``signoff.rst``,
+in ``synthesis.rst``, ``placement.rst``, ``route.rst``, ``hold.rst``,
+``power.rst`` or ``signoff.rst``,
 and every placement and route run so far is listed in the table below. The
 figures of the last whole sign-off run are in ``signoff.csv``.
 
@@ -18,7 +19,11 @@ that was not recorded.
 
 Placement runs 0 to 9 placed the twelve-row netlist, and runs 11 to 13 the
 five-row netlist. Route passes A and B routed placements of the twelve-row
-netlist, and pass C those of runs 12 (C1 to C5) and 13 (C6 onwards).
+netlist, and pass C those of runs 12 (C1 to C5) and 13 (C6 onwards). Runs
+H1 to H3 took the placement of run 13 through the tree and global routing
+to study the hold buffers (``hold.rst``). Runs IR0 to IR3 placed and routed
+the five-row netlist again on 4 threads with changed power grids
+(``power.rst``).
 
 =======  ==========  ========  =========  ========  ========  ===  ==========  ======
 run      stage       WNS (ps)  TNS (ps)   hold      overflow  DRC  area (um2)  cells
@@ -57,10 +62,21 @@ C8       5_1_grt     +16.7     0          +10.2     1         --   12,560      9
 C9       6_final     +2.8      0          +8.5      0         0    12,395      90,090
 C10      6_final     +5.5      0          +10.1     0         0    12,385      89,701
 C11      6_final     +15.9     0          +7.0      0         0    12,342      88,732
+H1       5_1_grt     +15.7     0          +10.2     1         --   12,412      89,465
+H2       5_1_grt     +18.8     0          +10.3     2         --   12,347      88,590
+H3       5_1_grt     +13.2     0          +10.5     1         --   12,470      91,054
+IR0      5_1_grt     +0.4      0          +9.9      1         --   12,407      89,899
+IR1      5_1_grt     --        --         --        1         --   --          --
+IR2      6_final     +10.4     0          +8.7      0         0    12,523      91,729
+IR3      6_final     +14.4     0          +9.0      0         0    12,517      91,428
 =======  ==========  ========  =========  ========  ========  ===  ==========  ======
 
 A-grt1 stopped in pin access, and the timing of A-grt2 was unusable (see
 ``route.rst``). C1 to C5, C7 and C8 stopped at the overflow check of the
 global route stage. The layouts of C6 to C10 have branched scan chains, and
-C10 failed sign-off's electrical check (see ``route.rst``). The DRC count is that of the router after detailed
+C10 failed sign-off's electrical check (see ``route.rst``). H1 to H3
+stopped at the same overflow check (see ``hold.rst``), and so did IR0 and
+IR1. IR2 was set aside because its tree stage read scripts that were being
+edited, and IR3 failed sign-off's electrical check on the slew of 8 pins
+(see ``power.rst``). The DRC count is that of the router after detailed
 routing.
