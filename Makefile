@@ -10,9 +10,13 @@ MACRO_MODELS := $(wildcard rtl/macros/*.sv)
 -include tools/tools.mk
 -include tools/pnr.mk
 -include tools/route_tools.mk
+-include tools/views.mk
 -include flow/flow.mk
 -include flow/route.mk
+-include flow/views.mk
+-include flow/xor.mk
 include tests/checks.mk
+-include eco/eco.mk
 
 .PHONY: all lint test synth place route equiv equiv-final signoff signoff-ci early model ci ci-gate ci-gate-bad clean
 
@@ -53,9 +57,14 @@ early: $(PNR_DIR)/3_place.def
 	signoff run signoff/uoc2.toml --early $(PNR_DIR)/3_place.def --out $(BUILD)/signoff/early
 
 # the whole sign-off: the command on the routed layout, then the project's own checks
+SIGNOFF_ARGS ?=
+
+# the own checks run even when the command fails, and either failure fails the target
 signoff: route
-	signoff run signoff/uoc2.toml --out $(BUILD)/signoff/uoc2
-	$(MAKE) check-floorplan xcheck scan-shift pnr-clock-report equiv-final
+	status=0; \
+	signoff run signoff/uoc2.toml --out $(BUILD)/signoff/uoc2 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) check-floorplan xcheck scan-shift pnr-clock-report equiv-final || status=1; \
+	exit $$status
 
 ci-gate: $(PNR_DIR)/3_place.timing $(PNR_DIR)/final.def
 	python3 scripts/ci_gate.py --pending signoff/pending --timing $(PNR_DIR)/3_place.timing \
