@@ -11,7 +11,9 @@ minor function, and none when no fault remains.
 The last column names the testbench run or flow run that covers each finding
 and its result. The testbench runs are those of ``design.json`` (``+test=NAME``);
 each passed in sign-off's bench check at the commit that set the queue to five
-rows. The B-step runs have not been made.
+rows. The B0 rows name runs of the B0 testbench on the patched RTL copy, which
+sign-off's bench check also ran. The B-step layout, its equivalence and its
+sign-off have not been made.
 
 Review of the specification
 ---------------------------
@@ -65,7 +67,8 @@ Review of the specification
      - Rows are reserved in each stream's order and read in row order, so the
        pipes never wait for each other. Branch records leave per pipe with
        stream and tag.
-     - test=mixed (order), passed; the line rate is printed, no limit is set
+     - test=mixed (order, and the mixed burst at 2.0 lines per cycle
+       against its bound of 2.0), passed
    * - R6
      - A block evicted twice was stored twice in one set. Both heads matched
        and the combined hit way pointed at other blocks' lines.
@@ -114,7 +117,18 @@ Review of the specification
      - low
      - Stream 1 waits as long as stream 0 keeps the bank in A0. B0
        alternates.
-     - test=mixed (conflicts every cycle, A0), passed; B0 not run
+     - test=mixed (conflicts every cycle, A0), passed
+   * - R12 (B0)
+     - Stream 1 waited as long as stream 0 kept the bank, and a priority that
+       also toggled in stalled cycles let a stall pattern in step with the
+       conflicts give every accepted conflict to one stream.
+     - low
+     - The conflict priority is inverted after every conflict cycle in which
+       the bank takes a lookup, and only then. The B0 testbench checks the
+       stream served in every conflict of every run, and bounds the response
+       time of each lookup in the conflict phases.
+     - B0 test=mixed (conflicts in every cycle and every other cycle, with
+       and without rename stalls), passed; the same runs fail on A0
    * - R13
      - A lookup held before its result was registered was compared with the
        row of a later snoop or fill read of another set and gave a false
@@ -162,6 +176,15 @@ Review of the specification
      - A0 registers the AXI4-Lite inputs on ``aclk``, and spare groups are
        placed near the AXI4-Lite registers.
      - B-step sign-off run, not made
+   * - R18 (B0)
+     - The clear, taken from the registered AXI4-Lite write in one core
+       cycle, could meet a snoop's set in the same cycle.
+     - low
+     - The set wins, and the clear acts only in the first core cycle of the
+       ``aclk`` cycle in which the write takes effect.
+     - B0 test=regs (clears before, on and after the set, each checked
+       against the set and clear cycles found at the ports), passed; fails
+       on A0 and on a copy in which the clear wins
    * - R19
      - Tag macros over branch macros in each half, plus a 20 um spine, needed
        197.6 um of a 188.6 um core.
@@ -241,3 +264,73 @@ Review of the specification
        of the next slot. The
        decoder and rename ports use the same format.
      - test=miss (decoder, fill-buffer and store paths give one format), passed
+
+Checks after the RTL freeze
+---------------------------
+
+These checks were added to the testbench and the models on the frozen A0
+RTL. The bench runs were made in Verilator through ``tb/run_bench.sh``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - check
+     - how it is made
+     - covered by
+   * - No three-entry array is read at index 3: the D-stage way and kind
+       arrays (``d_line``), the fill-buffer lines and branch records at R
+       (``r_pos``) and the buffered lines, records and ways of a commit
+       (``data_index``).
+     - Checkers bound into ``uoc2_pipe`` and ``uoc2_fill``
+       (``tb/uoc2_bounds.sv``), compiled with every run of ``make test`` and
+       of the simulator script. Each fails once on its own fault patch
+       (``make bounds-bad``).
+     - all twelve runs, passed; the three fault patches were caught
+   * - A stream's second block in pipe 0 is granted in the cycle of its
+       older block in pipe 1 (mutant 22 of the mutants check,
+       ``pipe_follows[0]`` stuck at 0 in ``follow0``).
+     - Stream 0 looks up a two-line and a one-line block in bank 1, then a
+       one-line block in bank 0, whose first micro-op must reach rename 7
+       cycles after its lookup. The mutant gives 8.
+     - test=mixed, passed; the mutants check now catches it in that run
+       (27 of 30 caught, 17 of 20 in control logic)
+   * - Validity of a chain's third line (mutant 108, the ``valid2`` term of
+       ``uoc2_tag_compare`` stuck at 1).
+     - No port sequence reaches it, by the proof below. The mutant stays a
+       survivor.
+     -
+   * - The fill clears only chains of valid heads, as the RTL does.
+     - The protocol models were changed to that rule (*Ridgefield-UOC2
+       protocol models*, section "Results").
+     - ``make model``, no error found
+
+The checkers are kept out of the bench files of ``design.json``. Sign-off
+counts a ``bind`` as reaching inside the design, and its gate-level runs use
+the same files on netlists that have no ``uoc2_pipe`` or ``uoc2_fill``.
+
+Third line of a chain
+~~~~~~~~~~~~~~~~~~~~~
+
+The mutant changes a hit only for a valid head whose chain has three lines,
+with the second line valid and the third invalid. No such state is
+reachable, because every valid head has every line of its chain valid:
+
+#. Reset, a change of the enable and a change of a bank's mask clear every
+   valid bit of the bank.
+#. A fill sets the valid bits of all its chosen ways in one cycle, or
+   cancels the whole set. It writes the chain of the new block into the tag
+   row before the set.
+#. The fill's tag row write changes only the entries of its chosen ways. At
+   its tag read the fill cleared the chosen ways and every chain of a valid
+   head that holds one of them. No chain of a valid head passes through a
+   chosen way afterwards, since only this fill writes the row and no other
+   valid bit is set until its own set.
+#. A snoop clears the whole chain of each valid head of its page, taking the
+   valid bits of its clear cycle. A block being set in that cycle was
+   invalid when the mask was formed, and no valid head's chain runs through
+   its ways, so the clear takes none of its lines.
+
+Each step keeps the property, so the third line's validity term is 1
+whenever the head it follows is valid, and the compare cannot differ from
+the mutant's.

@@ -698,10 +698,9 @@ Registers
      - as ``WAYDIS0``, for bank 1
    * - 0x00C
      - ``STATUS``
-     - read only in A0
-     - 0x00000000
-     - reads 0 in A0. In B0, bit 0 ``SNOOP_IN_USE`` is sticky and cleared by
-       writing 1
+     - read only in A0; in B0 read, write 1 to clear
+     - 0x00000000 (core reset)
+     - reads 0 in A0. In B0, bit 0 ``SNOOP_IN_USE``, bits 31:1 read 0
    * - 0x010
      - ``HIT0``
      - read only
@@ -734,6 +733,19 @@ bits wide, wrap, and are reset by ``rst_n`` only. Dropped lookups are not
 counted. A block is counted when its valid bits are set, which is not
 visible at the ports, so ``FILL`` is checked while the eviction link is idle
 with ``evict_ready`` high.
+
+In B0, ``SNOOP_IN_USE`` is set when a snoop walk clears a line of a block that
+a hit lookup still holds, which is a block in the T hold or D register of its
+pipe (*Ridgefield-UOC2 specification*, section "Pipeline"). Such a lookup
+still delivers the old micro-ops. The bit is set at the end of the core cycle
+in which the walk compares the row of that set, and it stays set until it is
+cleared. While no lookup or fill takes the tag ports, the row of set s is
+compared in cycle s + 2 after the snoop handshake. A write with bit 0 of the data and ``s_axi_wstrb[0]`` both set
+clears it in one core cycle, the cycle that follows the ``aclk`` edge
+completing both write handshakes. A set in that core cycle wins over the
+clear, and a set in the next core cycle sets the bit again. Any other write
+leaves it unchanged. ``rst_n`` clears it with the counters, and
+``s_axi_aresetn`` leaves it unchanged.
 
 Timing at the ports
 -------------------
@@ -771,8 +783,15 @@ Conflicts and ordering
      - outcome
    * - Two lookups want one bank in one cycle.
      - A0 issues stream 0. Stream 1 waits in its lookup register as long as
-       stream 0 keeps presenting lookups to that bank. Responses and
-       micro-ops are unchanged apart from the delay.
+       stream 0 keeps presenting lookups to that bank. B0 issues the stream
+       that its priority names, stream 0 after a core reset, and inverts the
+       priority after every such cycle in which the bank takes the lookup. A
+       cycle in which the bank takes neither, because its pipe is full or a
+       forced fill or snoop read holds it, leaves the priority as it is, so
+       that a stall pattern cannot choose the winner. In B0 the accepted
+       conflicts therefore alternate, and a waiting lookup lets at most one
+       lookup of the other stream pass it. Responses and micro-ops are
+       unchanged apart from the delay.
    * - The queue is full and a block of several lines waits for rows while the
        other stream's single-line hits arrive.
      - The waiting block is served first. While it waits, neither the other
@@ -810,6 +829,11 @@ Conflicts and ordering
        the buffer before still delivers it.
    * - A second snoop during a walk.
      - It waits at the port and its walk follows the first.
+   * - In B0, a write that clears ``STATUS`` and a snoop clear of a held
+       line in the same core cycle.
+     - The set wins and ``SNOOP_IN_USE`` stays 1. A set in the core cycle
+       before the clear is lost, and one in the core cycle after it sets the
+       bit again.
    * - An AXI write of ``CTRL`` or a ``WAYDIS`` register during traffic.
      - The change takes effect at one core edge between the write
        handshakes and the rise of ``s_axi_bvalid``, and a lookup answered in
@@ -841,8 +865,9 @@ Conflicts and ordering
        least the two cycles that follow the first edge that samples
        ``rst_n`` high. ``lkpN_resp_valid``,
        ``bpuN_valid`` and ``ren_valid`` are low from E. The store, queue,
-       fill buffer, snoop walk and counters are cleared. The AXI registers
-       keep their values. The AXI readies are low while either reset is
+       fill buffer, snoop walk and counters are cleared, and in B0 also
+       ``STATUS``, which stays 0 until the reset ends. The other AXI
+       registers keep their values. The AXI readies are low while either reset is
        asserted. ``icb_out`` is unaffected.
    * - An AXI request at the first ``aclk`` edge after ``rst_n`` falls.
      - It is accepted and completes with the value from before the reset.
@@ -852,7 +877,8 @@ Conflicts and ordering
        requests accepted at that edge or outstanding get no response. The
        registers return to their defaults (enable 1, masks 0), and the valid
        bits of every bank whose configuration changed are cleared. The core
-       ports keep running, and the counters keep counting.
+       ports keep running, the counters keep counting, and in B0 ``STATUS``
+       keeps its value.
    * - Both resets together.
      - Each has its own effect. The AXI readies stay low until both have
        ended.

@@ -224,7 +224,7 @@ on ``lkp1_``). Each stream is kept in order, the two are unordered against
 each other, and every micro-op leaves with its stream bit. A lookup goes to
 the pipe of its bank. When the heads of both streams want one bank, A0 issues
 stream 0, and stream 1 waits in its lookup register for as long as stream 0
-keeps the bank.
+keeps the bank. B0 alternates between the streams (see "B-step").
 
 At A each lookup takes the next 3-bit sequence number of its stream. A
 scoreboard per stream keeps each issued number until the lookup ends at T or
@@ -314,16 +314,17 @@ Lookups continue during a walk. A lookup that hit at T before its block was
 cleared still delivers the old micro-ops. This is safe because a fill never
 chooses or writes a way held in T or D.
 
-A walk clears by the row it read. When a fill reuses a way of a snooped block
-between that read and the clear, the clear can leave the new block with its
-head valid and a body line invalid, or leave old body lines valid behind an
-invalid head. Neither can deliver a wrong micro-op, because a hit needs the
-head and every line of its chain valid, and a fill clears every chain of a
-valid head that holds a chosen way. Lines left valid behind an invalid head
-are never reached by a hit and are replaced like any valid line. The protocol
-models (*Ridgefield-UOC2 protocol models*) found this case. They assume the
-stronger rule that a fill also clears chains whose head is invalid, which the
-design does not need for correctness.
+A walk clears by the row it read, on the valid bits of its clear cycle. A
+fill that takes a way of a snooped block between the read and the clear has
+already cleared that block, because at its tag read the fill clears every
+chain of a valid head that holds a chosen way. The walk therefore clears
+nothing of the new block, even when its clear falls in the cycle of the
+fill's valid-bit set, where the clear wins. Valid bits are set for a whole
+block and cleared for whole chains of valid heads or a whole bank, so every
+valid head has every line of its chain valid. A hit also checks each line of
+the chain. The protocol models (*Ridgefield-UOC2 protocol models*, section
+"Findings") step the walk at message granularity and there can leave part of
+a block valid, which the hit check covers.
 
 Way disable and enable
 ----------------------
@@ -385,7 +386,8 @@ Registers
 ---------
 
 An AXI4-Lite slave on ``aclk`` holds the enable, one way-disable mask per bank,
-32-bit hit and miss counters per stream and one fill counter. Its inputs are
+32-bit hit and miss counters per stream, one fill counter and, in B0, the
+sticky status bit of "B-step". Its inputs are
 registered on ``aclk`` before any decoding, and it takes one read and one
 write at a time. The counters are kept in the core domain and read across
 the synchronous boundary. The register map is given in the
@@ -649,6 +651,32 @@ is therefore offered to rename seven cycles after its acceptance with the
 queue empty. One cycle lost to a bank conflict at A makes it eight, which
 meets the limit of eight.
 
+Mixed-block line rate
+~~~~~~~~~~~~~~~~~~~~~
+
+Each pipe reads one line per cycle in D, whatever the length of its blocks.
+A block moves from T or the T hold register into D in the cycle in which the
+block ahead issues its last line, so a pipe with blocks waiting loses no
+cycle between them. A block's rows are reserved in its first D cycle. A
+stream's younger block in the other pipe can be granted in the same cycle as
+its older block, so it waits only while the older block has no grant and
+never for the older block's lines. With rows free, two pipes that both hold
+blocks therefore write two lines into the queue per cycle, for any mix of
+one-line and multi-line blocks.
+
+The mixed run measures this in a burst into the empty queue. Stream 0 looks
+up a two-line block in bank 0 and then a one-line block in bank 1, and stream
+1 a one-line block in bank 1, so that stream 0's second block is read in
+pipe 1 beside its first block's second line. The four lines need four rows,
+within the four to 16 of ``QUEUE_ROWS``. The figure
+``mixed_lines_per_cycle`` counts branch records from the first to the last,
+both cycles included, and must be at least 2.0. A pipe that waited for an
+older block of its stream in the other pipe would give 4 lines in 3 cycles.
+
+Over longer runs the queue limits the rate. Five rows, each held four to six
+cycles, carry at most 5/4 lines per cycle, and rename takes at most 8/6 lines
+of six micro-ops per cycle.
+
 Fill bound
 ~~~~~~~~~~
 
@@ -709,16 +737,56 @@ B-step
 ------
 
 B0 changes only routing metal and vias and builds its logic from spare cells.
-It makes two changes.
+Each change is an RTL patch on A0 and a script on the routed A0 database,
+proved equivalent to the patched RTL and signed off with the same limits as
+A0. B0 makes two changes, and everything else behaves as in A0.
 
-1. Bank conflicts alternate. One priority bit for both banks, reset to stream
-   0, is toggled after every cycle in which both streams want one bank, and
-   the stream it names is served. This changes logic on the tag-address path
-   at the A-stage arbitration.
-2. ``STATUS.SNOOP_IN_USE`` (bit 0) is set when a snoop clears a line held in
-   a pipe's T hold or D register, and is cleared by writing 1. The A0 inputs
-   are already registered on ``aclk``, so the clear can come from a spare
-   flip-flop on ``clk`` within one core cycle.
+Alternating conflict priority
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each change is an RTL patch and a script on the routed A0 database, proved
-equivalent to the patched RTL and signed off with the same limits as A0.
+The lookup input holds one priority bit for both banks, ``prio``, which the
+core reset sets to 0 (stream 0). A conflict is a cycle in which both lookup
+registers hold a head and both heads want the same bank. In a conflict the
+bank is offered the head of the stream that ``prio`` names, and the other
+head waits. Outside a conflict each head is offered to its own bank as in
+A0.
+
+``prio`` is inverted at the end of every conflict cycle in which the bank
+takes the offered head. A conflict cycle in which the bank takes nothing,
+because its pipe is full or a forced fill or forced snoop read holds it,
+leaves ``prio`` unchanged. If it also toggled in those cycles, the stream
+served would follow the stall pattern, and a stall pattern in step with the
+conflicts could give every accepted conflict to one stream. With this rule
+the accepted conflicts alternate between the streams, so a waiting head lets
+at most one lookup of the other stream pass it (review finding R12). The
+first conflict after a core reset goes to stream 0.
+
+The change lies on the tag-address path of the A-stage arbitration: the
+selects of ``a_stream``, ``a_addr``, ``a_ltag``, ``a_seq`` and ``a_drop``
+and both pop terms now depend on ``prio``.
+
+Status bit
+~~~~~~~~~~
+
+``STATUS.SNOOP_IN_USE`` (bit 0) records that a snoop walk cleared a line
+that a lookup still held. In the compare cycle of a row, the cycle whose
+clear mask is registered for the line state, the snoop unit compares the
+mask with the blocks that each pipe holds (see "Pipeline"). Bank b finds a
+clear in use when its row is due and the T hold or D block of pipe b is
+valid, lies in the row's set and has its first way in the mask. A walk clears
+whole blocks, so a held block has its first way in the mask exactly when the
+mask covers any of its lines, and only the first way (``way[0]`` of the
+block register) is compared. A clear in use in either bank sets the bit at
+the end of that cycle.
+
+A write of 1 to bit 0 with ``s_axi_wstrb[0]`` set clears the bit in one core
+cycle, the first of the ``aclk`` cycle in which the write takes effect, which
+is the core cycle after the ``aclk`` edge that completes both write
+handshakes. A set in that core cycle wins over the clear, and a set in the
+second core cycle of that ``aclk`` cycle sets the bit again. The write data
+of an ``aclk`` cycle is registered, so the clear is decoded from registers
+and taken into a spare flip-flop on ``clk`` within one core cycle.
+
+The core reset clears the bit together with the counters, two core cycles
+after the internal reset rises, and the bit stays clear while the reset
+holds the snoop unit. The AXI4-Lite reset leaves it unchanged.

@@ -116,9 +116,85 @@ gatesim, power, routing, drc and ir) and was stopped with the session while
 the per-port audits of ``sdc``, ``constrained``, ``exceptions`` and
 ``clocks`` were still running, so it gave no verdict.
 
+B0 function checks
+------------------
+
+The B-step configuration ``signoff/uoc2_b0.toml`` holds only the function
+checks so far. Its design description ``eco/design_b0.json`` names the copy
+that ``make b0-rtl`` writes to ``build/b0``: the A0 RTL, testbench, model and
+case generator with the patches of ``eco/`` applied, and the cases generated
+for B0. The design and bench checks, coverage and mutants were run on that
+copy, each into its own folder under ``build/signoff``. The figures below are
+those of the last of these runs (``--only design,bench,coverage,mutants``),
+made after the status compare was changed from every held way to the held
+block's first way, which the spare cells can build (``runs/eco.rst``).
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 15 s
+   PASS  bench        15 of 15 items passed, 68 s
+   PASS  coverage     3 of 3 items passed, 102 s
+   PASS  mutants      2 of 2 items passed, 336 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A0, first whole run
+     - B0
+   * - coverage, lines
+     - 99.6%
+     - 99.6% (1,069 of 1,073)
+   * - coverage, branches
+     - 99.1%
+     - 99.1% (445 of 449)
+   * - mutants caught, all
+     - 26 of 30
+     - 28 of 30
+   * - mutants caught, control
+     - 17 of 20
+     - 18 of 20
+   * - ``rename_upc``
+     - 6.70
+     - 6.99
+
+The uncovered lines and branches are the four of A0. The first mutant run on
+B0 caught 16 of 20 control mutants, one fewer than A0. The draw included two
+mutants of the allocator's ``after_dec`` marks, which let a decoder row and
+the hits around it reserve rows out of stream order. No A0 phase had a
+decoder row waiting for rows while an older hit of its stream waited in one
+pipe and a younger hit in the other, so the miss run gained two such phases.
+The two mutants mark only stream 1's numbers 7 and 3, so the round is
+played on both streams and at every sequence number, with one or two
+lookups between rounds to move the numbers. The miss run now fails on each
+of them with sign-off's mutated build and passes with none:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 5641 phase 59: rename lane 4 stream 1: decoder micro-op 0 of block 70 is 000000005f6e09a84bc3ef94, expected 7022d408556f6c55e63dc263
+   BENCH FAIL cycle 5637 phase 59: rename lane 6 stream 1: micro-op 0 of block 69 (addr 0000013d2e87) is 7022d408556f6c55e63dc263, expected ffffffffbe7b896d59382ff3
+
+The runs above were made with these phases. The survivors are mutants 5
+and 27 of the whole draw, the validity of a chain's third line (108), which
+no port sequence reaches, and pipe 1's branch-record tag loaded while R is
+empty (111), which changes ``bpu1_tag`` only while ``bpu1_valid`` is low,
+where the interface leaves it free. All four survive on A0 as well.
+
+The B0 testbench was also run on the A0 RTL. All twelve runs fail, eleven
+on the conflict check (``bank 1 conflict went to stream 0, the priority
+names stream 1``) and ``regs`` on the status bit (``AXI read of 00c returned
+00000000, expected 00000001``). With the conflict check taken out, ``mixed``
+fails on its response bound (19 cycles against 11), and ``regs`` and
+``reset`` on the status bit. A B0 copy whose priority also toggles in
+stalled cycles fails eleven runs, and one whose clear wins over a set in the
+same cycle fails ``regs`` at the collision read. The twelve A0 runs pass on
+the B0 RTL with the A0 testbench; only the ``rename_upc`` figure moves, from
+6.70 to 6.99.
+
 What was not run
 ----------------
 
-The B-step has no configuration yet. The port audits of the timing checks
+The B-step has no synthesis, layout, equivalence or gate-level runs yet, so
+its configuration lacks the layout files and the ``[frozen]`` table. The port audits of the timing checks
 run one port at a time and dominate the run's time; no setting of the
 project shortens them.

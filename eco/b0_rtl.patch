@@ -1,0 +1,231 @@
+--- a/rtl/uoc2.sv
++++ b/rtl/uoc2.sv
+@@ -182,6 +182,7 @@
+   logic [1:0] sn_tag_rd_gnt;
+   logic sn_active;
+   logic [PAGE_W-1:0] sn_page;
++  logic sn_in_use;
+ 
+   // tag rows returned to fill and snoop
+   logic [1:0][2*256-1:0] tag_row;
+@@ -192,6 +193,7 @@
+   logic [1:0][1:0] hold_valid;
+   logic [1:0][1:0][SET_W-1:0] hold_set;
+   logic [1:0][1:0][WAYS-1:0] hold_ways;
++  logic [1:0][1:0][WAY_W-1:0] hold_head;
+ 
+   // fill buffer
+   logic fb_valid;
+@@ -331,6 +333,7 @@
+       .hold_valid(hold_valid[b]),
+       .hold_set(hold_set[b]),
+       .hold_ways(hold_ways[b]),
++      .hold_head(hold_head[b]),
+       .fb_valid(fb_valid),
+       .fb_addr(fb_addr),
+       .fb_lines(fb_lines),
+@@ -480,6 +483,10 @@
+     .ls_s_valid_next(ls_s_valid_next),
+     .ls_s_sel(ls_s_sel),
+     .ls_s_clr_mask(ls_s_clr_mask),
++    .hold_valid(hold_valid),
++    .hold_set(hold_set),
++    .hold_head(hold_head),
++    .sn_in_use(sn_in_use),
+     .sn_active(sn_active),
+     .sn_page(sn_page)
+   );
+@@ -509,6 +516,7 @@
+     .ev_hit(ev_hit),
+     .ev_miss(ev_miss),
+     .ev_fill(ev_fill),
++    .ev_snoop_in_use(sn_in_use),
+     .cfg_enable(cfg_enable),
+     .cfg_mask(cfg_mask),
+     .cfg_clear(cfg_clear)
+--- a/rtl/uoc2_lookup_in.sv
++++ b/rtl/uoc2_lookup_in.sv
+@@ -66,6 +66,9 @@
+   // arbitration, [stream][bank]
+   logic [1:0][1:0] want;
+   logic [1:0] head_bank;
++  logic [1:0] take0;
++  logic conflict;
++  logic prio;
+ 
+   // responses, [stream][bank]
+   logic [1:0][1:0] resp_sel;
+@@ -80,23 +83,35 @@
+   assign miss_wait = miss_wait_q | resp_miss;
+   assign lkp_ready = ready_q & ~resp_miss & {2{ports_open}};
+ 
+-  // bank arbitration, stream 0 first
++  // bank arbitration, a conflict goes to the stream that prio names
+   always_comb begin
+     for (int s = 0; s < 2; s++) begin
+       head_bank[s] = addr_bank(head_addr[s]);
+       want[s][0] = head_valid[s] & !head_bank[s];
+       want[s][1] = head_valid[s] & head_bank[s];
+     end
++    conflict = head_valid[0] & head_valid[1] & (head_bank[0] == head_bank[1]);
+     for (int b = 0; b < 2; b++) begin
++      take0[b] = want[0][b] & !(want[1][b] & prio);
+       a_valid[b] = want[0][b] | want[1][b];
+-      a_stream[b] = !want[0][b];
+-      a_addr[b] = want[0][b] ? head_addr[0] : head_addr[1];
+-      a_ltag[b] = want[0][b] ? head_ltag[0] : head_ltag[1];
+-      a_seq[b] = want[0][b] ? seq[0] : seq[1];
+-      a_drop[b] = want[0][b] ? (head_drop[0] | miss_wait[0]) : (head_drop[1] | miss_wait[1]);
++      a_stream[b] = !take0[b];
++      a_addr[b] = take0[b] ? head_addr[0] : head_addr[1];
++      a_ltag[b] = take0[b] ? head_ltag[0] : head_ltag[1];
++      a_seq[b] = take0[b] ? seq[0] : seq[1];
++      a_drop[b] = take0[b] ? (head_drop[0] | miss_wait[0]) : (head_drop[1] | miss_wait[1]);
++    end
++    pop[0] = head_valid[0] & a_ready[head_bank[0]] & !(conflict & prio);
++    pop[1] = head_valid[1] & a_ready[head_bank[1]] & !take0[head_bank[1]];
++  end
++
++  // The priority moves only when the bank takes one of the two. Moving it in
++  // stalled cycles too would let the stall pattern pick the winner.
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      prio <= 1'b0;
++    end else if (conflict & a_ready[head_bank[0]]) begin
++      prio <= !prio;
+     end
+-    pop[0] = head_valid[0] & a_ready[head_bank[0]];
+-    pop[1] = head_valid[1] & a_ready[head_bank[1]] & !want[0][head_bank[1]];
+   end
+ 
+   assign sb_issue = pop;
+--- a/rtl/uoc2_pipe.sv
++++ b/rtl/uoc2_pipe.sv
+@@ -86,6 +86,7 @@
+   output logic [1:0] hold_valid,
+   output logic [1:0][SET_W-1:0] hold_set,
+   output logic [1:0][WAYS-1:0] hold_ways,
++  output logic [1:0][WAY_W-1:0] hold_head,
+ 
+   // fill buffer
+   input  logic fb_valid,
+@@ -511,6 +512,8 @@
+     hold_valid[1] = d_valid & !d_block.fb;
+     hold_set[0] = th_block.set;
+     hold_set[1] = d_block.set;
++    hold_head[0] = th_block.way[0];
++    hold_head[1] = d_block.way[0];
+     hold_ways = '0;
+     for (int k = 0; k < MAX_LINES; k++) begin
+       if (k < th_block.lines) begin
+--- a/rtl/uoc2_regs.sv
++++ b/rtl/uoc2_regs.sv
+@@ -29,6 +29,7 @@
+   input  logic [1:0] ev_hit,
+   input  logic [1:0] ev_miss,
+   input  logic ev_fill,
++  input  logic ev_snoop_in_use,
+   output logic cfg_enable,
+   output logic [1:0][WAYS-1:0] cfg_mask,
+   output logic [1:0] cfg_clear
+@@ -38,6 +39,7 @@
+   localparam logic [9:0] ADDR_CTRL = 10'h000;
+   localparam logic [9:0] ADDR_WAYDIS0 = 10'h001;
+   localparam logic [9:0] ADDR_WAYDIS1 = 10'h002;
++  localparam logic [9:0] ADDR_STATUS = 10'h003;
+   localparam logic [9:0] ADDR_HIT0 = 10'h004;
+   localparam logic [9:0] ADDR_MISS0 = 10'h005;
+   localparam logic [9:0] ADDR_HIT1 = 10'h006;
+@@ -82,6 +84,12 @@
+   logic [31:0] miss1_count;
+   logic [31:0] fill_count;
+ 
++  // status
++  logic status_clear_hit;
++  logic status_clear_seen;
++  logic status_clear;
++  logic snoop_in_use;
++
+   assign axi_rst = !s_axi_aresetn;
+ 
+   // write handshakes
+@@ -170,6 +178,7 @@
+       ADDR_CTRL: read_value = {31'd0, enable_q};
+       ADDR_WAYDIS0: read_value = {24'd0, mask_q[0]};
+       ADDR_WAYDIS1: read_value = {24'd0, mask_q[1]};
++      ADDR_STATUS: read_value = {31'd0, snoop_in_use};
+       ADDR_HIT0: read_value = hit0_count;
+       ADDR_MISS0: read_value = miss0_count;
+       ADDR_HIT1: read_value = hit1_count;
+@@ -230,6 +239,26 @@
+     end
+   end
+ 
++  // The write clears the status bit in the first core cycle of the aclk cycle
++  // in which it takes effect. A set in the same core cycle wins.
++  assign status_clear_hit = write_fire && w_strb_q && aw_addr_q == ADDR_STATUS && w_data_q[0];
++
++  always_ff @(posedge clk) begin
++    status_clear_seen <= status_clear_hit;
++  end
++
++  assign status_clear = status_clear_hit && !status_clear_seen;
++
++  always_ff @(posedge clk) begin
++    if (counter_clear) begin
++      snoop_in_use <= 1'b0;
++    end else if (ev_snoop_in_use) begin
++      snoop_in_use <= 1'b1;
++    end else if (status_clear) begin
++      snoop_in_use <= 1'b0;
++    end
++  end
++
+   // checks
+   a_one_write: assert property (@(posedge aclk) disable iff (axi_rst) !s_axi_bvalid || (!s_axi_awready && !s_axi_wready));
+   a_one_read: assert property (@(posedge aclk) disable iff (axi_rst) !(ar_full || s_axi_rvalid) || !s_axi_arready);
+--- a/rtl/uoc2_snoop.sv
++++ b/rtl/uoc2_snoop.sv
+@@ -23,6 +23,12 @@
+   output logic [1:0][SETS-1:0] ls_s_sel,
+   output logic [1:0][3:0][WAYS-1:0] ls_s_clr_mask,
+ 
++  // blocks held by the pipes, [bank][0 = T hold, 1 = D]
++  input  logic [1:0][1:0] hold_valid,
++  input  logic [1:0][1:0][SET_W-1:0] hold_set,
++  input  logic [1:0][1:0][WAY_W-1:0] hold_head,
++  output logic sn_in_use,
++
+   // walk in progress, for the fill unit
+   output logic sn_active,
+   output logic [PAGE_W-1:0] sn_page
+@@ -47,6 +53,7 @@
+   logic [1:0][WAYS-1:0][WAY_W-1:0] row_next;
+   logic [1:0][WAYS-1:0] row_last;
+   logic [1:0][WAYS-1:0] clear_mask;
++  logic [1:0] in_use;
+ 
+   assign snp_ready = ports_open && !walking;
+   assign accept = snp_valid && snp_ready;
+@@ -150,8 +157,21 @@
+       end
+     end
+ 
++    // A walk clears whole blocks, so a held block loses a line exactly when
++    // its first line is cleared.
++    always_comb begin
++      in_use[b] = 1'b0;
++      for (int k = 0; k < 2; k++) begin
++        if (hold_valid[b][k] && hold_set[b][k] == row_set[b] && clear_mask[b][hold_head[b][k]]) begin
++          in_use[b] = row_due[b];
++        end
++      end
++    end
++
+   end
+ 
++  assign sn_in_use = in_use[0] | in_use[1];
++
+   function automatic logic row_hit(
+     input logic head,
+     input logic crosses,

@@ -1,0 +1,569 @@
+--- a/tb/uoc2_tb.sv
++++ b/tb/uoc2_tb.sv
+@@ -67,6 +67,12 @@
+   localparam int EXP_MISS = 1;
+   localparam int EXP_EITHER = 2;
+ 
++  // lookup whose response must come within its bound after its acceptance
++  localparam int MEAS_WAIT = 6;
++
++  // STATUS read mode, against the order of a snoop's set and the clear
++  localparam int MODE_STATUS = 5;
++
+   // clock and design ports
+   logic clk;
+   logic rst_n;
+@@ -427,6 +433,17 @@
+   logic [543:0] icb_hist [3];
+   int icb_seen;
+ 
++  // B0 conflict priority, rebuilt from the responses
++  logic prio;
++  int turns [2];
++
++  // B0 status clear against a snoop set, in edges of the bench's count
++  logic clear_armed;
++  int held_set;
++  int set_edge;
++  int clear_edge;
++  logic collided;
++
+   function automatic void fail(input string msg);
+     $display("BENCH FAIL cycle %0d phase %0d: %s", cycle, phase, msg);
+     errors++;
+@@ -816,6 +833,10 @@
+       fail($sformatf("lkp%0d: response to block %0d %0d cycles after its acceptance, expected %0d", s,
+                      if_blk[s][h], cycle - if_acc[s][h], RESP_CYCLES));
+     end
++    if (if_meas[s][h] == MEAS_WAIT && cycle - if_acc[s][h] > if_bound[s][h]) begin
++      fail($sformatf("lkp%0d: response to block %0d %0d cycles after its acceptance, at most %0d", s,
++                     if_blk[s][h], cycle - if_acc[s][h], if_bound[s][h]));
++    end
+     if (tag !== if_tag[s][h]) begin
+       fail($sformatf("lkp%0d: response tag %0d, expected %0d (block %0d)", s, tag, if_tag[s][h], if_blk[s][h]));
+     end
+@@ -873,6 +894,40 @@
+     endcase
+   endfunction
+ 
++  // A response comes two cycles after its lookup left A. Each stream's oldest
++  // open lookup accepted before that cycle was its head then.
++  function automatic void check_turn();
++    logic [1:0] head;
++    logic [1:0] bank;
++    logic [1:0] issued;
++    for (int s = 0; s < 2; s++) begin
++      head[s] = if_count[s] > 0 && if_acc[s][if_head[s]] < cycle - 2;
++      bank[s] = blk_addr[if_blk[s][if_head[s]]][5];
++    end
++    issued = {lkp1_resp_valid === 1'b1, lkp0_resp_valid === 1'b1};
++    if (!(head[0] && head[1] && bank[0] == bank[1])) return;
++    if (issued[!prio]) begin
++      fail($sformatf("bank %0d conflict went to stream %0d, the priority names stream %0d", bank[0], !prio, prio));
++    end
++    if (issued[prio]) begin
++      turns[prio]++;
++      prio = !prio;
++    end
++  endfunction
++
++  // With both tag ports free the walk compares the row of set s at edge 2 + s
++  // after its handshake. The clear acts at the edge after the aclk edge that
++  // completes the write. A set at that edge or later leaves the bit 1.
++  function automatic logic status_expected();
++    if (set_edge < 0 || clear_edge < 0) begin
++      fail("STATUS read against a clear and a set that did not both happen");
++      return 1'b0;
++    end
++    $display("INFO snoop set at cycle %0d, STATUS clear at cycle %0d", set_edge, clear_edge);
++    if (set_edge == clear_edge) collided = 1'b1;
++    return set_edge >= clear_edge;
++  endfunction
++
+   function automatic void take_accept(input int s);
+     int t;
+     if (if_count[s] >= IFQ) begin
+@@ -927,6 +982,7 @@
+       own_misses[s] = 0;
+       wait_acc[s] = -1;
+     end
++    prio = 1'b0;
+     job_count = 0;
+     job_head = 0;
+     dec_busy = 1'b0;
+@@ -1153,6 +1209,20 @@
+         pc[CH_SN]++;
+         continue;
+       end
++      if (cmd_op[CH_SN][pc[CH_SN]] == OP_CHK && cmd_arg[CH_SN][pc[CH_SN]][0] == 5) begin
++        clear_armed = 1'b1;
++        held_set = int'(cmd_arg[CH_SN][pc[CH_SN]][1]);
++        set_edge = -1;
++        clear_edge = -1;
++        pc[CH_SN]++;
++        continue;
++      end
++      if (cmd_op[CH_SN][pc[CH_SN]] == OP_CHK && cmd_arg[CH_SN][pc[CH_SN]][0] == 4) begin
++        if (!collided) fail("no STATUS clear met a snoop's set in one core cycle, the case did not arise");
++        collided = 1'b0;
++        pc[CH_SN]++;
++        continue;
++      end
+       if (cmd_op[CH_SN][pc[CH_SN]] == OP_CHK) begin
+         // back-to-back snoops: the walk takes 64 to 140 cycles, plus the registered ready
+         delta = snp_acc_last - snp_acc_prev;
+@@ -1254,6 +1324,7 @@
+       2: return own_misses[0];
+       3: return own_hits[1];
+       4: return own_misses[1];
++      MODE_STATUS: return status_expected();
+       default: return 0;
+     endcase
+   endfunction
+@@ -1292,6 +1363,9 @@
+           ax_w_done = 1'b1;
+         end
+         if (ax_aw_done && ax_w_done) begin
++          if (clear_armed && clear_edge < 0 && d_awaddr[11:2] == 10'h003 && d_wdata[0] && d_wstrb[0]) begin
++            clear_edge = cycle + 1;
++          end
+           ax_state = 2;
+           ax_left = int'(cmd_arg[CH_AX][pc[CH_AX]][3]);
+           ax_resp_seen = 1'b0;
+@@ -1490,6 +1564,7 @@
+     $display("INFO responses stream 0: %0d hit %0d miss %0d dropped; stream 1: %0d hit %0d miss %0d dropped",
+              n_hit[0], n_miss[0], n_drop[0], n_hit[1], n_miss[1], n_drop[1]);
+     $display("INFO lookups whose outcome was open: %0d hit, %0d missed", n_either_hit, n_either_miss);
++    $display("INFO conflicts served: %0d to stream 0, %0d to stream 1", turns[0], turns[1]);
+     if (burst_first >= 0 && test_name != "workload") begin
+       $display("INFO lines per cycle in the measured burst: %0d lines over %0d cycles", burst_lines,
+                burst_last - burst_first + 1);
+@@ -1650,6 +1725,14 @@
+     icb_hist[0] = '0;
+     icb_hist[1] = '0;
+     icb_hist[2] = '0;
++    prio = 1'b0;
++    turns[0] = 0;
++    turns[1] = 0;
++    clear_armed = 1'b0;
++    held_set = 0;
++    set_edge = -1;
++    clear_edge = -1;
++    collided = 1'b0;
+ 
+     d_rst_n = 1'b0;
+     d_aclk_en = 1'b0;
+@@ -1798,6 +1881,7 @@
+ 
+     // handshakes and outputs of the cycle
+     if (rcnt == 0 && reset_done) begin
++      check_turn();
+       if (lkp0_valid && lkp0_ready === 1'b1) take_accept(0);
+       if (lkp1_valid && lkp1_ready === 1'b1) take_accept(1);
+       if (lkp0_resp_valid === 1'b1) take_response(0, lkp0_resp_kind, lkp0_resp_tag);
+@@ -1840,6 +1924,7 @@
+         snp_acc_prev = snp_acc_last;
+         snp_acc_last = cycle;
+         snp_rise = -1;
++        if (clear_armed && set_edge < 0) set_edge = cycle + 2 + held_set;
+         snp_late = 1'b0;
+       end
+     end else if (in_window) begin
+--- a/tb/run_bench.sh
++++ b/tb/run_bench.sh
+@@ -8,7 +8,7 @@
+ period=0.95238
+ 
+ mkdir -p "$out"
+-python3 tests/cases/gen_cases.py > "$out/gen.log" || exit 1
++python3 tests/cases/gen_cases.py --stepping B0 > "$out/gen.log" || exit 1
+ 
+ files="rtl/uoc2_pkg.sv $(ls rtl/*.sv | grep -v uoc2_pkg.sv) rtl/macros/*.sv tb/cells/icg_model.sv tb/uoc2_tb.sv tb/uoc2_bounds.sv"
+ verilator --binary --timing -j 4 ${VERILATOR_EXTRA:-} -Wno-fatal -Wno-lint -Wno-style --top-module uoc2_tb \
+--- a/model/uoc2_ref.py
++++ b/model/uoc2_ref.py
+@@ -26,6 +26,11 @@
+ # counter read modes: 0 plain range, 1..4 the bench's own response count
+ COUNTER_MODE = {REG_HIT0: 1, REG_MISS0: 2, REG_HIT1: 3, REG_MISS1: 4}
+ 
++# STATUS read against the order of a snoop's set and the clear, which the bench finds
++STATUS_MODE = 5
++
++STEPPINGS = ("A0", "B0")
++
+ 
+ def addr_bank(addr):
+     return (addr >> 5) & 1
+@@ -148,8 +153,52 @@
+     absent: bool
+ 
+ 
++class Arbiter:
++    """Choice at A between the heads of the two streams. B0 toggles its priority
++    after every conflict that the bank takes, A0 always serves stream 0."""
++
++    def __init__(self, stepping="A0"):
++        self.stepping = stepping
++        self.prio = 0
++
++    def step(self, banks, ready):
++        """banks holds the bank of each stream's head, None for none. Returns
++        the streams that issue."""
++        if banks[0] is not None and banks[0] == banks[1]:
++            if not ready[banks[0]]:
++                return []
++            first = self.prio
++            if self.stepping == "B0":
++                self.prio ^= 1
++            return [first]
++        return [s for s in (0, 1) if banks[s] is not None and ready[banks[s]]]
++
++
++def longest_wait(stepping, banks0, banks1):
++    """Most cycles that a head waits at A when both banks take a lookup in
++    every cycle and each stream presents its next lookup at once."""
++    arbiter = Arbiter(stepping)
++    queues = [list(banks0), list(banks1)]
++    waited = [0, 0]
++    worst = 0
++    while queues[0] or queues[1]:
++        heads = [q[0] if q else None for q in queues]
++        issued = arbiter.step(heads, (True, True))
++        for s in (0, 1):
++            if s in issued:
++                queues[s].pop(0)
++                waited[s] = 0
++            elif queues[s]:
++                waited[s] += 1
++                worst = max(worst, waited[s])
++    return worst
++
++
+ class Store:
+-    def __init__(self, blocks):
++    def __init__(self, blocks, stepping="A0"):
++        if stepping not in STEPPINGS:
++            raise ValueError("stepping %s, expected one of %s" % (stepping, ", ".join(STEPPINGS)))
++        self.stepping = stepping
+         self.blocks = blocks
+         self.state = {b: State(set(), True) for b in blocks}
+         self.enable = 1
+@@ -157,6 +206,7 @@
+         self.hits = [[0, 0], [0, 0]]
+         self.misses = [[0, 0], [0, 0]]
+         self.fills = [0, 0]
++        self.status = {0}
+ 
+     def enabled_ways(self, bank):
+         return WAYS - bin(self.mask[bank]).count("1")
+@@ -169,6 +219,20 @@
+         self.misses = [[0, 0], [0, 0]]
+         self.fills = [0, 0]
+ 
++    def snoop_sets_status(self, phase, pages):
++        """1 when a snoop clears a block that the case holds in a pipe through
++        the walk (phase.held), None when a lookup of a snooped block may be
++        held, else 0."""
++        if self.stepping == "A0" or not pages:
++            return 0
++        held = getattr(phase, "held", None)
++        if held is not None:
++            return int(any(self.snoop_matches(self.blocks[x], p) for x in held for p in pages))
++        looked = {c.args[0] for ch in ("l0", "l1") for c in phase.cmds[ch] if c.op == "lk"}
++        if any(self.snoop_matches(self.blocks[x], p) for x in looked for p in pages):
++            return None
++        return 0
++
+     def run_phase(self, phase):
+         cmds = phase.cmds
+         blocks = self.blocks
+@@ -374,9 +438,24 @@
+         # unless nothing else runs in the phase
+         quiet = not any(cmds[ch] for ch in ("l0", "l1", "ev", "sn", "ct")) and not reset
+         read_config = [self.enable, list(self.mask)]
++        snoop_set = self.snoop_sets_status(phase, snoops)
++        during = set() if snoop_set == 0 else {1}
++        status = set(self.status)
++        cleared = False
++        core_reset = any(c.op == "rst" for c in cmds["ct"])
+         for c in cmds["ax"]:
++            if self.stepping == "B0" and c.op == "waitrst":
++                status = {0}
++            if self.stepping == "B0" and c.op == "rd" and c.args[0] == REG_STATUS:
++                c.status = status | during | ({0} if core_reset else set())
++            if self.stepping == "B0" and c.op == "rstrd":
++                c.status = status | during | {0}
++                status = {0}
+             if c.op == "wr" and c.args[2] & 1:
+                 address, data = c.args[0], c.args[1]
++                if self.stepping == "B0" and address == REG_STATUS and data & 1:
++                    status = {0} | during
++                    cleared = True
+                 if address == REG_CTRL:
+                     read_config[0] = data & 1
+                 elif address in (REG_WAYDIS0, REG_WAYDIS1):
+@@ -390,6 +469,13 @@
+ 
+         self.enable, self.mask = enable, mask
+         self.state = end
++        if reset:
++            status = {0} | during
++        elif snoop_set == 1:
++            status = {0, 1} if cleared else {1}
++        elif snoop_set is None:
++            status = status | {1}
++        self.status = status
+ 
+     def annotate_read(self, c, config, quiet, before=None):
+         """A read at the reset edge may be taken before or after the reset."""
+@@ -405,6 +491,12 @@
+             c.lo = c.hi = config[1][0]
+         elif address == REG_WAYDIS1:
+             c.lo = c.hi = config[1][1]
++        elif address == REG_STATUS and self.stepping == "B0":
++            if getattr(c, "own", False):
++                c.mode = STATUS_MODE
++            c.lo, c.hi = min(c.status), max(c.status)
++            if c.mode == STATUS_MODE:
++                c.lo, c.hi = 0, 1
+         elif address == REG_STATUS:
+             c.lo = c.hi = 0
+         elif address in COUNTER_MODE:
+@@ -632,10 +724,10 @@
+     return mask
+ 
+ 
+-def annotate(blocks, phases, tracked=()):
++def annotate(blocks, phases, tracked=(), stepping="A0"):
+     """Fill in every lookup's expected outcome and every read's expected value.
+     tracked holds (set key, first phase) of the sets whose outcomes are exact."""
+-    store = Store(blocks)
++    store = Store(blocks, stepping)
+     exact = ExactSets(blocks, tracked)
+     for phase in phases:
+         store.run_phase(phase)
+--- a/tests/cases/gen_cases.py
++++ b/tests/cases/gen_cases.py
+@@ -1,6 +1,7 @@
+ #!/usr/bin/env python3
+ """Writes the stimulus and expected results that tb/uoc2_tb.sv reads."""
+ 
++import argparse
+ import os
+ import random
+ import sys
+@@ -29,9 +30,12 @@
+ QUEUE_ROWS = queue_rows()
+ MEAS_BOUND = 4
+ MEAS_RESP = 5
++MEAS_WAIT = 6
++RESP_CYCLES = 3
+ ROW_WAIT_BOUND = 64
+ FOLLOW_BOUND = 7
+ COUNTERS = (REG_HIT0, REG_MISS0, REG_HIT1, REG_MISS1, REG_FILL)
++STEPPING = "A0"
+ 
+ 
+ class Case:
+@@ -118,7 +122,7 @@
+         return blk
+ 
+     def write(self):
+-        store = ref.annotate(self.blocks, self.phases, self.tracked)
++        store = ref.annotate(self.blocks, self.phases, self.tracked, STEPPING)
+         path = os.path.join(HERE, self.name + ".txt")
+         out = ["# generated by tests/cases/gen_cases.py, do not edit",
+                "# numbers are hexadecimal"]
+@@ -411,6 +415,60 @@
+     return case
+ 
+ 
++def decoder_between(case):
++    """Rename stops while a stream's older hits wait in pipe 0 and its miss is
++    answered in pipe 1. The miss's decoder row then waits for rows between the
++    older hits and the younger hits resent behind it. A few lookups between the
++    rounds move the stream's sequence numbers, so that the round is played at
++    every number."""
++    older = [case.block(0, 56 + k // 4, [6], plain=True) for k in range(7)] + [case.block(0, 58, [6, 5, 4])]
++    missed = case.block(1, 62, [5])
++    missed.dec_rows = missed.dec_rows[:1]
++    younger = [case.block(1, 63, [6], plain=True), case.block(1, 63, [4], plain=True)]
++    p = case.phase("fill for a decoder row between older and younger hits")
++    fill_all(p, older + younger)
++    for channel in ("l0", "l1"):
++        for step in (1, 2):
++            for k in range(8):
++                p = case.phase("sequence numbers moved by %d" % step)
++                lookups(p, channel, older[:step])
++                p = case.phase("decoder row between older and younger hits, %s step %d round %d" % (channel, step, k))
++                p.add("rn", "rdy", 0, 100)
++                lookups(p, channel, older + [missed] + younger)
++
++
++def waited_lookups(phase, channel, blocks, bound):
++    for blk in blocks:
++        phase.add(channel, "lk", blk.ident, MEAS_WAIT, bound)
++
++
++def conflict_turns(case):
++    """Both streams on one bank, in every cycle and in every other cycle. Each
++    response must come within a bound set by the longest wait at A."""
++    bank0 = [case.block(0, 60 + k // 2, [6], plain=True) for k in range(8)]
++    bank1 = [case.block(1, 60 + k // 2, [6], plain=True) for k in range(8)]
++    p = case.phase("fill for the alternating conflicts")
++    fill_all(p, bank0 + bank1)
++
++    plans = (("conflicts in every cycle, bank 0", bank0 * 2, bank0[::-1] * 2, None),
++             ("conflicts in every cycle, bank 1", bank1 * 2, bank1[::-1] * 2, None),
++             ("conflicts in every other cycle", alternate(bank0, bank1, 16), bank0 * 2, None),
++             ("conflicts in every cycle under rename stalls", bank0 * 3, bank0[::-1] * 3, ("pat", 0b0110, 4, 200)),
++             ("conflicts in every other cycle under rename stalls", alternate(bank1, bank0, 24), bank1 * 3,
++              ("pat", 0b1000, 4, 200)))
++    for note, first, second, stall in plans:
++        wait = ref.longest_wait(STEPPING, [b.bank for b in first], [b.bank for b in second])
++        p = case.phase(note)
++        if stall:
++            p.add("rn", *stall)
++            lookups(p, "l0", first)
++            lookups(p, "l1", second)
++        else:
++            bound = RESP_CYCLES + 4 * (wait + 1)
++            waited_lookups(p, "l0", first, bound)
++            waited_lookups(p, "l1", second, bound)
++
++
+ def case_miss():
+     case = Case("miss", 3)
+     present = spread(case, 24, ([6], [4], [5, 5], [6, 4, 3]), sets=range(0, 32))
+@@ -967,6 +1025,33 @@
+     return case
+ 
+ 
++def status_resets(case):
++    queue = [case.block(1, 56 + k // 2, [6], plain=True) for k in range(16)]
++    pairs = [[case.block(0, 52 + 2 * k + j, [5], page=case.page()) for j in (0, 1)] for k in range(2)]
++    first = [case.block(0, 60, [4]), case.block(0, 61, [5])]
++    p = case.phase("fill for the status resets")
++    fill_all(p, queue + pairs[0] + pairs[1])
++
++    hold_for_snoop(case, "status set before the AXI reset", pairs[0], queue, pairs[0][0].page, 0)
++    p = case.phase("AXI reset alone with the status bit set")
++    p.add("ax", "arst", 4)
++    p.add("ax", "rd", REG_STATUS)
++    p.add("ax", "rd", REG_CTRL)
++
++    p = case.phase("core reset alone with the status bit set")
++    p.add("ax", "rstrd", REG_STATUS, 6)
++    p.add("ax", "rd", REG_STATUS)
++    for channel in ("l0", "l1"):
++        p.add(channel, "waitrst")
++    p.add("l0", "lk", first[0].ident)
++    p.add("l1", "lk", first[1].ident)
++
++    p = case.phase("refill after the core reset")
++    fill_all(p, queue + pairs[1])
++    hold_for_snoop(case, "status set after the core reset", pairs[1], queue, pairs[1][1].page, 0)
++    read_and_clear(case, "status set again and cleared")
++
++
+ def case_regs():
+     case = Case("regs", 9)
+     p = case.phase("reset values")
+@@ -1025,6 +1110,77 @@
+     return case
+ 
+ 
++def hold_for_snoop(case, note, held, queue, page, stream):
++    """Rename stops and the other stream fills the queue from the other bank,
++    so that the two blocks of held wait in D and T hold, in that order, while a
++    snoop of page walks the store."""
++    p = case.phase(note)
++    p.add("rn", "rdy", 0, 300)
++    lookups(p, "l%d" % (1 - stream), queue)
++    p.add("l%d" % stream, "gap", 24)
++    lookups(p, "l%d" % stream, held)
++    p.add("sn", "gap", 60)
++    p.add("sn", "snp", page)
++    p.held = [blk.ident for blk in held]
++    return p
++
++
++def read_and_clear(case, note):
++    p = case.phase(note)
++    p.add("ax", "rd", REG_STATUS)
++    p.add("ax", "wr", REG_STATUS, 1, 1)
++    p.add("ax", "rd", REG_STATUS)
++    return p
++
++
++# aclk cycles from the snoop handshake to the clearing write, and the first set
++# whose compare meets that write
++CLEAR_GAP = 10
++CLEAR_SETS = range(2 * CLEAR_GAP - 2, 2 * CLEAR_GAP + 4)
++
++
++def status_tests(case):
++    queues = [[case.block(bank, 40 + k // 2, [6], plain=True) for k in range(16)] for bank in (0, 1)]
++    places = ((0, 0), (0, 1), (1, 0), (1, 1))
++    pairs = [[case.block(bank, 48 + 2 * k + j, [5], page=case.page()) for j in (0, 1)]
++             for k, (bank, _) in enumerate(places)]
++    unheld = [case.block(0, 60, [4], page=case.page()), case.block(0, 61, [5])]
++    idle = [case.block(0, 62, [5]), case.block(0, 63, [4])]
++    spare = [case.block(1, 60, [5], page=case.page()), case.block(1, 61, [6])]
++    targets = [case.block(0, s, [5], page=case.page()) for s in CLEAR_SETS]
++    partners = [case.block(0, 30 + k, [4]) for k in range(len(targets))]
++    p = case.phase("fill for the status tests")
++    fill_all(p, queues[0] + queues[1] + sum(pairs, []) + unheld + idle + spare + targets + partners)
++
++    for k, (bank, which) in enumerate(places):
++        where = ("D", "T hold")[which]
++        hold_for_snoop(case, "snoop clears the block in %s of pipe %d" % (where, bank), pairs[k],
++                       queues[1 - bank], pairs[k][which].page, bank)
++        read_and_clear(case, "status set by the block in %s of pipe %d" % (where, bank))
++    hold_for_snoop(case, "snoop clears a block that no pipe holds", idle, queues[1], unheld[0].page, 0)
++    read_and_clear(case, "status still clear")
++
++    hold_for_snoop(case, "status set for the write tests", spare, queues[0], spare[0].page, 1)
++    p = case.phase("writes that leave the status bit set, then clear it")
++    for data, strobe in ((0, 1), (1, 0), (0xFFFFFFFE, 0xF), (0xFFFFFFFF, 0xF), (1, 1)):
++        p.add("ax", "wr", REG_STATUS, data, strobe)
++        p.add("ax", "rd", REG_STATUS)
++
++    # the clearing write lands before, on and after the set of the target's row
++    for target, partner in zip(targets, partners):
++        p = hold_for_snoop(case, "clear against the set of set %d" % (target.set_key[1]), [target, partner],
++                           queues[1], target.page, 0)
++        p.cmds["sn"].insert(0, ref.Cmd("chk", [5, target.set_key[1]]))
++        p.add("ax", "waitsnp")
++        p.add("ax", "gap", CLEAR_GAP)
++        p.add("ax", "wr", REG_STATUS, 1, 1)
++        p = case.phase("status after the clear against set %d" % target.set_key[1])
++        p.add("ax", "rd", REG_STATUS).own = True
++        p.add("ax", "wr", REG_STATUS, 1, 1)
++    p = case.phase("a clear met a set in one core cycle")
++    p.add("sn", "chk", 4)
++
++
+ def case_stall():
+     case = Case("stall", 10)
+     blocks = spread(case, 24, ([6], [6, 6], [5, 4, 6], [4]), sets=range(0, 24))
+@@ -1106,9 +1262,19 @@
+ 
+ 
+ def main():
++    global STEPPING
++    parser = argparse.ArgumentParser()
++    parser.add_argument("--stepping", choices=ref.STEPPINGS, default="A0")
++    STEPPING = parser.parse_args().stepping
+     cases = [case_workload(), case_mixed(), case_miss(), case_fillbuf(), case_evict(),
+              case_snoop(), case_waydis(), case_reset(), case_regs(), case_stall(),
+              case_random(1), case_random(2)]
++    if STEPPING == "B0":
++        named = {case.name: case for case in cases}
++        conflict_turns(named["mixed"])
++        decoder_between(named["miss"])
++        status_resets(named["reset"])
++        status_tests(named["regs"])
+     for case in cases:
+         case.write()
+         print("wrote tests/cases/%s.txt" % case.name)
