@@ -11,10 +11,12 @@ MACRO_MODELS := $(wildcard rtl/macros/*.sv)
 -include tools/pnr.mk
 -include tools/route_tools.mk
 -include tools/views.mk
+-include tools/eco.mk
 -include flow/flow.mk
 -include flow/route.mk
 -include flow/views.mk
 -include flow/xor.mk
+-include flow/eco.mk
 include tests/checks.mk
 -include eco/eco.mk
 

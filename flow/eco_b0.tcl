@@ -31,12 +31,16 @@ proc eco_connect {instance pin net_name} {
   if {$iterm eq "NULL" || $net eq "NULL"} {
     error "eco: no pin $instance/$pin or net $net_name"
   }
+  # spare gates are kept from repair by dont_touch, which also bars edits
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     dict set ::eco_touched [$old getName] 1
     $iterm disconnect
   }
   $iterm connect $net
+  $inst setDoNotTouch $kept
   dict set ::eco_touched $net_name 1
 }
 
@@ -54,7 +58,41 @@ puts "eco: [dict size $::eco_touched] nets to route again"
 
 global_route -end_incremental -congestion_report_file $::env(ECO_OUT_DIR)/eco_congestion.rpt
 
-detailed_route -output_drc $::env(ECO_OUT_DIR)/eco_route_drc.rpt -bottom_routing_layer M2 \
-  -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+# The rerouted nets cross the crowded mouth of the compare channel. When a
+# pass ends with violations, the nets that they name lose their wires and
+# are routed again, for up to three more passes.
+proc violation_nets {report} {
+  set nets [dict create]
+  if {![file exists $report]} {
+    return {}
+  }
+  set input [open $report]
+  foreach line [split [read $input] "\n"] {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      dict set nets $name 1
+    }
+  }
+  close $input
+  return [dict keys $nets]
+}
+
+set drc_report $::env(ECO_OUT_DIR)/eco_route_drc.rpt
+for {set pass 0} {$pass < 4} {incr pass} {
+  detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 \
+    -droute_end_iter 24 -verbose 1
+  set names [violation_nets $drc_report]
+  puts "eco: pass $pass ends with violations on [llength $names] nets"
+  if {[llength $names] == 0} {
+    break
+  }
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+}
 
 write_db $::env(ECO_OUT)

@@ -14,6 +14,7 @@ parser.add_argument("--libs", required=True)
 parser.add_argument("--tcl", required=True, help="edits for the layout database")
 parser.add_argument("--verilog", help="the netlist with the edits, for the equivalence check")
 parser.add_argument("--report", required=True)
+parser.add_argument("--names", help="spare flops and the RTL registers that they implement")
 parser.add_argument("--only", choices=["priority", "status"], help="one change alone")
 args = parser.parse_args()
 
@@ -26,44 +27,79 @@ def flop_name(base, index):
 
 
 # bank conflicts alternate
+# Every gate that reads head_valid[0] reads the arbitrated valid instead,
+# which is 0 while stream 0 is deferred by a conflict. The arbitration and
+# the pops are then those of B0. The occupancy of stream 0 must keep its head
+# while deferred, so the next state of the registers that read the head's
+# presence is corrected for that case, outside reset for those that have one.
 if args.only != "status":
+    valid0_name = plan.register(flop_name("u_lookup_in.head_valid", 0))
     valid0 = reg(flop_name("u_lookup_in.head_valid", 0))
     valid1 = reg(flop_name("u_lookup_in.head_valid", 1))
     bank0 = reg(flop_name("u_lookup_in.head_addr", 5))
     bank1 = reg(flop_name("u_lookup_in.head_addr", 53))
-    seq0 = flop_name("u_lookup_in.seq", 0)
-    seq1 = flop_name("u_lookup_in.seq", 3)
     reset = reg(re.escape("u_reset.rst") + r"\$\w+")
 
-    prio, prio_flop = plan.flop("prio")
+    readers = plan.functional_loads(valid0)
+    prio, prio_flop = plan.flop("prio", "u_lookup_in.prio")
     differ = plan.gate("XOR2x1", "bank_differ", A=~bank0, B=~bank1)
     same1 = plan.gate("NOR2x1", "stream1_same_bank", A=~valid1, B=differ)
     arbitrated = plan.gate("AOI21x1", "valid0_arbitrated", A1=prio, A2=same1, B=~valid0)
     arbitrated_n = plan.gate("INVx2", "valid0_arbitrated_n", A=arbitrated)
+    for name, pin, inverted in readers:
+        plan.move(name, pin, arbitrated_n if inverted else arbitrated)
+    deferred_n = plan.gate("NAND3x1", "deferred0_n", A=valid0, B=same1, C=prio)
+    deferred = plan.gate("INVx2", "deferred0", A=deferred_n)
+    live_n = plan.gate("NAND2x1", "deferred0_live_n", A=deferred, B=~reset)
+    live = plan.gate("INVx2", "deferred0_live", A=live_n)
 
-    # a pop toggles bit 0 of its stream's sequence number
-    still0 = plan.gate("XOR2x1", "no_pop0", A=plan.register_in(seq0), B=~reg(seq0))
-    still1 = plan.gate("XOR2x1", "no_pop1", A=plan.register_in(seq1), B=~reg(seq1))
-    popped = plan.gate("NAND2x1", "popped", A=still0, B=still1)
-    hold_n = plan.gate("NAND3x1", "toggle_n", A=valid0, B=same1, C=popped)
+    # head_valid[0] stays set
+    head_next = plan.register_in(flop_name("u_lookup_in.head_valid", 0))
+    head_next_n = plan.gate("INVx2", "head_valid0_next_n", A=head_next)
+    plan.move(valid0_name, "D", plan.gate("NAND2x1", "head_valid0_kept", A=head_next_n, B=live_n))
+
+    # a lookup taken while deferred goes to the tail register
+    tail_gate = plan.clock_gate_of(plan.register(flop_name("u_lookup_in.tail_addr", 0)))
+    push0 = Signal(plan.netlist.pins[tail_gate]["ENA"])
+    tail_name = plan.register(flop_name("u_lookup_in.tail_valid", 0))
+    tail_next = plan.register_in(flop_name("u_lookup_in.tail_valid", 0))
+    tail_kept_n = plan.gate("AOI21x1", "tail_valid0_kept_n", A1=live, A2=push0, B=tail_next)
+    plan.move(tail_name, "D", plan.gate("INVx2", "tail_valid0_kept", A=tail_kept_n))
+
+    ready_name = plan.register(flop_name("u_lookup_in.ready_q", 0))
+    ready_next = plan.register_in(flop_name("u_lookup_in.ready_q", 0))
+    ready_next_n = plan.gate("INVx2", "ready0_next_n", A=ready_next)
+    plan.move(ready_name, "D", plan.gate("AOI21x1", "ready0_kept", A1=live, A2=push0, B=ready_next_n))
+
+    # the head registers hold while deferred
+    head_gate = plan.clock_gate_of(plan.register(flop_name("u_lookup_in.head_addr", 0)))
+    load = Signal(plan.netlist.pins[head_gate]["ENA"])
+    load_n = plan.gate("INVx2", "head0_load_n", A=load)
+    held_load = plan.gate("NOR2x1", "head0_load_kept", A=load_n, B=deferred)
+    for gate in plan.clock_gates_reading(load.net):
+        plan.move(gate, "ENA", held_load)
+
+    drop_name = plan.register(flop_name("u_lookup_in.head_drop", 0))
+    drop_next = plan.register_in(flop_name("u_lookup_in.head_drop", 0))
+    resp_valid = reg(flop_name("u_lookup_in.lkp_resp_valid", 0))
+    kind0 = reg(flop_name("u_lookup_in.lkp_resp_kind", 0))
+    kind1 = reg(flop_name("u_lookup_in.lkp_resp_kind", 1))
+    missed_n = plan.gate("NAND3x1", "resp_miss0_n", A=resp_valid, B=kind0, C=~kind1)
+    drop_kept = plan.gate("NAND2x1", "head_drop0_kept", A=~reg(flop_name("u_lookup_in.head_drop", 0)), B=missed_n)
+    drop_n = plan.gate("AOI22x1", "head_drop0_next_n", A1=deferred, A2=drop_kept, B1=deferred_n, B2=drop_next)
+    plan.move(drop_name, "D", plan.gate("INVx2", "head_drop0_next", A=drop_n))
+
+    # A bank takes a conflict when the served stream loads its head
+    # register, so the toggle reads the head registers' load enables.
+    head1_gate = plan.clock_gate_of(plan.register(flop_name("u_lookup_in.head_addr", 48)))
+    load1 = Signal(plan.netlist.pins[head1_gate]["ENA"])
+    prio_n = plan.gate("INVx2", "prio_n", A=prio)
+    served_n = plan.gate("AOI22x1", "served_load_n", A1=load, A2=prio_n, B1=load1, B2=prio)
+    served = plan.gate("INVx2", "served_load", A=served_n)
+    hold_n = plan.gate("NAND3x1", "toggle_n", A=valid0, B=same1, C=served)
     toggle = plan.gate("INVx2", "toggle", A=hold_n)
     following = plan.gate("XOR2x1", "prio_next", A=prio, B=toggle)
     prio_flop.inputs["D"] = plan.gate("NAND2x1", "prio_next_n", A=~reset, B=following)
-
-    # the arbitration reads the gated valid, occupancy the register itself
-    valid0_register = plan.register(flop_name("u_lookup_in.head_valid", 0))
-    bank0_register = plan.register(flop_name("u_lookup_in.head_addr", 5))
-    allowed = {plan.netlist.pins[valid0_register]["QN"], plan.netlist.pins[bank0_register]["QN"]}
-    moved = 0
-    for name, pin, inverted in plan.functional_loads(valid0):
-        outputs = [net for output, net in plan.netlist.pins[name].items()
-                   if output in plan.netlist.functions.get(plan.netlist.cells[name], {})]
-        support = plan.netlist.support(outputs[0], limit=4) if outputs else None
-        if support is not None and support <= allowed:
-            plan.move(name, pin, arbitrated_n if inverted else arbitrated)
-            moved += 1
-    if moved == 0:
-        raise SystemExit("eco: no arbitration gate reads head_valid[0]")
 
 # snoop clears a held block
 # A snoop clears whole blocks, so a held block loses a line exactly when its
@@ -129,11 +165,11 @@ if args.only != "priority":
     hit_n = plan.gate("NAND3x1", "status_write_n", A=write_fire, B=write_upper, C=write_low)
     hit = plan.gate("NOR3x1", "status_clear_hit", A=hit_n, B=~reg(re.escape("u_regs.w_strb_q") + r"\$\w+"),
                     C=~reg(flop_name("u_regs.w_data_q", 0)))
-    seen, seen_flop = plan.flop("status_clear_seen")
+    seen, seen_flop = plan.flop("status_clear_seen", "u_regs.status_clear_seen")
     seen_flop.inputs["D"] = hit
     clear_n = plan.gate("NAND2x1", "status_clear_n", A=hit, B=seen)
 
-    status_n, status_flop = plan.flop("snoop_in_use")
+    status_n, status_flop = plan.flop("snoop_in_use", "u_regs.snoop_in_use")
     status = plan.gate("INVx2", "snoop_in_use", A=status_n)
     kept_n = plan.gate("AOI21x1", "status_kept_n", A1=status, A2=clear_n, B=in_use)
     counter_clear = reg(flop_name("u_regs.rst_delay", 1))
@@ -156,3 +192,5 @@ plan.write_tcl(args.tcl)
 if args.verilog:
     plan.write_verilog(args.verilog)
 plan.write_report(args.report)
+if args.names:
+    plan.write_names(args.names)

@@ -123,6 +123,25 @@ class EcoPlan:
                 return ~Signal(net)
         return None
 
+    def clock_gate_of(self, register):
+        """the clock gate that clocks a register, through the clock tree's buffers"""
+        net = self.netlist.pins[register]["CLK"]
+        for _ in range(32):
+            driver = self.netlist.driver.get(net)
+            if driver is None:
+                break
+            master = self.netlist.cells[driver[0]]
+            if master.startswith("ICG"):
+                return driver[0]
+            net = self.netlist.pins[driver[0]].get("A")
+            if net is None:
+                break
+        raise SystemExit(f"eco: no clock gate clocks {register}")
+
+    def clock_gates_reading(self, net):
+        return [name for name, pin in self.netlist.loads.get(net, [])
+                if self.netlist.cells[name].startswith("ICG") and pin == "ENA"]
+
     # edits
     def gate(self, kind, note, output_pin="Y", **inputs):
         for pin, signal in list(inputs.items()):
@@ -134,9 +153,10 @@ class EcoPlan:
         self.gates.append(gate)
         return Signal(gate.net)
 
-    def flop(self, note):
+    def flop(self, note, register):
         """a spare flop whose QN is returned; its D is set later"""
         gate = Gate("SDFHx1", {}, "QN", note)
+        gate.register = register
         self.count += 1
         gate.net = f"{self.prefix}_{self.count}_{note}"
         self.gates.append(gate)
@@ -260,6 +280,13 @@ class EcoPlan:
         result = result[:first.start()] + wires + result[first.start():]
         with open(path, "w") as out:
             out.write(result)
+
+    def write_names(self, path):
+        """the RTL register that each spare flop implements"""
+        with open(path, "w") as out:
+            for gate in self.gates:
+                if gate.kind.startswith("SDF"):
+                    out.write(f"{gate.spare} {gate.register}\n")
 
     def write_report(self, path):
         with open(path, "w") as out:

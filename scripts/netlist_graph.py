@@ -160,7 +160,7 @@ class Netlist:
 
 
 def evaluate_expression(expression, scope, mask):
-    tokens = re.findall(r"\w+|[!&|^()]", expression)
+    tokens = re.findall(r"\w+|[!&|^()*+']", expression)
     position = 0
 
     def parse_or():
@@ -182,8 +182,8 @@ def evaluate_expression(expression, scope, mask):
     def parse_and():
         nonlocal position
         value = parse_not()
-        while position < len(tokens) and (tokens[position] in ("&", "(", "!") or re.match(r"\w", tokens[position])):
-            if tokens[position] == "&":
+        while position < len(tokens) and (tokens[position] in ("&", "*", "(", "!") or re.match(r"\w", tokens[position])):
+            if tokens[position] in ("&", "*"):
                 position += 1
             value = value & parse_not()
         return value

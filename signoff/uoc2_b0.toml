@@ -4,6 +4,15 @@ patience = 3
 
 [files]
 synth = "build/b0/synth/uoc2.v"
+def = "build/b0/final.def"
+gds = "build/b0/final.gds"
+
+# B0 is A0's routed database with spare cells rewired
+[frozen]
+start = "build/pnr/final.def"
+keep = ["placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+reason = "a metal-only stepping: only signal routing on M1 to M7 and its vias may change"
 
 [[mode]]
 name = "func"

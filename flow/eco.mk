@@ -1,0 +1,39 @@
+# B-step B0: the changes of eco/ built from the spare cells of the routed A0
+# database, with only routing metal and vias changed
+
+B0_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+B0_BUILD = $(B0_ROOT)/build/b0
+B0_ECO = $(B0_BUILD)/eco
+B0_PNR = $(B0_BUILD)/pnr
+B0_RESULTS = $(B0_PNR)/results/asap7/uoc2/base
+B0_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+.PHONY: b0-synth b0-plan b0-layout b0-equiv b0
+
+b0: b0-layout b0-equiv
+
+# the patched RTL, synthesized alone for the equivalence and the sign-off
+b0-synth: b0-rtl
+	mkdir -p $(B0_BUILD)/synth
+	$(B0_SYNTH_CMD)
+
+# spare cells and nets, found on A0's routed netlist
+b0-plan: $(PNR_DIR)/final.def
+	mkdir -p $(B0_ECO)
+	python3 $(B0_ROOT)/scripts/eco_b0.py --netlist $(PNR_RESULTS)/6_final.v --def $(PNR_DIR)/final.def \
+	  --libs $(B0_LIBS) --tcl $(B0_ECO)/edits.tcl --verilog $(B0_ECO)/planned.v --report $(B0_ECO)/plan.rpt \
+	  --names $(B0_ECO)/names.txt
+	cat $(B0_ECO)/plan.rpt
+
+# the edits on A0's database, routed again, then the final report and GDS
+b0-layout: b0-plan
+	mkdir -p $(B0_RESULTS) $(B0_PNR)/reports/asap7/uoc2/base $(B0_PNR)/logs/asap7/uoc2/base
+	cp $(PNR_RESULTS)/5_route.sdc $(PNR_RESULTS)/6_1_fill.sdc $(B0_RESULTS)/
+	cd $(B0_PNR) && ECO_IN=$(PNR_RESULTS)/6_final.odb ECO_EDITS=$(B0_ECO)/edits.tcl \
+	  ECO_OUT=$(B0_RESULTS)/6_1_fill.odb ECO_OUT_DIR=$(B0_ECO) REPORTS_DIR=$(B0_PNR)/reports/asap7/uoc2/base \
+	  UOC2_FLOW_DIR=$(B0_ROOT)/flow $(B0_ECO_CMD) $(B0_ROOT)/flow/eco_b0.tcl > $(B0_ECO)/eco.log 2>&1
+	$(ROUTE_MAKE) WORK_HOME=$(B0_PNR) UOC2_PNR_DIR=$(PNR_DIR) do-6_final.sdc do-6_report do-gds
+	cp $(B0_RESULTS)/6_final.def $(B0_BUILD)/final.def
+	cp $(B0_RESULTS)/6_final.gds $(B0_BUILD)/final.gds
+	grep "router violations\|nets to route" $(B0_ECO)/eco.log
+	cat $(B0_PNR)/reports/asap7/uoc2/base/6_final_timing.rpt
