@@ -636,9 +636,13 @@ Sizing
 A queue row costs about 2,300 synthesized cells and places as about 2,700,
 with its share of spare cells and repair buffers. At 12 rows the first
 placement held 98,032 cells, 18% above the planned 80,000. Five rows bring
-the placed design to about 79,000 cells and lower the rename rate from 8 to
-the proportional 8 x 5 / 12 = 3.33 micro-ops per cycle that the specification
-accepts. The workload run measured 6.70 micro-ops per cycle with five rows,
+the placed design to about 80,000 cells (80,436 in route run F1) and lower
+the rename rate from 8 to the proportional 8 x 5 / 12 = 3.33 micro-ops per cycle that the specification
+accepts. The clock tree, hold repair and the repairs after routing add about
+11,000 cells, 6,624 of them hold buffers (1,528 at SRAM inputs, 1,070 on
+scan paths and 4,026 on other paths, most of them inputs whose hold budget
+starts at 0 ps), so the routed block holds about 91,000 cells (91,434 in
+F1). The workload run measured 6.70 micro-ops per cycle with five rows,
 twice the proportional rate. The burst figure takes ``min(5, 12) / 2`` = 2
 pairs into the five free rows.
 
@@ -769,15 +773,21 @@ Status bit
 ~~~~~~~~~~
 
 ``STATUS.SNOOP_IN_USE`` (bit 0) records that a snoop walk cleared a line
-that a lookup still held. In the compare cycle of a row, the cycle whose
-clear mask is registered for the line state, the snoop unit compares the
-mask with the blocks that each pipe holds (see "Pipeline"). Bank b finds a
-clear in use when its row is due and the T hold or D block of pipe b is
-valid, lies in the row's set and has its first way in the mask. A walk clears
-whole blocks, so a held block has its first way in the mask exactly when the
-mask covers any of its lines, and only the first way (``way[0]`` of the
-block register) is compared. A clear in use in either bank sets the bit at
-the end of that cycle.
+that a lookup still held. The snoop unit looks for such a clear in the clear
+cycle of a row, the cycle after its compare cycle, in which the line state
+applies the registered clear mask ``ls_s_clr_mask``. Each bank keeps the
+set of that row in ``clear_set``, loaded from ``row_set`` in every cycle.
+Bank b finds a clear in use when the T hold or D block of pipe b (see
+"Pipeline") is valid, lies in ``clear_set`` and has its first way in copy 0
+of the registered mask. A walk clears whole blocks, so a held block has its
+first way in the mask exactly when the mask covers any of its lines, and
+only the first way (``way[0]`` of the block register) is compared. A clear
+in use in either bank is registered in ``sn_in_use``, which sets the bit at
+the end of the following cycle, two cycles after the compare cycle.
+
+The compare starts from registers only and its result is registered once
+more, because the spare cells cannot carry the late ``clear_mask`` of the
+compare cycle through the compare within the 952 ps clock period.
 
 A write of 1 to bit 0 with ``s_axi_wstrb[0]`` set clears the bit in one core
 cycle, the first of the ``aclk`` cycle in which the write takes effect, which
@@ -789,4 +799,8 @@ and taken into a spare flip-flop on ``clk`` within one core cycle.
 
 The core reset clears the bit together with the counters, two core cycles
 after the internal reset rises, and the bit stays clear while the reset
-holds the snoop unit. The AXI4-Lite reset leaves it unchanged.
+holds the snoop unit. ``clear_set`` and ``sn_in_use`` have no reset. The
+reset clears ``row_due`` and the registered mask one cycle after it rises,
+so ``sn_in_use`` is 0 from the cycle in which the counters are cleared. A
+set that was in flight when the reset rose is overridden by that clear. The
+AXI4-Lite reset leaves the bit unchanged.

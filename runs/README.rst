@@ -23,7 +23,9 @@ netlist, and pass C those of runs 12 (C1 to C5) and 13 (C6 onwards). Runs
 H1 to H3 took the placement of run 13 through the tree and global routing
 to study the hold buffers (``hold.rst``). Runs IR0 to IR3 placed and routed
 the five-row netlist again on 4 threads with changed power grids
-(``power.rst``).
+(``power.rst``). Run F1 is the A0 layout that ``make signoff`` built
+from a clean checkout of commit 52bcc9c, with the grid of IR3 and the
+electrical repair after routing (``route.rst``).
 
 =======  ==========  ========  =========  ========  ========  ===  ==========  ======
 run      stage       WNS (ps)  TNS (ps)   hold      overflow  DRC  area (um2)  cells
@@ -69,6 +71,7 @@ IR0      5_1_grt     +0.4      0          +9.9      1         --   12,407      8
 IR1      5_1_grt     --        --         --        1         --   --          --
 IR2      6_final     +10.4     0          +8.7      0         0    12,523      91,729
 IR3      6_final     +14.4     0          +9.0      0         0    12,517      91,428
+F1       6_final     +14.3     0          +9.0      0         0    12,518      91,434
 =======  ==========  ========  =========  ========  ========  ===  ==========  ======
 
 A-grt1 stopped in pin access, and the timing of A-grt2 was unusable (see

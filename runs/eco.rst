@@ -51,12 +51,82 @@ focus pairs of groups are added, at the pipes' T hold and D registers and
 at the snoop unit. The count goes from 1,440 spare cells in 60 groups to
 1,536 in 64.
 
+Trial on run F1
+---------------
+
+With the new provision, the planner put both changes on the spare cells of
+run F1 (the A0 layout built by ``make signoff``): 130 spare cells, 17 um
+from the nets that they join on average and 52 um at most. The edits were
+routed by ``flow/eco_b0.tcl`` with only the touched nets unrouted. The
+first detailed routing pass stopped at 49 violations, all on M6 at the
+crowded mouth of the compare channel (x = 45 to 51 um, y = 80 to 89 um), so
+the script now unroutes the nets that the remaining violations name and
+routes again. The next run ended with 0 violations in its first pass.
+
+The routed trial missed timing badly at the slow corner (the flow's final
+report, parasitics extracted):
+
+.. code-block:: text
+
+   spare_6_1/D (SDFHx1_ASAP7_75t_L)                     1261.43 2244.79 -983.36 (VIOLATED)
+   spare_57_2/D (SDFHx1_ASAP7_75t_L)                    1271.98 1879.10 -607.12 (VIOLATED)
+   u_queue.u_rowalloc.second[12]$_SDFF_PP0_/D          1251.57 1701.87 -450.29 (VIOLATED)
+
+* The status register (``spare_6_1``) was set from the snoop unit's clear
+  mask before it is registered, which arrives at 1,390 ps, and then through
+  eight x1 spare gates over up to 50 um of wire. The status bit is
+  therefore rebuilt from registers only, on the clear cycle, with one
+  pipeline register (specification, section "B-step").
+* The priority register and the allocator paths ran through the gated
+  valid, which drove every reader of ``head_valid[0]`` from one AOI21x1 over
+  long wires (70 pins over the slew limit). The gated valid now enters the
+  register's repeater tree at its root, next to the register, and the tree's
+  own buffers drive the readers. Scan inputs in the tree stay on the
+  register's value, so the chains still shift. The toggle of the priority
+  register lost two stages.
+
+A second trial on F1 with the gated valid at the tree root routed with 0
+violations in its first pass and took the priority paths from -607 ps to
+about -130 ps. What is left of them:
+
+.. code-block:: text
+
+   clockgate$_1215/ENA (ICGx1_ASAP7_75t_L)              1190.71 1320.67 -129.95 (VIOLATED)
+   g_bank[1].u_pipe.at_fb$_DFFE_PP_/D                   1265.69 1393.88 -128.19 (VIOLATED)
+   u_snoop.ls_s_clr_mask[41]$_SDFF_PP0_/D               1255.26 1378.55 -123.29 (VIOLATED)
+   u_queue.u_rowalloc.second[12]$_SDFF_PP0_/D          1251.58 1351.78 -100.20 (VIOLATED)
+
+The load enable of stream 0's head registers is corrected after it is
+computed, late in the cycle, by two x1 stages that drive all eight clock
+gates, where the enable's own repeater tree should do it. The clear-mask
+registers carry the old status compare as extra load. The tag-compare and
+allocator ends are the gated valid's two stages on paths that had 140 to
+150 ps of slack. The status register (-970 ps) waits for the rebuilt
+status logic.
+
+======================  ==========  ==========  ==========
+figure (slow corner)    F1 (A0)     B0 trial 1  B0 trial 2
+======================  ==========  ==========  ==========
+setup WNS               +14.3 ps    -983.4 ps   -970.4 ps
+setup TNS               0           -51,148 ps  -8,712 ps
+hold WNS at FF          +9.0 ps     +7.2 ps     +9.4 ps
+slew violations         0           70          64
+router violations       0           0           0
+======================  ==========  ==========  ==========
+
+A simulation of the planned netlist against a synthesis of the patched RTL
+(every register's next state and every clock-gate enable, 512 random states
+at once) agrees everywhere but on 1,408 registers whose value the RTL leaves
+open, reads of the three-entry fill-buffer and branch-record arrays past
+their last entry, where the two syntheses chose differently.
+
 What was not done
 -----------------
 
-The equivalence check of the planned netlist with the patched RTL did not
-pass in the trial. Against the RTL with the A0 synthesis hints, eqcheck
-paired too few registers. Against a synthesis of the priority RTL, it
-paired the registers by name but read many of them as complements, and
-reported 12,242 differing points with no difference in the logic. The
-trial layout was not routed or timed.
+The equivalence checker has not proved a planned netlist equal to the
+patched RTL. Against the RTL with the A0 synthesis hints it paired too few
+registers. Against a synthesis of the patched RTL, netlist to netlist, the
+registers pair by name once the spare flops carry their RTL names, but the
+two syntheses differ where the RTL leaves a value open, which a check
+between netlists counts as a difference. With both sets of hints and the
+reset named, the search ran out of its 30 minutes without a relation.

@@ -411,3 +411,45 @@ which is most of the functional hold buffers and of the cells above the
 registers' own clock-to-output time (some 30 to 40 ps at the fast corner)
 would remove most of them. That is a change to ``constraints/``, which the
 layout does not make.
+
+Electrical repair after routing (F1)
+------------------------------------
+
+Route run IR3 (``power.rst``) met timing and routed clean, but sign-off's
+electrical check found 8 pins over the 0.32 ns slew limit at SS, on two
+nets. The worst is driven by an AO32x1 at (52.2, 80.5) um, and the router
+took it around the crowded mouth of the compare channel at (47.9, 77.5) um,
+with 113 um of wire for a 21 um span. Design repair before routing works on
+estimates with a 20% margin and had not seen it:
+
+.. code-block:: text
+
+   _085517_/B          0.320000    0.362445   -0.042445 (VIOLATED)
+   _095185_/A2         0.320000    0.362425   -0.042425 (VIOLATED)
+
+``flow/route_repair.tcl`` now runs after detailed routing. It extracts the
+routed design, reads the parasitics back for each corner (the session's own
+extraction reached one corner and showed no violation), repairs slew and
+capacitance with a 10% margin, legalizes, removes the wires of every net of
+an added, resized or moved cell and routes them again, for up to three
+rounds. On IR3's placement a first version without margin took the 8
+violations to 1. With the margin, one round (19 nets routed again) took
+them to 0, and setup, hold and the cell count moved by 0.1 ps, 0 and 3
+cells. Run F1, built by ``make signoff`` from a clean checkout, repeated
+this exactly:
+
+.. code-block:: text
+
+   route repair: 8 slew and 0 capacitance violations after detailed routing, round 0
+   route repair: 19 nets routed again
+   route repair: 0 slew and 0 capacitance violations after detailed routing, round 1
+
+==========================  ===========  ===========
+figure (flow's own report)  IR3          F1
+==========================  ===========  ===========
+setup WNS at SS             +14.4 ps     +14.3 ps
+hold WNS at FF              +9.0 ps      +9.0 ps
+slew violations             8            0
+router violations           0            0
+placed cells                91,428       91,434
+==========================  ===========  ===========
