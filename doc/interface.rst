@@ -737,15 +737,16 @@ with ``evict_ready`` high.
 In B0, ``SNOOP_IN_USE`` is set when a snoop walk clears a line of a block that
 a hit lookup still holds, which is a block in the T hold or D register of its
 pipe (*Ridgefield-UOC2 specification*, section "Pipeline"). Such a lookup
-still delivers the old micro-ops. The bit is set at the end of the core cycle
-in which the walk compares the row of that set, and it stays set until it is
-cleared. While no lookup or fill takes the tag ports, the row of set s is
-compared in cycle s + 2 after the snoop handshake. A write with bit 0 of the data and ``s_axi_wstrb[0]`` both set
-clears it in one core cycle, the cycle that follows the ``aclk`` edge
-completing both write handshakes. A set in that core cycle wins over the
-clear, and a set in the next core cycle sets the bit again. Any other write
-leaves it unchanged. ``rst_n`` clears it with the counters, and
-``s_axi_aresetn`` leaves it unchanged.
+still delivers the old micro-ops. The bit is set at the end of the second
+core cycle after the one in which the walk compares the row of that set, and
+it stays set until it is cleared. While no lookup or fill takes the tag
+ports, the row of set s is compared in cycle s + 2 after the snoop
+handshake, and the bit is set at the end of cycle s + 4. A write with bit 0
+of the data and ``s_axi_wstrb[0]`` both set clears it in one core cycle,
+the cycle that follows the ``aclk`` edge completing both write handshakes.
+A set in that core cycle wins over the clear, and a set in the next core
+cycle sets the bit again. Any other write leaves it unchanged. ``rst_n``
+clears it with the counters, and ``s_axi_aresetn`` leaves it unchanged.
 
 Timing at the ports
 -------------------
@@ -829,8 +830,9 @@ Conflicts and ordering
        the buffer before still delivers it.
    * - A second snoop during a walk.
      - It waits at the port and its walk follows the first.
-   * - In B0, a write that clears ``STATUS`` and a snoop clear of a held
-       line in the same core cycle.
+   * - In B0, a write that clears ``STATUS`` in the core cycle in which a
+       snoop clear of a held line sets the bit, two core cycles after the
+       walk compares the line's row.
      - The set wins and ``SNOOP_IN_USE`` stays 1. A set in the core cycle
        before the clear is lost, and one in the core cycle after it sets the
        bit again.

@@ -199,33 +199,46 @@
    // walk in progress, for the fill unit
    output logic sn_active,
    output logic [PAGE_W-1:0] sn_page
-@@ -47,6 +53,7 @@
-   logic [1:0][WAYS-1:0][WAY_W-1:0] row_next;
+@@ -48,6 +54,11 @@
    logic [1:0][WAYS-1:0] row_last;
    logic [1:0][WAYS-1:0] clear_mask;
-+  logic [1:0] in_use;
  
++  // clear stage, index = bank
++  logic [1:0][SET_W-1:0] clear_set;
++  logic [1:0] in_use;
++  logic cleared;
++
    assign snp_ready = ports_open && !walking;
    assign accept = snp_valid && snp_ready;
-@@ -150,8 +157,21 @@
+   assign sn_active = walking;
+@@ -150,6 +161,30 @@
        end
      end
  
-+    // A walk clears whole blocks, so a held block loses a line exactly when
-+    // its first line is cleared.
++    // held blocks against the clear
++    always_ff @(posedge clk) begin
++      clear_set[b] <= row_set[b];
++    end
++
++    // The held blocks are compared in the clear cycle on the registered mask,
++    // and the result is registered once more, so that the status set starts
++    // from flip-flops only. A walk clears whole blocks, so a held block loses
++    // a line exactly when its first line is cleared.
 +    always_comb begin
 +      in_use[b] = 1'b0;
 +      for (int k = 0; k < 2; k++) begin
-+        if (hold_valid[b][k] && hold_set[b][k] == row_set[b] && clear_mask[b][hold_head[b][k]]) begin
-+          in_use[b] = row_due[b];
++        if (hold_valid[b][k] && hold_set[b][k] == clear_set[b] && ls_s_clr_mask[b][0][hold_head[b][k]]) begin
++          in_use[b] = 1'b1;
 +        end
 +      end
 +    end
 +
++  end
++
++  assign cleared = in_use[0] | in_use[1];
++
++  always_ff @(posedge clk) begin
++    sn_in_use <= cleared;
    end
  
-+  assign sn_in_use = in_use[0] | in_use[1];
-+
    function automatic logic row_hit(
-     input logic head,
-     input logic crosses,

@@ -42,7 +42,7 @@
      if (tag !== if_tag[s][h]) begin
        fail($sformatf("lkp%0d: response tag %0d, expected %0d (block %0d)", s, tag, if_tag[s][h], if_blk[s][h]));
      end
-@@ -873,6 +894,40 @@
+@@ -873,6 +894,41 @@
      endcase
    endfunction
  
@@ -68,8 +68,9 @@
 +  endfunction
 +
 +  // With both tag ports free the walk compares the row of set s at edge 2 + s
-+  // after its handshake. The clear acts at the edge after the aclk edge that
-+  // completes the write. A set at that edge or later leaves the bit 1.
++  // after its handshake, and the status bit is set at edge 4 + s. The clear
++  // acts at the edge after the aclk edge that completes the write. A set at
++  // that edge or later leaves the bit 1.
 +  function automatic logic status_expected();
 +    if (set_edge < 0 || clear_edge < 0) begin
 +      fail("STATUS read against a clear and a set that did not both happen");
@@ -83,7 +84,7 @@
    function automatic void take_accept(input int s);
      int t;
      if (if_count[s] >= IFQ) begin
-@@ -927,6 +982,7 @@
+@@ -927,6 +983,7 @@
        own_misses[s] = 0;
        wait_acc[s] = -1;
      end
@@ -91,7 +92,7 @@
      job_count = 0;
      job_head = 0;
      dec_busy = 1'b0;
-@@ -1153,6 +1209,20 @@
+@@ -1153,6 +1210,20 @@
          pc[CH_SN]++;
          continue;
        end
@@ -112,7 +113,7 @@
        if (cmd_op[CH_SN][pc[CH_SN]] == OP_CHK) begin
          // back-to-back snoops: the walk takes 64 to 140 cycles, plus the registered ready
          delta = snp_acc_last - snp_acc_prev;
-@@ -1254,6 +1324,7 @@
+@@ -1254,6 +1325,7 @@
        2: return own_misses[0];
        3: return own_hits[1];
        4: return own_misses[1];
@@ -120,7 +121,7 @@
        default: return 0;
      endcase
    endfunction
-@@ -1292,6 +1363,9 @@
+@@ -1292,6 +1364,9 @@
            ax_w_done = 1'b1;
          end
          if (ax_aw_done && ax_w_done) begin
@@ -130,7 +131,7 @@
            ax_state = 2;
            ax_left = int'(cmd_arg[CH_AX][pc[CH_AX]][3]);
            ax_resp_seen = 1'b0;
-@@ -1490,6 +1564,7 @@
+@@ -1490,6 +1565,7 @@
      $display("INFO responses stream 0: %0d hit %0d miss %0d dropped; stream 1: %0d hit %0d miss %0d dropped",
               n_hit[0], n_miss[0], n_drop[0], n_hit[1], n_miss[1], n_drop[1]);
      $display("INFO lookups whose outcome was open: %0d hit, %0d missed", n_either_hit, n_either_miss);
@@ -138,7 +139,7 @@
      if (burst_first >= 0 && test_name != "workload") begin
        $display("INFO lines per cycle in the measured burst: %0d lines over %0d cycles", burst_lines,
                 burst_last - burst_first + 1);
-@@ -1650,6 +1725,14 @@
+@@ -1650,6 +1726,14 @@
      icb_hist[0] = '0;
      icb_hist[1] = '0;
      icb_hist[2] = '0;
@@ -153,7 +154,7 @@
  
      d_rst_n = 1'b0;
      d_aclk_en = 1'b0;
-@@ -1798,6 +1881,7 @@
+@@ -1798,6 +1882,7 @@
  
      // handshakes and outputs of the cycle
      if (rcnt == 0 && reset_done) begin
@@ -161,11 +162,11 @@
        if (lkp0_valid && lkp0_ready === 1'b1) take_accept(0);
        if (lkp1_valid && lkp1_ready === 1'b1) take_accept(1);
        if (lkp0_resp_valid === 1'b1) take_response(0, lkp0_resp_kind, lkp0_resp_tag);
-@@ -1840,6 +1924,7 @@
+@@ -1840,6 +1925,7 @@
          snp_acc_prev = snp_acc_last;
          snp_acc_last = cycle;
          snp_rise = -1;
-+        if (clear_armed && set_edge < 0) set_edge = cycle + 2 + held_set;
++        if (clear_armed && set_edge < 0) set_edge = cycle + 4 + held_set;
          snp_late = 1'b0;
        end
      end else if (in_window) begin
@@ -469,7 +470,7 @@
  def case_regs():
      case = Case("regs", 9)
      p = case.phase("reset values")
-@@ -1025,6 +1110,77 @@
+@@ -1025,6 +1110,85 @@
      return case
  
  
@@ -496,10 +497,10 @@
 +    return p
 +
 +
-+# aclk cycles from the snoop handshake to the clearing write, and the first set
-+# whose compare meets that write
++# aclk cycles from the snoop handshake to the clearing write, and the sets
++# whose status set comes from four core cycles before the clear to one after it
 +CLEAR_GAP = 10
-+CLEAR_SETS = range(2 * CLEAR_GAP - 2, 2 * CLEAR_GAP + 4)
++CLEAR_SETS = range(2 * CLEAR_GAP - 4, 2 * CLEAR_GAP + 2)
 +
 +
 +def status_tests(case):
@@ -512,8 +513,9 @@
 +    spare = [case.block(1, 60, [5], page=case.page()), case.block(1, 61, [6])]
 +    targets = [case.block(0, s, [5], page=case.page()) for s in CLEAR_SETS]
 +    partners = [case.block(0, 30 + k, [4]) for k in range(len(targets))]
++    passed = case.block(0, 58, [5], page=case.page())
 +    p = case.phase("fill for the status tests")
-+    fill_all(p, queues[0] + queues[1] + sum(pairs, []) + unheld + idle + spare + targets + partners)
++    fill_all(p, queues[0] + queues[1] + sum(pairs, []) + unheld + idle + spare + targets + partners + [passed])
 +
 +    for k, (bank, which) in enumerate(places):
 +        where = ("D", "T hold")[which]
@@ -522,6 +524,13 @@
 +        read_and_clear(case, "status set by the block in %s of pipe %d" % (where, bank))
 +    hold_for_snoop(case, "snoop clears a block that no pipe holds", idle, queues[1], unheld[0].page, 0)
 +    read_and_clear(case, "status still clear")
++
++    # D keeps the last block after it is delivered, with its valid bit low
++    p = case.phase("lookup that leaves its block in D of pipe 0")
++    lookups(p, "l0", [passed])
++    p = case.phase("snoop clears the block that D last held")
++    p.add("sn", "snp", passed.page)
++    read_and_clear(case, "status clear after the snoop of a delivered block")
 +
 +    hold_for_snoop(case, "status set for the write tests", spare, queues[0], spare[0].page, 1)
 +    p = case.phase("writes that leave the status bit set, then clear it")
@@ -547,7 +556,7 @@
  def case_stall():
      case = Case("stall", 10)
      blocks = spread(case, 24, ([6], [6, 6], [5, 4, 6], [4]), sets=range(0, 24))
-@@ -1106,9 +1262,19 @@
+@@ -1106,9 +1270,19 @@
  
  
  def main():

@@ -124,39 +124,63 @@ checks so far. Its design description ``eco/design_b0.json`` names the copy
 that ``make b0-rtl`` writes to ``build/b0``: the A0 RTL, testbench, model and
 case generator with the patches of ``eco/`` applied, and the cases generated
 for B0. The design and bench checks, coverage and mutants were run on that
-copy, each into its own folder under ``build/signoff``. The figures below are
-those of the last of these runs (``--only design,bench,coverage,mutants``),
-made after the status compare was changed from every held way to the held
-block's first way, which the spare cells can build (``runs/eco.rst``).
+copy, each into its own folder under ``build/signoff``.
+
+The trial on route run F1 missed setup on the status register, which was
+set from the snoop unit's clear mask before it is registered (*B-step
+trial*, section "Trial on run F1"). The status bit is now found on the clear
+cycle from registers only and passes one more register (*Ridgefield-UOC2
+specification*, section "B-step"), so it is set two core cycles later than
+before. The conflict priority is unchanged. Only the collision cases of
+``regs`` depend on that cycle. The bench now predicts the set at edge 4 + s
+after the snoop handshake, and the target sets moved from 18 to 23 to 16 to
+21, so that the set still falls from four core cycles before the clearing
+write to one after it. Every other read of ``STATUS`` after a snoop comes
+after the 16 quiet cycles that end a phase and needed no change.
+
+The figures below are those of run ``build/signoff/b0_fn3``, made with the
+new status logic by ``signoff run signoff/uoc2_b0.toml --only
+design,bench,coverage,mutants -j 3``. The previous column is run
+``b0_fn2``, the last run with the status compare on the compare cycle.
 
 .. code-block:: text
 
-   PASS  design       14 of 14 items passed, 15 s
-   PASS  bench        15 of 15 items passed, 68 s
-   PASS  coverage     3 of 3 items passed, 102 s
-   PASS  mutants      2 of 2 items passed, 336 s
+   PASS  design       14 of 14 items passed, 14 s
+   PASS  bench        15 of 15 items passed, 114 s
+   PASS  coverage     3 of 3 items passed, 142 s
+   PASS  mutants      2 of 2 items passed, 476 s
+   SIGNOFF PARTIAL uoc2_b0 (not signed off): 4 passed
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - A0, first whole run
-     - B0
+     - B0, ``b0_fn2``
+     - B0, ``b0_fn3``
    * - coverage, lines
      - 99.6%
      - 99.6% (1,069 of 1,073)
+     - 99.6% (1,073 of 1,077)
    * - coverage, branches
      - 99.1%
+     - 99.1% (445 of 449)
      - 99.1% (445 of 449)
    * - mutants caught, all
      - 26 of 30
      - 28 of 30
+     - 28 of 30
    * - mutants caught, control
      - 17 of 20
+     - 18 of 20
      - 18 of 20
    * - ``rename_upc``
      - 6.70
      - 6.99
+     - 6.99
+
+The run times are longer than in ``b0_fn2`` because the machine was shared
+with other work during the run.
 
 The uncovered lines and branches are the four of A0. The first mutant run on
 B0 caught 16 of 20 control mutants, one fewer than A0. The draw included two
@@ -180,19 +204,51 @@ no port sequence reaches, and pipe 1's branch-record tag loaded while R is
 empty (111), which changes ``bpu1_tag`` only while ``bpu1_valid`` is low,
 where the interface leaves it free. All four survive on A0 as well.
 
-The B0 testbench was also run on the A0 RTL. All twelve runs fail, eleven
-on the conflict check (``bank 1 conflict went to stream 0, the priority
-names stream 1``) and ``regs`` on the status bit (``AXI read of 00c returned
-00000000, expected 00000001``). With the conflict check taken out, ``mixed``
-fails on its response bound (19 cycles against 11), and ``regs`` and
-``reset`` on the status bit. A B0 copy whose priority also toggles in
-stalled cycles fails eleven runs, and one whose clear wins over a set in the
-same cycle fails ``regs`` at the collision read. The twelve A0 runs pass on
-the B0 RTL with the A0 testbench; only the ``rename_upc`` figure moves, from
-6.70 to 6.99.
+With the new status logic the B0 testbench was run again on the A0 RTL and
+on altered copies of the B0 RTL (``tb/run_bench.sh`` on each copy):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - result
+   * - A0
+     - all twelve runs fail, eleven on the conflict check (``bank 1
+       conflict went to stream 0, the priority names stream 1``) and
+       ``regs`` on the status bit (``AXI read of 00c returned 00000000,
+       expected 00000001``)
+   * - A0, conflict check taken out
+     - ``mixed`` fails on its response bound (19 cycles against 11),
+       ``regs`` and ``reset`` on the status bit
+   * - B0, the clear wins over a set in the same cycle
+     - ``regs`` fails at the collision read (set 20)
+   * - B0, ``sn_in_use`` left out, so the bit is set one cycle earlier
+     - ``regs`` fails at the collision read (set 20)
+   * - B0, one more register, so the bit is set one cycle later
+     - ``regs`` fails at the read for set 19
+   * - B0, held blocks compared with ``row_set``
+     - ``regs`` and ``reset`` fail on the status bit
+   * - B0, the T hold block only
+     - ``regs`` and ``reset`` fail on the status bit
+   * - B0, ``hold_valid`` left out
+     - passed all twelve runs with the bench of ``b0_fn3``
+
+The last copy survived because D keeps its block after delivery, and no
+phase snooped a block that had just left D. ``regs`` gained a phase that
+delivers one block and then snoops its page with the pipes idle, and now
+fails on that copy (``AXI read of 00c returned 00000001, expected
+00000000``). This phase was added after ``b0_fn3``, so the figures above
+were made without it. ``make b0-test`` passes all twelve runs with it. The
+copy whose priority also toggles in stalled cycles was not run again, and
+neither were the A0 runs on the B0 RTL with the A0 testbench.
 
 What was not run
 ----------------
+
+The rebuilt status logic has only been simulated. It has not been
+synthesized, planned on spare cells or checked for equivalence, and the
+sign-off function checks were not repeated after the phase for a delivered
+block was added.
 
 The B-step has no synthesis, layout, equivalence or gate-level runs yet, so
 its configuration lacks the layout files and the ``[frozen]`` table. The port audits of the timing checks
