@@ -40,15 +40,27 @@ if args.only != "status":
     bank1 = reg(flop_name("u_lookup_in.head_addr", 53))
     reset = reg(re.escape("u_reset.rst") + r"\$\w+")
 
-    readers = plan.functional_loads(valid0)
+    # The gated valid enters the register's repeater tree at its root, so that
+    # the tree's own buffers drive the readers. Scan inputs in the tree keep
+    # the register's value, so that the chains still shift.
+    valid0_qn = plan.netlist.pins[valid0_name]["QN"]
+    roots, direct = plan.tree_roots(valid0_qn)
+    scan = plan.scan_loads(valid0_qn)
+    valid0_raw_n = plan.exact(valid0_qn)
     prio, prio_flop = plan.flop("prio", "u_lookup_in.prio")
     differ = plan.gate("XOR2x1", "bank_differ", A=~bank0, B=~bank1)
     same1 = plan.gate("NOR2x1", "stream1_same_bank", A=~valid1, B=differ)
-    arbitrated = plan.gate("AOI21x1", "valid0_arbitrated", A1=prio, A2=same1, B=~valid0)
+    arbitrated = plan.gate("AOI21x1", "valid0_arbitrated", A1=prio, A2=same1, B=valid0_raw_n)
     arbitrated_n = plan.gate("INVx2", "valid0_arbitrated_n", A=arbitrated)
-    for name, pin, inverted in readers:
-        plan.move(name, pin, arbitrated_n if inverted else arbitrated)
-    deferred_n = plan.gate("NAND3x1", "deferred0_n", A=valid0, B=same1, C=prio)
+    valid0_raw = plan.gate("INVx2", "valid0_register", A=valid0_raw_n)
+    for name, pin in roots:
+        plan.move(name, pin, arbitrated_n)
+    for name, pin in direct:
+        if pin != "SI":
+            plan.move(name, pin, arbitrated_n)
+    for name, pin, inverted in scan:
+        plan.move(name, pin, valid0_raw if inverted else valid0_raw_n)
+    deferred_n = plan.gate("NAND3x1", "deferred0_n", A=valid0_raw, B=same1, C=prio)
     deferred = plan.gate("INVx2", "deferred0", A=deferred_n)
     live_n = plan.gate("NAND2x1", "deferred0_live_n", A=deferred, B=~reset)
     live = plan.gate("INVx2", "deferred0_live", A=live_n)
@@ -95,52 +107,60 @@ if args.only != "status":
     load1 = Signal(plan.netlist.pins[head1_gate]["ENA"])
     prio_n = plan.gate("INVx2", "prio_n", A=prio)
     served_n = plan.gate("AOI22x1", "served_load_n", A1=load, A2=prio_n, B1=load1, B2=prio)
-    served = plan.gate("INVx2", "served_load", A=served_n)
-    hold_n = plan.gate("NAND3x1", "toggle_n", A=valid0, B=same1, C=served)
-    toggle = plan.gate("INVx2", "toggle", A=hold_n)
+    conflict_n = plan.gate("NAND2x1", "conflict_n", A=valid0_raw, B=same1)
+    toggle = plan.gate("NOR2x1", "toggle", A=conflict_n, B=served_n)
     following = plan.gate("XOR2x1", "prio_next", A=prio, B=toggle)
-    prio_flop.inputs["D"] = plan.gate("NAND2x1", "prio_next_n", A=~reset, B=following)
+    plan.connect_input(prio_flop, "D", plan.gate("NAND2x1", "prio_next_n", A=~reset, B=following))
 
 # snoop clears a held block
 # A snoop clears whole blocks, so a held block loses a line exactly when its
-# first line, whose way is way[0] of the block register, is cleared.
+# first line, whose way is way[0] of the block register, is cleared. The
+# compare runs in the clear cycle on registers only: the clear mask as
+# registered for the line state, a copy of the row's set, and the pipes'
+# block registers. Its result is registered once more before the status bit.
 if args.only != "priority":
     block_fields = {"head_way": 36, "fb": 47, "set": 48}
-    uses = []
+    unused = []
     for bank in (0, 1):
+        # the copies store the complement, so their QN is the set itself
+        clear_set = []
+        for bit in range(6):
+            copy, copy_flop = plan.flop(f"clear_set_{bank}{bit}", f"u_snoop.clear_set[{6 * bank + bit}]")
+            plan.connect_input(copy_flop, "D", ~reg(flop_name("u_snoop.row_set", 6 * bank + bit)))
+            clear_set.append(copy)
+        mask = [reg(flop_name("u_snoop.ls_s_clr_mask", 32 * bank + w)) for w in range(8)]
         for stage in ("th", "d"):
             pipe = f"g_bank[{bank}].u_pipe"
             valid = reg(re.escape(f"{pipe}.{stage}_valid") + r"\$\w+")
             fill_block = reg(flop_name(f"{pipe}.{stage}_block", block_fields["fb"]))
-            held = plan.gate("NOR2x1", f"held_{bank}{stage}", A=~valid, B=fill_block)
+            held_n = plan.gate("NAND2x1", f"held_n_{bank}{stage}", A=valid, B=~fill_block)
 
-            differs = []
+            same = []
             for bit in range(6):
                 hold_set = reg(flop_name(f"{pipe}.{stage}_block", block_fields["set"] + bit))
-                row_set = reg(flop_name("u_snoop.row_set", 6 * bank + bit))
-                differs.append(plan.gate("XOR2x1", f"set_differ_{bank}{stage}{bit}", A=~hold_set, B=~row_set))
-            low = plan.gate("NOR3x1", f"set_same_low_{bank}{stage}", A=differs[0], B=differs[1], C=differs[2])
-            high = plan.gate("NOR3x1", f"set_same_high_{bank}{stage}", A=differs[3], B=differs[4], C=differs[5])
+                same.append(plan.gate("XOR2x1", f"set_same_{bank}{stage}{bit}", A=~hold_set, B=clear_set[bit]))
+            low_n = plan.gate("NAND3x1", f"set_differs_low_{bank}{stage}", A=same[0], B=same[1], C=same[2])
+            high_n = plan.gate("NAND3x1", f"set_differs_high_{bank}{stage}", A=same[3], B=same[4], C=same[5])
+            match = plan.gate("NOR3x1", f"held_same_set_{bank}{stage}", A=low_n, B=high_n, C=held_n)
 
-            # clear mask at the head way, as registered for the clear
+            # registered clear mask at the head way, from the registers' QN
             way = [reg(flop_name(f"{pipe}.{stage}_block", block_fields["head_way"] + bit)) for bit in range(3)]
-            clear = [plan.register_in(flop_name("u_snoop.ls_s_clr_mask", 32 * bank + w)) for w in range(8)]
             pairs = []
             for pair in range(4):
-                pairs.append(plan.gate("AOI22x1", f"clear_pair_n_{bank}{stage}{pair}",
-                                       A1=clear[2 * pair], A2=~way[0], B1=clear[2 * pair + 1], B2=way[0]))
+                pairs.append(plan.gate("AOI22x1", f"clear_pair_{bank}{stage}{pair}",
+                                       A1=~mask[2 * pair], A2=~way[0], B1=~mask[2 * pair + 1], B2=way[0]))
             quads = []
             for quad in range(2):
-                quads.append(plan.gate("OAI22x1", f"clear_quad_{bank}{stage}{quad}",
+                quads.append(plan.gate("OAI22x1", f"clear_quad_n_{bank}{stage}{quad}",
                                        A1=pairs[2 * quad], A2=way[1], B1=pairs[2 * quad + 1], B2=~way[1]))
-            cleared_n = plan.gate("AOI22x1", f"head_cleared_n_{bank}{stage}", A1=quads[0], A2=~way[2], B1=quads[1], B2=way[2])
+            cleared = plan.gate("AOI22x1", f"head_cleared_{bank}{stage}", A1=quads[0], A2=~way[2], B1=quads[1], B2=way[2])
+            unused.append(plan.gate("NAND2x1", f"in_use_n_{bank}{stage}", A=match, B=cleared))
 
-            match_n = plan.gate("NAND3x1", f"held_same_set_n_{bank}{stage}", A=low, B=high, C=held)
-            uses.append(plan.gate("NOR2x1", f"in_use_{bank}{stage}", A=match_n, B=cleared_n))
-
-    none_low = plan.gate("NOR2x1", "in_use_none_0", A=uses[0], B=uses[1])
-    none_high = plan.gate("NOR2x1", "in_use_none_1", A=uses[2], B=uses[3])
-    in_use = plan.gate("NAND2x1", "snoop_in_use_event", A=none_low, B=none_high)
+    # the register stores the complement, so its QN is the event
+    some_low = plan.gate("NAND2x1", "in_use_bank0", A=unused[0], B=unused[1])
+    some_high = plan.gate("NAND2x1", "in_use_bank1", A=unused[2], B=unused[3])
+    in_use, in_use_flop = plan.flop("snoop_in_use_event", "u_snoop.sn_in_use")
+    plan.connect_input(in_use_flop, "D", plan.gate("NOR2x1", "snoop_cleared_n", A=some_low, B=some_high))
 
     # write 1 to clear at word address 3
     def upper_zero(base):
@@ -166,14 +186,14 @@ if args.only != "priority":
     hit = plan.gate("NOR3x1", "status_clear_hit", A=hit_n, B=~reg(re.escape("u_regs.w_strb_q") + r"\$\w+"),
                     C=~reg(flop_name("u_regs.w_data_q", 0)))
     seen, seen_flop = plan.flop("status_clear_seen", "u_regs.status_clear_seen")
-    seen_flop.inputs["D"] = hit
+    plan.connect_input(seen_flop, "D", hit)
     clear_n = plan.gate("NAND2x1", "status_clear_n", A=hit, B=seen)
 
     status_n, status_flop = plan.flop("snoop_in_use", "u_regs.snoop_in_use")
     status = plan.gate("INVx2", "snoop_in_use", A=status_n)
     kept_n = plan.gate("AOI21x1", "status_kept_n", A1=status, A2=clear_n, B=in_use)
     counter_clear = reg(flop_name("u_regs.rst_delay", 1))
-    status_flop.inputs["D"] = plan.gate("NOR2x1", "status_next", A=kept_n, B=counter_clear)
+    plan.connect_input(status_flop, "D", plan.gate("NOR2x1", "status_next", A=kept_n, B=counter_clear))
 
     # read data bit 0 at word address 3
     read_upper = upper_zero("u_regs.ar_addr_q")

@@ -72,6 +72,32 @@ class EcoPlan:
                         result.append((output, inverted ^ master.startswith(INVERTERS)))
         return result
 
+    def tree_roots(self, net):
+        """the inverters and buffers that read a net directly, and its other readers"""
+        roots, others = [], []
+        for name, pin in self.netlist.loads.get(net, []):
+            master = self.netlist.cells[name]
+            if master.startswith(INVERTERS) or master.startswith(BUFFERS):
+                roots.append((name, pin))
+            else:
+                others.append((name, pin))
+        return roots, others
+
+    def scan_loads(self, net):
+        """scan inputs anywhere in a net's repeater tree, with their polarity"""
+        result = []
+        for tree_net, inverted in self.tree(net):
+            for name, pin in self.netlist.loads.get(tree_net, []):
+                if pin == "SI" and tree_net != net:
+                    result.append((name, pin, inverted))
+        return result
+
+    def exact(self, net, inverted=False):
+        """a signal that must be read from this very net"""
+        signal = Signal(net, inverted)
+        signal.exact = True
+        return signal
+
     def functional_loads(self, signal):
         """input pins that read the signal's tree, other than inverters, buffers and scan inputs"""
         loads = []
@@ -162,8 +188,14 @@ class EcoPlan:
         self.gates.append(gate)
         return Signal(gate.net), gate
 
+    def connect_input(self, gate, pin, signal):
+        """set a gate's input later, with an inverter where the polarity is missing"""
+        if self.needs_inverter(signal):
+            signal = self.gate("INVx2", f"{gate.note}_{pin.lower()}_n", A=~signal)
+        gate.inputs[pin] = signal
+
     def needs_inverter(self, signal):
-        if signal.net.startswith(self.prefix):
+        if signal.net.startswith(self.prefix) or getattr(signal, "exact", False):
             return signal.inverted
         return not any(inverted == signal.inverted for _, inverted in self.tree(signal.net))
 
@@ -182,6 +214,8 @@ class EcoPlan:
 
     def choose(self, signal, near):
         """the net of the signal's tree with its polarity that lies nearest, or None"""
+        if getattr(signal, "exact", False):
+            return None if signal.inverted else signal.net
         best = None
         for net, inverted in self.tree(signal.net):
             if inverted != signal.inverted:
@@ -192,7 +226,7 @@ class EcoPlan:
                 best = (distance, net)
         return best[1] if best else None
 
-    def anchor(self, gate, depth=3):
+    def anchor(self, gate, depth=6):
         """locations of the existing nets and pins that a gate joins, through other new gates"""
         points = []
         for signal in gate.inputs.values():

@@ -65,7 +65,7 @@ class Netlist:
             name = name.lstrip("\\")
             self.spans[name] = match.span()
             connections = {}
-            for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)", body):
+            for pin, net in re.findall(r"\.([\w\[\]]+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)", body):
                 connections[pin] = net.strip().lstrip("\\")
                 self.spelling[connections[pin]] = net.strip()
             self.cells[name] = master
