@@ -83,3 +83,26 @@ IR1. IR2 was set aside because its tree stage read scripts that were being
 edited, and IR3 failed sign-off's electrical check on the slew of 8 pins
 (see ``power.rst``). The DRC count is that of the router after detailed
 routing.
+
+Continuous integration
+----------------------
+
+A clean clone of commit b81d6ff ran ``.ci/run`` with an empty ``HOME`` on
+this machine (15 cores) in 1,098 s, 13 steps passed and none failed. The
+longest steps were routing (485 s, the electrical repair after routing
+included), the early sign-off check (271 s) and the function checks (198 s).
+The layout steps run on 8 threads.
+
+==============================================  ========
+step                                            time (s)
+==============================================  ========
+function (lock, design, bench, mutants)         198
+placement                                       96
+routing                                         485
+early sign-off                                  271
+floorplan check and its bad input               9
+equivalence of the routed netlist               24
+four-state check and its bad input              1
+scan shift and its broken chain                 12
+gate and its bad input                          2
+==============================================  ========
