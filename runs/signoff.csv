@@ -1,18 +1,20 @@
 name,figure,value
 uoc2,bench_hit_lines_per_cycle,2
 uoc2,bench_lookup_to_rename_cycles,8
+uoc2,bench_mixed_lines_per_cycle,2
 uoc2,bench_queue_rows,5
 uoc2,bench_rename_upc,6.6961
-uoc2,cell_area_um2,12341.9
+uoc2,cell_area_um2,12517.8
 uoc2,core_area_um2,58632.7
+uoc2,core_aspect_ratio,1.6
 uoc2,die_area_um2,60801.5
 uoc2,excepted_endpoints,0
 uoc2,exceptions,2
-uoc2,hold_slack_ns,0.00601
+uoc2,hold_slack_ns,0.009607
 uoc2,period_ns,0.95238
-uoc2,power_mw,179.565
+uoc2,power_mw,179.948
 uoc2,rename_rate_ratio,2.00883
-uoc2,setup_slack_ns,0.029026
+uoc2,setup_slack_ns,0.024798
 uoc2,synth_cells,66517
-uoc2,timed_endpoints,61388
-uoc2,wire_length_um,1.60195e+06
+uoc2,timed_endpoints,61292
+uoc2,wire_length_um,1.6193e+06

@@ -116,6 +116,194 @@ gatesim, power, routing, drc and ir) and was stopped with the session while
 the per-port audits of ``sdc``, ``constrained``, ``exceptions`` and
 ``clocks`` were still running, so it gave no verdict.
 
+Whole run on route run F1
+-------------------------
+
+``make signoff`` in a clean checkout of commit 52bcc9c built the layout of
+route run F1 (``runs/route.rst``), and ``signoff run signoff/uoc2.toml
+--record`` then judged it. The first attempt passed ``--release --record``
+through make, which the command refuses (``SIGNOFF ERROR: CI and releases
+compare figures with the record; write it in a run of your own``), so the
+record was written by this run of its own and no release run has been made
+yet. The run took 96 minutes, 90 of them in the per-port audits, while other
+layout work shared the machine. Its figures are in ``signoff.csv``.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  crossings    2 of 2 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  power        3 of 3 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          20 of 20 items passed
+   PASS  goals        7 of 7 items passed
+   SIGNOFF PASS uoc2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - C11, first whole run
+     - F1
+   * - setup slack, ``func``, SS / TT / FF
+     - +29.0 / +158.3 / +208.8 ps
+     - +24.8 / +149.6 / +199.4 ps
+   * - hold slack, ``func``, SS / TT / FF
+     - +22.3 / +12.6 / +6.0 ps
+     - +24.8 / +16.1 / +9.6 ps
+   * - setup slack, ``shift``, SS
+     - +5.43 ns
+     - +5.39 ns
+   * - static IR drop, VSS / VDD
+     - 2.98% / 2.69%
+     - 1.97% / 2.40%
+   * - worst slew, SS (limit 0.32 ns)
+     - --
+     - 0.270 ns
+   * - port skew at SS, ``clk`` / ``aclk``
+     - 22.9 ps / --
+     - 21.7 / 7.9 ps
+   * - placed cells, cell area
+     - 88,732, 12,342 um2
+     - 91,434, 12,518 um2
+   * - power at the workload
+     - 179.6 mW
+     - 179.9 mW
+   * - coverage, lines / branches
+     - 99.6% / 99.1%
+     - 99.6% / 99.1%
+   * - mutants caught, all / control
+     - 26 of 30 / 17 of 20
+     - 27 of 30 / 17 of 20
+   * - rename rate ratio, lines per cycle, latency
+     - 2.01, 2.0, 8 cycles
+     - 2.01, 2.0, 8 cycles
+
+The worst drop sits on VDD at a clock buffer of the macro tree at (65.07,
+149.85) um, at the east end of a compare-channel row, and on VSS at a leaf
+clock buffer at (225.2, 107.5) um. The mutant draw of this run left
+survivors 5, 27 and 28 of the whole draw and 108, 109 and 111 of the
+control draw. 108 is argued unreachable (*Ridgefield-UOC2 design review*);
+the others are listed in the README.
+
+Worst setup path, ``func`` at SS, with the clock tree's buffers left out:
+
+.. code-block:: text
+
+   Startpoint: u_queue.u_dec_in.row_stream$_DFFE_PP_
+               (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_queue.u_rowalloc.second[1]$_SDFF_PP0_
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+   Path Type: max
+   Fanout       Cap      Slew     Delay      Time   Description
+   -------------------------------------------------------------------------------------
+                                 0.0000    0.0000   clock clk (rise edge)
+        1   12.1089    0.0467    0.0241    0.0241 ^ clk (in)
+        1    1.3710    0.0208    0.0263    0.3034 ^ clockgate$_616/GCLK (ICGx1_ASAP7_75t_L)
+                       0.0263    0.0059    0.4147 ^ u_queue.u_dec_in.row_stream$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+        1    1.2763    0.0294    0.0664    0.4811 ^ u_queue.u_dec_in.row_stream$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+       11   12.9692    0.0289    0.0260    0.5071 ^ rebuffer15201/Y (BUFx6f_ASAP7_75t_SL)
+        3    3.6680    0.0341    0.0238    0.5310 v remap22135/Y (INVx1_ASAP7_75t_SL)
+        2    1.6407    0.0130    0.0249    0.5559 v remap22139/Y (AND3x2_ASAP7_75t_SL)
+        1    1.2147    0.0184    0.0322    0.5881 v _078688_/Y (AO32x1_ASAP7_75t_SL)
+        3    2.2864    0.0292    0.0178    0.6059 ^ remap21381/Y (NOR2x1_ASAP7_75t_SL)
+        2    1.5627    0.0175    0.0290    0.6349 ^ remap21382/Y (AND3x2_ASAP7_75t_SL)
+        4    4.0880    0.0324    0.0422    0.6771 ^ _103377_/Y (AND4x2_ASAP7_75t_SL)
+        3    2.7052    0.0292    0.0175    0.6947 v _103409_/Y (OAI22x1_ASAP7_75t_SL)
+        5    4.0936    0.0149    0.0270    0.7217 v _105866_/Y (AND2x4_ASAP7_75t_SL)
+        1    1.4118    0.0144    0.0267    0.7484 v _105878_/Y (OA22x2_ASAP7_75t_SL)
+        3    2.3092    0.0325    0.0124    0.7608 ^ remap18726/Y (OAI21x1_ASAP7_75t_SL)
+        1    1.6719    0.0214    0.0128    0.7736 v _110720_/Y (NAND2x1_ASAP7_75t_SL)
+        2    1.7299    0.0278    0.0171    0.7908 ^ _113631_/Y (OAI21x1_ASAP7_75t_SL)
+        2    3.0129    0.0223    0.0282    0.8190 ^ _113644_/Y (OA21x2_ASAP7_75t_SL)
+        2    1.1629    0.0178    0.0109    0.8298 v _117735_/Y (OAI21x1_ASAP7_75t_SL)
+        3    2.9386    0.0196    0.0300    0.8599 v _117738_/Y (AO21x2_ASAP7_75t_SL)
+        3    4.0431    0.0216    0.0309    0.8907 v _117866_/Y (AND3x4_ASAP7_75t_SL)
+        2    1.7281    0.0251    0.0163    0.9070 ^ _117867_/Y (NOR2x1_ASAP7_75t_SL)
+        1    1.4004    0.0246    0.0329    0.9399 ^ _119576_/Y (AND4x1_ASAP7_75t_SL)
+        2    2.0144    0.0293    0.0147    0.9546 v _119942_/Y (AOI21x1_ASAP7_75t_SL)
+        2    2.7280    0.0186    0.0289    0.9835 v _119967_/Y (OR2x2_ASAP7_75t_SL)
+        2    1.6714    0.0149    0.0210    1.0046 v _120181_/Y (OA21x2_ASAP7_75t_SL)
+        3    2.1353    0.0166    0.0274    1.0319 v _120285_/Y (AO21x2_ASAP7_75t_SL)
+        2    1.9229    0.0127    0.0201    1.0520 v _120288_/Y (AND3x2_ASAP7_75t_SL)
+        3    2.4531    0.0391    0.0181    1.0701 ^ _120289_/Y (AOI21x1_ASAP7_75t_SL)
+        2    1.3212    0.0242    0.0181    1.0882 v _120290_/Y (NOR3x1_ASAP7_75t_SL)
+        1    1.3081    0.0102    0.0211    1.1093 v rebuffer27865/Y (BUFx3_ASAP7_75t_SL)
+        2    1.7814    0.0289    0.0102    1.1194 ^ _120391_/Y (OAI21x1_ASAP7_75t_SL)
+        6    3.5958    0.0372    0.0237    1.1432 v _120405_/Y (NOR2x1_ASAP7_75t_SL)
+        1    0.6292    0.0152    0.0324    1.1756 v _120448_/Y (AO221x1_ASAP7_75t_SL)
+        1    0.7256    0.0178    0.0297    1.2053 v _120456_/Y (AO32x1_ASAP7_75t_SL)
+        1    0.6461    0.0164    0.0319    1.2371 v remap21532/Y (OR4x1_ASAP7_75t_SL)
+                       0.0164    0.0001    1.2372 v u_queue.u_rowalloc.second[1]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)
+                                           1.2372   data arrival time
+                                 0.9524    0.9524   clock clk (rise edge)
+        1   11.5410    0.0448    0.0208    0.9731 ^ clk (in)
+                       0.0224    0.0007    1.2959 ^ u_queue.u_rowalloc.second[1]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+                                -0.0300    1.2659   clock uncertainty
+                                 0.0139    1.2798   clock reconvergence pessimism
+                                -0.0178    1.2620   library setup time
+                                           1.2620   data required time
+   -------------------------------------------------------------------------------------
+                                           1.2620   data required time
+                                          -1.2372   data arrival time
+   -------------------------------------------------------------------------------------
+                                           0.0248   slack (MET)
+
+Worst hold path, ``func`` at FF, likewise:
+
+.. code-block:: text
+
+   Startpoint: u_fill.row_q[437]$_DFFE_PP_
+               (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_fill.row_q[374]$_DFFE_PP_
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+   Path Type: min
+   Fanout       Cap      Slew     Delay      Time   Description
+   -------------------------------------------------------------------------------------
+                                 0.0000    0.0000   clock clk (rise edge)
+        1   12.0021    0.0229    0.0122    0.0122 ^ clk (in)
+        1    0.9940    0.0079    0.0129    0.2040 ^ clockgate$_1190/GCLK (ICGx1_ASAP7_75t_L)
+                       0.0082    0.0002    0.2155 ^ u_fill.row_q[437]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+        2    1.1823    0.0136    0.0278    0.2433 v u_fill.row_q[437]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+                       0.0136    0.0001    0.2434 v u_fill.row_q[374]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)
+                                           0.2434   data arrival time
+                                 0.0000    0.0000   clock clk (rise edge)
+        1   12.5639    0.0237    0.0140    0.0140 ^ clk (in)
+        1    1.3414    0.0098    0.0168    0.2367 ^ clockgate$_1180/GCLK (ICGx1_ASAP7_75t_L)
+                       0.0085    0.0003    0.2502 ^ u_fill.row_q[374]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                                 0.0080    0.2582   clock uncertainty
+                                -0.0289    0.2293   clock reconvergence pessimism
+                                 0.0045    0.2338   library hold time
+                                           0.2338   data required time
+   -------------------------------------------------------------------------------------
+                                           0.2338   data required time
+                                          -0.2434   data arrival time
+   -------------------------------------------------------------------------------------
+                                           0.0096   slack (MET)
+
 B0 function checks
 ------------------
 
@@ -245,12 +433,11 @@ neither were the A0 runs on the B0 RTL with the A0 testbench.
 What was not run
 ----------------
 
-The rebuilt status logic has only been simulated. It has not been
-synthesized, planned on spare cells or checked for equivalence, and the
-sign-off function checks were not repeated after the phase for a delivered
-block was added.
-
-The B-step has no synthesis, layout, equivalence or gate-level runs yet, so
-its configuration lacks the layout files and the ``[frozen]`` table. The port audits of the timing checks
-run one port at a time and dominate the run's time; no setting of the
-project shortens them.
+No release run (``--release``) has been made for A0 or B0. B0 has been
+synthesized and planned on spare cells, and three trial layouts of it were
+routed on run F1 (``runs/eco.rst``), but none meets timing, so its whole
+sign-off was not run. The equivalence checker has not proved a B0 netlist
+equal to the patched RTL. The B0 function checks were not repeated after
+the ``regs`` phase for a delivered block was added. The per-port audits of
+the timing checks run one port at a time and use little memory, so a second
+configuration's run can share the machine with them.
