@@ -8,9 +8,9 @@ B0_PNR = $(B0_BUILD)/pnr
 B0_RESULTS = $(B0_PNR)/results/asap7/uoc2/base
 B0_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-.PHONY: b0-synth b0-plan b0-layout b0-equiv b0
+.PHONY: b0-synth b0-plan b0-layout b0
 
-b0: b0-layout b0-equiv
+b0: b0-synth b0-layout
 
 # the patched RTL, synthesized alone for the equivalence and the sign-off
 b0-synth: b0-rtl

@@ -104,15 +104,36 @@ allocator ends are the gated valid's two stages on paths that had 140 to
 150 ps of slack. The status register (-970 ps) waits for the rebuilt
 status logic.
 
-======================  ==========  ==========  ==========
-figure (slow corner)    F1 (A0)     B0 trial 1  B0 trial 2
-======================  ==========  ==========  ==========
-setup WNS               +14.3 ps    -983.4 ps   -970.4 ps
-setup TNS               0           -51,148 ps  -8,712 ps
-hold WNS at FF          +9.0 ps     +7.2 ps     +9.4 ps
-slew violations         0           70          64
-router violations       0           0           0
-======================  ==========  ==========  ==========
+A third trial built the status bit as it now stands, from registers only
+with one pipeline register (141 spare cells, 16 of them flops). It routed
+with 0 violations after a second pass on the 61 nets that the first left
+with violations, and took the status path from -970 to -159 ps. The rest
+of that path is placement: the planner gave the hold-valid NAND2 of bank 0
+a spare in the group at the AXI4-Lite registers (x = 60, y = 12 um) and a
+NOR3 one at x = 18, y = 114 um, because the groups near the pipes had run
+out of those kinds, and the two x1 cells then drove 32 and 24 fF with 421
+and 332 ps of slew:
+
+.. code-block:: text
+
+   spare_59_14/Y (NAND2x1_ASAP7_75t_L)    31.71 fF  421.51 ps  164.15 ps
+   spare_3_17/Y (NOR3x1_ASAP7_75t_L)      24.11 fF  331.63 ps  325.56 ps
+   spare_58_1/D (SDFHx1_ASAP7_75t_L)      1248.65 1407.15 -158.50 (VIOLATED)
+
+======================  ==========  ==========  ==========  ==========
+figure (slow corner)    F1 (A0)     B0 trial 1  B0 trial 2  B0 trial 3
+======================  ==========  ==========  ==========  ==========
+setup WNS               +14.3 ps    -983.4 ps   -970.4 ps   -158.5 ps
+setup TNS               0           -51,148 ps  -8,712 ps   -5,651 ps
+hold WNS at FF          +9.0 ps     +7.2 ps     +9.4 ps     +8.6 ps
+slew violations         0           70          64          58
+router violations       0           0           0           0
+======================  ==========  ==========  ==========  ==========
+
+What B0 still needs, in order: spares chosen by path rather than by the
+centroid of each gate (kept near the pipes and the lookup registers, with
+spare buffers on the long nets), the load-enable correction entered at its
+repeater tree's root, and the equivalence proof.
 
 A simulation of the planned netlist against a synthesis of the patched RTL
 (every register's next state and every clock-gate enable, 512 random states

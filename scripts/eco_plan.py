@@ -4,6 +4,18 @@ import re
 from netlist_graph import Netlist, read_functions
 
 INVERTERS = ("INV", "CKINV")
+
+# Other spare kinds that can stand in for a gate: each new pin reads the
+# gate's input named here, or stays on the group's tie-low net (None).
+STAND_INS = {
+    "NAND2x1": [("NAND3x1", {"A": "A", "B": "B", "C": "B"}), ("OAI21x1", {"A1": "A", "A2": None, "B": "B"})],
+    "NOR2x1": [("NOR3x1", {"A": "A", "B": "B", "C": "B"}), ("AOI21x1", {"A1": "A", "A2": "A", "B": "B"})],
+    "INVx2": [("NAND2x1", {"A": "A", "B": "A"}), ("NOR2x1", {"A": "A", "B": "A"})],
+    "AOI21x1": [("AOI22x1", {"A1": "A1", "A2": "A2", "B1": "B", "B2": "B"})],
+    "OAI21x1": [("OAI22x1", {"A1": "A1", "A2": "A2", "B1": "B", "B2": "B"})],
+}
+# a stand-in is taken only when it lies this much nearer than the kind itself
+STAND_IN_GAIN_UM = 10.0
 BUFFERS = ("BUF", "HB")
 
 
@@ -253,11 +265,20 @@ class EcoPlan:
             if not points:
                 raise SystemExit(f"eco: no anchor for {gate.note}")
             centre = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-            pool = spares_free.get(gate.kind, [])
-            if not pool:
+            gate.pins = {pin: pin for pin in gate.inputs}
+            options = []
+            for kind, pins in [(gate.kind, gate.pins)] + STAND_INS.get(gate.kind, []):
+                pool = spares_free.get(kind, [])
+                if pool:
+                    pool.sort(key=lambda name: math.dist(self.place[name], centre))
+                    gain = 0.0 if kind == gate.kind else STAND_IN_GAIN_UM
+                    options.append((math.dist(self.place[pool[0]], centre) + gain, kind, pins))
+            if not options:
                 raise SystemExit(f"eco: no spare {gate.kind} left for {gate.note}")
-            pool.sort(key=lambda name: math.dist(self.place[name], centre))
-            gate.spare = pool.pop(0)
+            _, kind, pins = min(options, key=lambda option: option[0])
+            gate.spare = spares_free[kind].pop(0)
+            gate.master = kind
+            gate.pins = pins
             gate.distance = math.dist(self.place[gate.spare], centre)
 
     def actual(self, net):
@@ -271,8 +292,9 @@ class EcoPlan:
         result = []
         for gate in self.gates:
             near = self.place[gate.spare]
-            for pin, signal in gate.inputs.items():
-                result.append((gate.spare, pin, self.actual(self.resolve(signal, near))))
+            for pin, source in gate.pins.items():
+                if source is not None:
+                    result.append((gate.spare, pin, self.actual(self.resolve(gate.inputs[source], near))))
             if not gate.kind.startswith("SDF"):
                 result.append((gate.spare, gate.output_pin, gate.net))
         for name, pin, signal in self.moves:
@@ -326,7 +348,7 @@ class EcoPlan:
         with open(path, "w") as out:
             out.write(f"{'spare':<16} {'cell':<10} {'distance (um)':>13}  function\n")
             for gate in self.gates:
-                out.write(f"{gate.spare:<16} {gate.kind:<10} {gate.distance:13.1f}  {gate.note}\n")
+                out.write(f"{gate.spare:<16} {gate.master:<10} {gate.distance:13.1f}  {gate.note}\n")
             out.write(f"\n{len(self.gates)} spare cells, {len(self.moves)} pins moved\n")
             for name, pin, signal in self.moves:
                 out.write(f"moved {name}/{pin}\n")
