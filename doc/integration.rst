@@ -6,8 +6,9 @@ signal pins on its four edges, 20 SRAM macros inside, and supply pins on the
 M9 straps. Signals are routed on M2 to M7 and the power grid takes M8 and
 M9. The behaviour at the ports is given in the *Ridgefield-UOC2 interface*,
 and the block's construction in the *Ridgefield-UOC2 specification*. Every
-figure below comes from the A0 layout of route run C11 (``build/pnr``) unless
-another run is named. The SRAM macros have a typical view only, so every
+figure below comes from the A0 layout of route run F1, which ``make
+signoff`` built from a clean checkout of commit 52bcc9c, and from its whole
+sign-off run, unless another run is named. The SRAM macros have a typical view only, so every
 timing figure that involves them is an estimate.
 
 Pins
@@ -111,24 +112,24 @@ tree from ``clk`` serves every register, clock gate and SRAM clock pin.
    * - ``clk``
      - 952.38 ps (1.05 GHz)
      - 10 ns
-     - 387.5 mean, 361.9 to 411.2
-     - 249.0 mean, 225.9 to 262.6
+     - 378.6 mean, 357.3 to 411.2
+     - 236.4 mean, 220.2 to 251.3
    * - ``aclk``
      - 1904.76 ps
      - 10 ns
-     - 373.2 mean, 361.9 to 378.7
-     - 231.5 mean, 225.9 to 236.4
+     - 373.3 mean, 366.8 to 378.7
+     - 229.2 mean, 226.3 to 231.4
 
 The insertion figures are the clock report of the flow
-(``make pnr-clock-report`` on run C11, extracted, without derates), from
+(``make pnr-clock-report`` on run F1, extracted, without derates), from
 the ``clk`` pin to the register clock pins. The SRAM clock pins lie within
-13.9 ps of the register mean and every register on a port path within
-25.6 ps. The first whole sign-off run read 380 ps of latency at SS, 49 ps of
-skew and 33.1 ps of clock slew at TT. The Liberty models carry the tree as
+15.7 ps of the register mean and every register on a port path within
+20.7 ps. The sign-off run read 21.7 ps of port skew on ``clk`` and 7.9 ps
+on ``aclk`` at SS, and 31.4 ps of clock slew at TT. The Liberty models carry the tree as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` with the
-5% derates of the constraints, 337.7 to 401.9 ps at SS for a sharp edge
-(258.3 to 308.5 at TT and 212.2 to 258.3 at FF). The SS model's minimum
-period of ``clk`` is 936.4 ps.
+5% derates of the constraints, 314.6 to 386.8 ps at SS for a sharp edge
+(244.6 to 294.7 at TT and 203.7 to 241.8 at FF). The SS model's minimum
+period of ``clk`` is 938.1 ps.
 
 Port timing
 -----------
@@ -165,9 +166,9 @@ the budgets as they stand.
      - 380
 
 In ``shift`` every port has a budget of 4 ns against a 10 ns clock. The
-first whole sign-off run passed setup and hold of both modes at SS, TT and
-FF on these budgets, with +29.0 ps of setup slack in ``func`` at SS and
-+6.0 ps of hold slack at FF. Paths between ``clk`` and ``aclk`` stay inside
+sign-off run passed setup and hold of both modes at SS, TT and FF on these
+budgets, with +24.8 ps of setup slack in ``func`` at SS and +9.6 ps of hold
+slack at FF. Paths between ``clk`` and ``aclk`` stay inside
 the block and are single-cycle paths of ``clk``.
 
 Power
@@ -178,9 +179,8 @@ ground VSS. Both are pins on the M9 straps, 1.6 um wide at a pitch of
 10.8 um, across the whole core height. M8 straps and vias take the supply
 down to the M1 rails. The block's static IR drop was analysed with the feed
 on every M9 strap, on the assumption that the chip's grid lands on every
-strap. The first whole sign-off run read 2.98% on VSS and 2.69% on VDD
-against a limit of 3% per rail, with 179.6 mW at the workload (151.5 mW of
-it in the macros). The drop inside the top's grid comes on top of this and
+strap. The sign-off run read 1.97% on VSS and 2.40% on VDD against a limit
+of 3% per rail, with 179.9 mW at the workload, most of it in the macros. The drop inside the top's grid comes on top of this and
 is not covered by the block's budget. A top that feeds the block from a few
 bump points will see a larger drop in the block.
 
@@ -191,10 +191,10 @@ Every flip-flop, the spare flip-flops included, is on one of 32 chains from
 ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` high selects shift, in which
 ``clk`` runs at 100 MHz and every clock gate, the ``aclk`` gate included, is
 held open. The SRAM macros are not on the chains. The chains hold
-12,569 flops, seven chains of 392 and 25 of 393, traced from the routed
-netlist of run C11 (``scripts/scan_chains.py``). ASAP7's scan flop has only
+12,521 flops, nine chains of 392 and 23 of 391, traced from the routed
+netlist of run F1 (``scripts/scan_chains.py``). ASAP7's scan flop has only
 an inverted output, so a chain inverts when it holds an odd number of
-flops. 25 chains invert. The scan shift simulation passed on all 32 chains
+flops. 23 chains invert. The scan shift simulation passed on all 32 chains
 of the routed netlist.
 
 B-step
@@ -242,22 +242,22 @@ check that reads every view back.
      - A0 size (bytes)
    * - ``uoc2.gds``
      - layout, a copy of the routed GDS
-     - 161,008,196
+     - 165,209,014
    * - ``uoc2.lef``
      - abstract, pins and full obstructions on M1 to M9
-     - 537,641
+     - 537,647
    * - ``uoc2.v``
      - routed netlist, without fill, tap and decap cells
-     - 11,418,930
+     - 11,653,630
    * - ``uoc2.spef``
      - parasitics, extracted with the platform's rules
-     - 224,152,330
+     - 230,083,783
    * - ``uoc2_ss.lib``, ``uoc2_tt.lib``, ``uoc2_ff.lib``
      - timing model at each corner
-     - 8,765,225, 8,896,858 and 8,848,838
+     - 8,931,333, 8,800,289 and 8,725,659
    * - ``uoc2_func.sdc``, ``uoc2_shift.sdc``
      - constraints of each mode, with the port budgets resolved
-     - 1,494,373 and 1,497,826
+     - 1,487,681 and 1,491,134
 
 One SPEF serves all three corners. The platform's extraction rules hold a
 single model, so an extraction at each corner would give the same file.
@@ -272,7 +272,7 @@ need the sign-off command's helper script.
 ``check.rpt`` in each folder lists what the check read: the LEF by
 ``read_lef`` with the technology LEF, each Liberty file by ``read_liberty``
 in ``sta``, and the netlist linked against the SS cell libraries with the
-SPEF read onto it. For A0 the whole run took 101 s on 4 threads.
+SPEF read onto it. The A0 views above were written from route run F1.
 
 .. list-table::
    :header-rows: 1
@@ -284,16 +284,16 @@ SPEF read onto it. For A0 the whole run took 101 s on 4 threads.
    * - Liberty, SS, TT and FF
      - library ``uoc2_ss``, ``uoc2_tt`` or ``uoc2_ff``, one cell ``uoc2`` with 3,490 pins (bits and buses)
    * - netlist and SPEF
-     - 88,752 instances (88,732 cells and 20 macros) and 3,454 ports, 1,142 drivers without parasitics
+     - 91,454 instances (91,434 cells and 20 macros) and 3,454 ports, 1,346 drivers without parasitics
 
 Not checked
 -----------
 
-The views of B0 have not been written, because B0 does not exist yet. The
+The views of B0 have not been written, because no B0 layout meets timing yet. The
 timing models were not compared with flat timing of the block, and no top
 has read the LEF or the models. The hold figures at a top therefore rest on
-the block's own sign-off. The SPEF leaves 1,142 drivers of the routed
-netlist without parasitics in the check's annotation report. They were not
+the block's own sign-off. The SPEF leaves drivers of the routed
+netlist without parasitics in the check's annotation report (1,346 in F1). They were not
 traced. The SDC of each mode was written but not read back by another tool.
 The supply pins were not checked against a chip grid, and the IR figures
 assume a feed on every M9 strap.

@@ -35,5 +35,6 @@ b0-layout: b0-plan
 	$(ROUTE_MAKE) WORK_HOME=$(B0_PNR) UOC2_PNR_DIR=$(PNR_DIR) do-6_final.sdc do-6_report do-gds
 	cp $(B0_RESULTS)/6_final.def $(B0_BUILD)/final.def
 	cp $(B0_RESULTS)/6_final.gds $(B0_BUILD)/final.gds
+	cp $(B0_RESULTS)/6_final.odb $(B0_BUILD)/final.odb
 	grep "router violations\|nets to route" $(B0_ECO)/eco.log
 	cat $(B0_PNR)/reports/asap7/uoc2/base/6_final_timing.rpt

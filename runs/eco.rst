@@ -130,6 +130,59 @@ slew violations         0           70          64          58
 router violations       0           0           0           0
 ======================  ==========  ==========  ==========  ==========
 
+XOR and frozen check of the third trial
+---------------------------------------
+
+``make xor`` compared the GDS of the third trial with F1's, layer by layer
+(``scripts/gds_xor.py``, 173 s on 4 threads). Every difference lies on M2
+to M7 and the vias V1 to V6. No cell was added, removed or moved, and the
+base layers, M1, M8, M9 and their vias are equal (excerpt, the base layers
+other than the gate and V0 left out):
+
+.. code-block:: text
+
+   first  F1, final.gds
+   second B0 trial 3, final.gds
+   item                          first     second   differ  verdict
+   cells                           212        212        0  ok
+   via cells                        22         22        0  ok
+   placed cells (top)           211622     211622        0  ok
+   layer      name       kind          xor um2  polygons  texts  verdict
+   7/0        GATE       base         0.000000         0      0  ok
+   18/0       V0         base         0.000000         0      0  ok
+   19/0       M1         routing      0.000000         0      0  ok
+   19/251     M1.PIN     routing      0.000000         0      0  ok
+   20/0       M2         routing     48.431232     10789      0  ok
+   21/0       V1         routing      1.118844      3457      0  ok
+   25/0       V2         routing      5.745168     17732      0  ok
+   30/0       M3         routing    101.881224     14752      0  ok
+   35/0       V3         routing      4.872960     11280      0  ok
+   40/0       M4         routing    100.090056     10338      0  ok
+   45/0       V4         routing      5.218560      9060      0  ok
+   50/0       M5         routing    266.019888     12578      0  ok
+   55/0       V5         routing     11.613696     15122      0  ok
+   60/0       M6         routing    183.520256     11772      0  ok
+   65/0       V6         routing      7.999488      7812      0  ok
+   70/0       M7         routing    193.659904      3979      0  ok
+   75/0       V7         routing      0.000000         0      0  ok
+   80/0       M8         routing      0.000000         0      0  ok
+   85/0       V8         routing      0.000000         0      0  ok
+   90/0       M9         routing      0.000000         0      0  ok
+   PASS every difference lies on routing metal and vias
+
+Sign-off's ``frozen`` check, run alone on the same trial against F1's DEF,
+found no change to placement, base layers, pins, pin order, outline or
+clock tree (``cells_added``, ``cells_removed``, ``cells_resized`` and
+``cells_moved`` all 0, 3,966 nets rerouted). Its first configuration named
+M1 to M7 under ``layers``, which holds the layers that must not change, and
+so failed on every rewired net. The configuration now freezes the supply
+layers above M7 instead (V7, M8, V8 and M9), and the check alone then
+passed on the same trial:
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed, 231 s
+
 What B0 still needs, in order: spares chosen by path rather than by the
 centroid of each gate (kept near the pipes and the lookup registers, with
 spare buffers on the long nets), the load-enable correction entered at its

@@ -125,7 +125,7 @@ route run F1 (``runs/route.rst``), and ``signoff run signoff/uoc2.toml
 through make, which the command refuses (``SIGNOFF ERROR: CI and releases
 compare figures with the record; write it in a run of your own``), so the
 record was written by this run of its own and no release run has been made
-yet. The run took 96 minutes, 90 of them in the per-port audits, while other
+yet. The run took 102 minutes, most of them in the per-port audits, while other
 layout work shared the machine. Its figures are in ``signoff.csv``.
 
 .. code-block:: text

@@ -11,8 +11,8 @@ gds = "build/b0/final.gds"
 [frozen]
 start = "build/pnr/final.def"
 keep = ["placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
-reason = "a metal-only stepping: only signal routing on M1 to M7 and its vias may change"
+layers = ["V7", "M8", "V8", "M9"]
+reason = "a metal-only stepping: signal wires and vias on M1 to M7 may change, the supply layers above them may not"
 
 [[mode]]
 name = "func"
