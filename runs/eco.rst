@@ -120,15 +120,24 @@ and 332 ps of slew:
    spare_3_17/Y (NOR3x1_ASAP7_75t_L)      24.11 fF  331.63 ps  325.56 ps
    spare_58_1/D (SDFHx1_ASAP7_75t_L)      1248.65 1407.15 -158.50 (VIOLATED)
 
-======================  ==========  ==========  ==========  ==========
-figure (slow corner)    F1 (A0)     B0 trial 1  B0 trial 2  B0 trial 3
-======================  ==========  ==========  ==========  ==========
-setup WNS               +14.3 ps    -983.4 ps   -970.4 ps   -158.5 ps
-setup TNS               0           -51,148 ps  -8,712 ps   -5,651 ps
-hold WNS at FF          +9.0 ps     +7.2 ps     +9.4 ps     +8.6 ps
-slew violations         0           70          64          58
-router violations       0           0           0           0
-======================  ==========  ==========  ==========  ==========
+A fourth trial let spare gates of other kinds stand in where they lie at
+least 10 um nearer (a NOR3 with two inputs joined for a NOR2, an AOI22 with
+its B pins joined for an AOI21, and the like), and corrected the head
+registers' load enable ahead of its last inverter, driving the eight clock
+gates through a spare buffer. The clock-gate ends left the list, the status
+register improved to -124 ps, and the worst end is now the priority
+register at -158 ps, through the gated valid and the allocator's load
+enables.
+
+======================  ==========  ==========  ==========  ==========  ==========
+figure (slow corner)    F1 (A0)     B0 trial 1  B0 trial 2  B0 trial 3  B0 trial 4
+======================  ==========  ==========  ==========  ==========  ==========
+setup WNS               +14.3 ps    -983.4 ps   -970.4 ps   -158.5 ps   -157.8 ps
+setup TNS               0           -51,148 ps  -8,712 ps   -5,651 ps   -5,222 ps
+hold WNS at FF          +9.0 ps     +7.2 ps     +9.4 ps     +8.6 ps     +9.0 ps
+slew violations         0           70          64          58          54
+router violations       0           0           0           0           0
+======================  ==========  ==========  ==========  ==========  ==========
 
 XOR and frozen check of the third trial
 ---------------------------------------
@@ -185,8 +194,8 @@ passed on the same trial:
 
 What B0 still needs, in order: spares chosen by path rather than by the
 centroid of each gate (kept near the pipes and the lookup registers, with
-spare buffers on the long nets), the load-enable correction entered at its
-repeater tree's root, and the equivalence proof.
+spare buffers on the long nets), a shorter toggle path for the priority
+register, and the equivalence proof.
 
 A simulation of the planned netlist against a synthesis of the patched RTL
 (every register's next state and every clock-gate enable, 512 random states

@@ -86,10 +86,15 @@ if args.only != "status":
     # the head registers hold while deferred
     head_gate = plan.clock_gate_of(plan.register(flop_name("u_lookup_in.head_addr", 0)))
     load = Signal(plan.netlist.pins[head_gate]["ENA"])
-    load_n = plan.gate("INVx2", "head0_load_n", A=load)
+    # The enable arrives late, so the correction reads the net ahead of its
+    # last inverter where there is one, and a spare buffer drives the gates.
+    load_n = plan.inverted_source(load.net)
+    if load_n is None:
+        load_n = plan.gate("INVx2", "head0_load_n", A=load)
     held_load = plan.gate("NOR2x1", "head0_load_kept", A=load_n, B=deferred)
+    held_drive = plan.gate("BUFx4f", "head0_load_kept_buffer", A=held_load)
     for gate in plan.clock_gates_reading(load.net):
-        plan.move(gate, "ENA", held_load)
+        plan.move(gate, "ENA", held_drive)
 
     drop_name = plan.register(flop_name("u_lookup_in.head_drop", 0))
     drop_next = plan.register_in(flop_name("u_lookup_in.head_drop", 0))

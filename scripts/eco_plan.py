@@ -161,6 +161,13 @@ class EcoPlan:
                 return ~Signal(net)
         return None
 
+    def inverted_source(self, net):
+        """the input of the inverter that drives a net, as a signal, or None"""
+        driver = self.netlist.driver.get(net)
+        if driver and self.netlist.cells[driver[0]].startswith(INVERTERS):
+            return self.exact(self.netlist.pins[driver[0]]["A"])
+        return None
+
     def clock_gate_of(self, register):
         """the clock gate that clocks a register, through the clock tree's buffers"""
         net = self.netlist.pins[register]["CLK"]
