@@ -29,8 +29,9 @@ for each mode and once with both corners loaded, as the flow has them::
     cd build/pnr_hold/analysis
     HOLD_LIBS="FAST.lib ..." HOLD_DB=.../6_final.odb HOLD_SPEF=.../6_final.spef \
       HOLD_SDC=constraints/uoc2_func.sdc HOLD_OUT=c11_final_func FLOW_HOME=$FLOW_HOME \
-      laypnr -exit -no_init -threads 4 scripts/hold_buffers.tcl
+      $PNR_EXE -exit -no_init -threads 4 scripts/hold_buffers.tcl
 
+``$PNR_EXE`` is the place-and-route tool that ``tools/README.rst`` names.
 ``HOLD_SLOW_LIBS`` adds the slow corner, and without ``HOLD_SPEF`` the
 script estimates parasitics from the global routes or the placement.
 
