@@ -91,7 +91,9 @@ A clean clone of commit b81d6ff ran ``.ci/run`` with an empty ``HOME`` on
 this machine (15 cores) in 1,098 s, 13 steps passed and none failed. The
 longest steps were routing (485 s, the electrical repair after routing
 included), the early sign-off check (271 s) and the function checks (198 s).
-The layout steps run on 8 threads.
+The layout steps run on 8 threads. A second clean run, of commit 03039d8,
+passed the same 13 steps in 1,422 s while a whole sign-off run and a B0
+layout edit shared the machine.
 
 ==============================================  ========
 step                                            time (s)
