@@ -511,9 +511,13 @@ one register stage in each half.
      - pass-through entry, AXI4-Lite, clock, resets, test
 
 Signals route on M1 to M7. SLVT is used on at most 28% of the cells. Spare
-groups of mixed gates and scan flops, about 2% of the instances, lie on a grid
-that keeps every standard cell within 30 um of a group, with room reserved at
-the write switch, the A-stage arbitration and the AXI4-Lite registers.
+groups of 24 cells, about 2% of the instances in all, lie on a grid that
+keeps every standard cell within 30 um of a group, with extra groups at the
+write switch, the A-stage arbitration, the pipes' T hold and D registers, the
+snoop unit and the AXI4-Lite registers. Each group holds three scan flops,
+three XOR2 and three AOI22, two each of OAI22, NOR2, NAND2, NAND3, NOR3 and
+AOI21, and one OAI21, inverter and buffer, with a tie-low cell for their
+inputs.
 
 Power and IR drop
 -----------------
