@@ -192,10 +192,17 @@ passed on the same trial:
 
    PASS  frozen       10 of 10 items passed, 231 s
 
-What B0 still needs, in order: spares chosen by path rather than by the
-centroid of each gate (kept near the pipes and the lookup registers, with
-spare buffers on the long nets), a shorter toggle path for the priority
-register, and the equivalence proof.
+The priority register's end is the toggle: the head registers' load
+enables arrive at about 1,220 ps, and four spare stages (AOI22, NOR2, XOR2,
+NAND2, two of them 15 um away) follow them. Registering the toggle itself
+(``pending <= conflict & taken``, ``prio <= prio ^ pending``) and serving
+the stream that ``prio ^ pending`` names keeps the alternation exact, and
+leaves two stages after the enables.
+
+What B0 still needs, in order: that retimed toggle in the RTL patch, spares
+chosen by path rather than by the centroid of each gate (kept near the pipes
+and the lookup registers, with spare buffers on the long nets), and the
+equivalence proof.
 
 A simulation of the planned netlist against a synthesis of the patched RTL
 (every register's next state and every clock-gate enable, 512 random states
