@@ -124,8 +124,15 @@ route run F1 (``runs/route.rst``), and ``signoff run signoff/uoc2.toml
 --record`` then judged it. The first attempt passed ``--release --record``
 through make, which the command refuses (``SIGNOFF ERROR: CI and releases
 compare figures with the record; write it in a run of your own``), so the
-record was written by this run of its own and no release run has been made
-yet. The run took 102 minutes, most of them in the per-port audits, while other
+record was written by this run of its own. A release run on the same
+layout followed (``signoff run signoff/uoc2.toml --release``, in the same
+checkout) and also gave SIGNOFF PASS, now with the record compared:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS uoc2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+ The run took 102 minutes, most of them in the per-port audits, while other
 layout work shared the machine. Its figures are in ``signoff.csv``.
 
 .. code-block:: text
@@ -433,7 +440,7 @@ neither were the A0 runs on the B0 RTL with the A0 testbench.
 What was not run
 ----------------
 
-No release run (``--release``) has been made for A0 or B0. B0 has been
+No release run has been made for B0. B0 has been
 synthesized and planned on spare cells, and three trial layouts of it were
 routed on run F1 (``runs/eco.rst``), but none meets timing, so its whole
 sign-off was not run. The equivalence checker has not proved a B0 netlist
