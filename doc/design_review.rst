@@ -123,10 +123,10 @@ Review of the specification
        also toggled in stalled cycles let a stall pattern in step with the
        conflicts give every accepted conflict to one stream.
      - low
-     - The conflict priority is inverted after every conflict cycle in which
-       the bank takes a lookup, and only then. The B0 testbench checks the
-       stream served in every conflict of every run, and bounds the response
-       time of each lookup in the conflict phases.
+     - A head of stream 1 that lost a conflict wins the next one, and a
+       conflict that the bank does not take decides nothing. The B0
+       testbench checks the stream served in every conflict of every run,
+       and bounds the response time of each lookup in the conflict phases.
      - B0 test=mixed (conflicts in every cycle and every other cycle, with
        and without rename stalls), passed; the same runs fail on A0
    * - R13

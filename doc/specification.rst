@@ -752,26 +752,34 @@ A0. B0 makes two changes, and everything else behaves as in A0.
 Alternating conflict priority
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lookup input holds one priority bit for both banks, ``prio``, which the
-core reset sets to 0 (stream 0). A conflict is a cycle in which both lookup
-registers hold a head and both heads want the same bank. In a conflict the
-bank is offered the head of the stream that ``prio`` names, and the other
-head waits. Outside a conflict each head is offered to its own bank as in
-A0.
+A conflict is a cycle in which both lookup registers hold a head and both
+heads want the same bank. A0 offers the bank the head of stream 0. B0 adds
+one register to the lookup input, ``wait1``, which is set when the head of
+stream 1 has lost a conflict and is still waiting. While ``wait1`` is set,
+a conflict goes to stream 1, and otherwise to stream 0. Outside a conflict
+each head is offered to its own bank as in A0.
 
-``prio`` is inverted at the end of every conflict cycle in which the bank
-takes the offered head. A conflict cycle in which the bank takes nothing,
-because its pipe is full or a forced fill or forced snoop read holds it,
-leaves ``prio`` unchanged. If it also toggled in those cycles, the stream
-served would follow the stall pattern, and a stall pattern in step with the
-conflicts could give every accepted conflict to one stream. With this rule
-the accepted conflicts alternate between the streams, so a waiting head lets
-at most one lookup of the other stream pass it (review finding R12). The
-first conflict after a core reset goes to stream 0.
+``wait1`` is set at the end of a conflict cycle in which the bank takes the
+head of stream 0, and cleared at the end of the cycle in which the head of
+stream 1 leaves its lookup register. The core reset clears it. A conflict
+cycle in which the bank takes nothing, because its pipe is full or a forced
+fill or forced snoop read holds it, leaves ``wait1`` as it is, so that a
+stall pattern cannot choose the winner. Back-to-back conflicts therefore
+alternate between the streams, and a waiting head lets at most one lookup
+of the other stream pass it (review finding R12). The first conflict after
+a core reset, and the first after stream 1 has issued, go to stream 0.
+
+``wait1`` is set only while stream 1 holds a head, so the yield of stream 0
+is decided by ``wait1`` and the bank compare alone. An assertion in the
+lookup input checks that ``wait1`` implies ``head_valid[1]``. The rule was
+chosen over a free-running priority bit because the spare cells must build
+it within the slack of the tag-address path. A free-running bit needs
+``head_valid[1]`` in the yield term, and that register's output arrives too
+late for two more gate stages.
 
 The change lies on the tag-address path of the A-stage arbitration: the
 selects of ``a_stream``, ``a_addr``, ``a_ltag``, ``a_seq`` and ``a_drop``
-and both pop terms now depend on ``prio``.
+and both pop terms now depend on ``wait1``.
 
 Status bit
 ~~~~~~~~~~

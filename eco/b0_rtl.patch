@@ -45,22 +45,23 @@
      .cfg_clear(cfg_clear)
 --- a/rtl/uoc2_lookup_in.sv
 +++ b/rtl/uoc2_lookup_in.sv
-@@ -66,6 +66,9 @@
+@@ -66,6 +66,10 @@
    // arbitration, [stream][bank]
    logic [1:0][1:0] want;
    logic [1:0] head_bank;
 +  logic [1:0] take0;
 +  logic conflict;
-+  logic prio;
++  logic yield0;
++  logic wait1;
  
    // responses, [stream][bank]
    logic [1:0][1:0] resp_sel;
-@@ -80,23 +83,35 @@
+@@ -80,23 +84,41 @@
    assign miss_wait = miss_wait_q | resp_miss;
    assign lkp_ready = ready_q & ~resp_miss & {2{ports_open}};
  
 -  // bank arbitration, stream 0 first
-+  // bank arbitration, a conflict goes to the stream that prio names
++  // bank arbitration, a conflict goes to stream 1 when its head has lost one
    always_comb begin
      for (int s = 0; s < 2; s++) begin
        head_bank[s] = addr_bank(head_addr[s]);
@@ -68,8 +69,11 @@
        want[s][1] = head_valid[s] & head_bank[s];
      end
 +    conflict = head_valid[0] & head_valid[1] & (head_bank[0] == head_bank[1]);
++    // wait1 is set only while stream 1 holds a head, so the bank compare
++    // alone decides whether stream 0 yields
++    yield0 = wait1 & (head_bank[0] == head_bank[1]);
      for (int b = 0; b < 2; b++) begin
-+      take0[b] = want[0][b] & !(want[1][b] & prio);
++      take0[b] = want[0][b] & !yield0;
        a_valid[b] = want[0][b] | want[1][b];
 -      a_stream[b] = !want[0][b];
 -      a_addr[b] = want[0][b] ? head_addr[0] : head_addr[1];
@@ -82,23 +86,34 @@
 +      a_seq[b] = take0[b] ? seq[0] : seq[1];
 +      a_drop[b] = take0[b] ? (head_drop[0] | miss_wait[0]) : (head_drop[1] | miss_wait[1]);
 +    end
-+    pop[0] = head_valid[0] & a_ready[head_bank[0]] & !(conflict & prio);
++    pop[0] = head_valid[0] & a_ready[head_bank[0]] & !yield0;
 +    pop[1] = head_valid[1] & a_ready[head_bank[1]] & !take0[head_bank[1]];
 +  end
 +
-+  // The priority moves only when the bank takes one of the two. Moving it in
-+  // stalled cycles too would let the stall pattern pick the winner.
++  // A head of stream 1 that loses a conflict wins the next one. A conflict
++  // that the bank does not take decides nothing, so that a stall pattern
++  // cannot pick the winner.
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
-+      prio <= 1'b0;
-+    end else if (conflict & a_ready[head_bank[0]]) begin
-+      prio <= !prio;
++      wait1 <= 1'b0;
++    end else if (wait1) begin
++      wait1 <= !head_load[1];
++    end else begin
++      wait1 <= conflict & a_ready[head_bank[0]];
      end
 -    pop[0] = head_valid[0] & a_ready[head_bank[0]];
 -    pop[1] = head_valid[1] & a_ready[head_bank[1]] & !want[0][head_bank[1]];
    end
  
    assign sb_issue = pop;
+@@ -193,4 +215,7 @@
+   assert property (@(posedge clk) disable iff (rst || !ports_open) !(resp_sel[0][0] & resp_sel[0][1]));
+   assert property (@(posedge clk) disable iff (rst || !ports_open) !(resp_sel[1][0] & resp_sel[1][1]));
+ 
++  // the yield leaves out head_valid[1]
++  assert property (@(posedge clk) disable iff (rst) !wait1 || head_valid[1]);
++
+ endmodule
 --- a/rtl/uoc2_pipe.sv
 +++ b/rtl/uoc2_pipe.sv
 @@ -86,6 +86,7 @@

@@ -13,12 +13,13 @@
    // clock and design ports
    logic clk;
    logic rst_n;
-@@ -427,6 +433,17 @@
+@@ -427,6 +433,18 @@
    logic [543:0] icb_hist [3];
    int icb_seen;
  
-+  // B0 conflict priority, rebuilt from the responses
-+  logic prio;
++  // B0 conflict turn, rebuilt from the responses: a head of stream 1 that
++  // lost a conflict wins the next one
++  logic wait1;
 +  int turns [2];
 +
 +  // B0 status clear against a snoop set, in edges of the bench's count
@@ -31,7 +32,7 @@
    function automatic void fail(input string msg);
      $display("BENCH FAIL cycle %0d phase %0d: %s", cycle, phase, msg);
      errors++;
-@@ -816,6 +833,10 @@
+@@ -816,6 +834,10 @@
        fail($sformatf("lkp%0d: response to block %0d %0d cycles after its acceptance, expected %0d", s,
                       if_blk[s][h], cycle - if_acc[s][h], RESP_CYCLES));
      end
@@ -42,7 +43,7 @@
      if (tag !== if_tag[s][h]) begin
        fail($sformatf("lkp%0d: response tag %0d, expected %0d (block %0d)", s, tag, if_tag[s][h], if_blk[s][h]));
      end
-@@ -873,6 +894,41 @@
+@@ -873,6 +895,47 @@
      endcase
    endfunction
  
@@ -57,13 +58,19 @@
 +      bank[s] = blk_addr[if_blk[s][if_head[s]]][5];
 +    end
 +    issued = {lkp1_resp_valid === 1'b1, lkp0_resp_valid === 1'b1};
-+    if (!(head[0] && head[1] && bank[0] == bank[1])) return;
-+    if (issued[!prio]) begin
-+      fail($sformatf("bank %0d conflict went to stream %0d, the priority names stream %0d", bank[0], !prio, prio));
++    if (head[0] && head[1] && bank[0] == bank[1]) begin
++      if (issued[!wait1]) begin
++        fail($sformatf("bank %0d conflict went to stream %0d, stream %0d was due", bank[0], !wait1, wait1));
++      end
++      if (issued[wait1]) begin
++        turns[wait1]++;
++      end
++      if (issued[0] && !wait1) begin
++        wait1 = 1'b1;
++      end
 +    end
-+    if (issued[prio]) begin
-+      turns[prio]++;
-+      prio = !prio;
++    if (issued[1]) begin
++      wait1 = 1'b0;
 +    end
 +  endfunction
 +
@@ -84,15 +91,15 @@
    function automatic void take_accept(input int s);
      int t;
      if (if_count[s] >= IFQ) begin
-@@ -927,6 +983,7 @@
+@@ -927,6 +990,7 @@
        own_misses[s] = 0;
        wait_acc[s] = -1;
      end
-+    prio = 1'b0;
++    wait1 = 1'b0;
      job_count = 0;
      job_head = 0;
      dec_busy = 1'b0;
-@@ -1153,6 +1210,20 @@
+@@ -1153,6 +1217,20 @@
          pc[CH_SN]++;
          continue;
        end
@@ -113,7 +120,7 @@
        if (cmd_op[CH_SN][pc[CH_SN]] == OP_CHK) begin
          // back-to-back snoops: the walk takes 64 to 140 cycles, plus the registered ready
          delta = snp_acc_last - snp_acc_prev;
-@@ -1254,6 +1325,7 @@
+@@ -1254,6 +1332,7 @@
        2: return own_misses[0];
        3: return own_hits[1];
        4: return own_misses[1];
@@ -121,7 +128,7 @@
        default: return 0;
      endcase
    endfunction
-@@ -1292,6 +1364,9 @@
+@@ -1292,6 +1371,9 @@
            ax_w_done = 1'b1;
          end
          if (ax_aw_done && ax_w_done) begin
@@ -131,7 +138,7 @@
            ax_state = 2;
            ax_left = int'(cmd_arg[CH_AX][pc[CH_AX]][3]);
            ax_resp_seen = 1'b0;
-@@ -1490,6 +1565,7 @@
+@@ -1490,6 +1572,7 @@
      $display("INFO responses stream 0: %0d hit %0d miss %0d dropped; stream 1: %0d hit %0d miss %0d dropped",
               n_hit[0], n_miss[0], n_drop[0], n_hit[1], n_miss[1], n_drop[1]);
      $display("INFO lookups whose outcome was open: %0d hit, %0d missed", n_either_hit, n_either_miss);
@@ -139,11 +146,11 @@
      if (burst_first >= 0 && test_name != "workload") begin
        $display("INFO lines per cycle in the measured burst: %0d lines over %0d cycles", burst_lines,
                 burst_last - burst_first + 1);
-@@ -1650,6 +1726,14 @@
+@@ -1650,6 +1733,14 @@
      icb_hist[0] = '0;
      icb_hist[1] = '0;
      icb_hist[2] = '0;
-+    prio = 1'b0;
++    wait1 = 1'b0;
 +    turns[0] = 0;
 +    turns[1] = 0;
 +    clear_armed = 1'b0;
@@ -154,7 +161,7 @@
  
      d_rst_n = 1'b0;
      d_aclk_en = 1'b0;
-@@ -1798,6 +1882,7 @@
+@@ -1798,6 +1889,7 @@
  
      // handshakes and outputs of the cycle
      if (rcnt == 0 && reset_done) begin
@@ -162,7 +169,7 @@
        if (lkp0_valid && lkp0_ready === 1'b1) take_accept(0);
        if (lkp1_valid && lkp1_ready === 1'b1) take_accept(1);
        if (lkp0_resp_valid === 1'b1) take_response(0, lkp0_resp_kind, lkp0_resp_tag);
-@@ -1840,6 +1925,7 @@
+@@ -1840,6 +1932,7 @@
          snp_acc_prev = snp_acc_last;
          snp_acc_last = cycle;
          snp_rise = -1;
@@ -195,17 +202,18 @@
  
  def addr_bank(addr):
      return (addr >> 5) & 1
-@@ -148,8 +153,52 @@
+@@ -148,8 +153,57 @@
      absent: bool
  
  
 +class Arbiter:
-+    """Choice at A between the heads of the two streams. B0 toggles its priority
-+    after every conflict that the bank takes, A0 always serves stream 0."""
++    """Choice at A between the heads of the two streams. A0 always serves
++    stream 0. In B0 a head of stream 1 that lost a conflict the bank took
++    wins the next conflict."""
 +
 +    def __init__(self, stepping="A0"):
 +        self.stepping = stepping
-+        self.prio = 0
++        self.wait1 = 0
 +
 +    def step(self, banks, ready):
 +        """banks holds the bank of each stream's head, None for none. Returns
@@ -213,11 +221,15 @@
 +        if banks[0] is not None and banks[0] == banks[1]:
 +            if not ready[banks[0]]:
 +                return []
-+            first = self.prio
-+            if self.stepping == "B0":
-+                self.prio ^= 1
-+            return [first]
-+        return [s for s in (0, 1) if banks[s] is not None and ready[banks[s]]]
++            issued = [self.wait1]
++        else:
++            issued = [s for s in (0, 1) if banks[s] is not None and ready[banks[s]]]
++        if self.stepping == "B0":
++            if 1 in issued:
++                self.wait1 = 0
++            elif banks[0] is not None and banks[0] == banks[1]:
++                self.wait1 = 1
++        return issued
 +
 +
 +def longest_wait(stepping, banks0, banks1):
@@ -249,7 +261,7 @@
          self.blocks = blocks
          self.state = {b: State(set(), True) for b in blocks}
          self.enable = 1
-@@ -157,6 +206,7 @@
+@@ -157,6 +211,7 @@
          self.hits = [[0, 0], [0, 0]]
          self.misses = [[0, 0], [0, 0]]
          self.fills = [0, 0]
@@ -257,7 +269,7 @@
  
      def enabled_ways(self, bank):
          return WAYS - bin(self.mask[bank]).count("1")
-@@ -169,6 +219,20 @@
+@@ -169,6 +224,20 @@
          self.misses = [[0, 0], [0, 0]]
          self.fills = [0, 0]
  
@@ -278,7 +290,7 @@
      def run_phase(self, phase):
          cmds = phase.cmds
          blocks = self.blocks
-@@ -374,9 +438,24 @@
+@@ -374,9 +443,24 @@
          # unless nothing else runs in the phase
          quiet = not any(cmds[ch] for ch in ("l0", "l1", "ev", "sn", "ct")) and not reset
          read_config = [self.enable, list(self.mask)]
@@ -303,7 +315,7 @@
                  if address == REG_CTRL:
                      read_config[0] = data & 1
                  elif address in (REG_WAYDIS0, REG_WAYDIS1):
-@@ -390,6 +469,13 @@
+@@ -390,6 +474,13 @@
  
          self.enable, self.mask = enable, mask
          self.state = end
@@ -317,7 +329,7 @@
  
      def annotate_read(self, c, config, quiet, before=None):
          """A read at the reset edge may be taken before or after the reset."""
-@@ -405,6 +491,12 @@
+@@ -405,6 +496,12 @@
              c.lo = c.hi = config[1][0]
          elif address == REG_WAYDIS1:
              c.lo = c.hi = config[1][1]
@@ -330,7 +342,7 @@
          elif address == REG_STATUS:
              c.lo = c.hi = 0
          elif address in COUNTER_MODE:
-@@ -632,10 +724,10 @@
+@@ -632,10 +729,10 @@
      return mask
  
  
