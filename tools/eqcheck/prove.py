@@ -97,6 +97,7 @@ def main():
     job = job.replace("@LIBERTY@", "[" + ", ".join(f"'{lib}'" for lib in libs) + "]")
     job = job.replace("@GOLDEN_X@", golden_x)
     job = job.replace("@NEEDED@\n", "".join(f"{key}\n" for key in needed))
+    job = job.replace("@THREADS@", str(THREADS))
     job = job.replace("@WALL@", str(args.wall))
     if args.golden_netlist:
         job = job.replace("hints: ['in/hints']\n", "")
