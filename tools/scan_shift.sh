@@ -9,7 +9,7 @@ if [ "${1:-}" = "--cut" ]; then
   cut=${2:?--cut needs a chain number}
 fi
 
-out=build/checks/scan
+out=${SCAN_OUT:-build/checks/scan}
 odb=${SCAN_ODB:-build/pnr/results/asap7/uoc2/base/3_place.odb}
 stitch_log=${SCAN_STITCH_LOG:-build/pnr/logs/asap7/uoc2/base/3_1_place_gp_skip_io.log}
 models=${SCAN_CELL_MODELS:-$FLOW_HOME/platforms/asap7/verilog/stdcell}
