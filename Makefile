@@ -58,15 +58,25 @@ signoff-ci:
 early: $(PNR_DIR)/3_place.def
 	signoff run signoff/uoc2.toml --early $(PNR_DIR)/3_place.def --out $(BUILD)/signoff/early
 
-# the whole sign-off: the command on the routed layout, then the project's own checks
+# the whole sign-off of both steppings: the command on A0's and B0's layouts
+# side by side, the project's own checks meanwhile, then one summary
 SIGNOFF_ARGS ?=
+OWN_CHECKS := check-floorplan xcheck scan-shift pnr-clock-report equiv-final b0-equiv b0-scan-shift xor xor-bad
 
-# the own checks run even when the command fails, and either failure fails the target
+# every check runs even when another fails, and any failure fails the target
 signoff: route
-	status=0; \
-	signoff run signoff/uoc2.toml --out $(BUILD)/signoff/uoc2 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) check-floorplan xcheck scan-shift pnr-clock-report equiv-final || status=1; \
-	exit $$status
+	mkdir -p $(BUILD)/signoff
+	: > $(BUILD)/signoff/own.txt
+	$(MAKE) b0; echo "b0-layout $$?" >> $(BUILD)/signoff/own.txt
+	signoff run signoff/uoc2.toml --out $(BUILD)/signoff/uoc2 $(SIGNOFF_ARGS) > $(BUILD)/signoff/uoc2.log 2>&1 & \
+	signoff run signoff/uoc2_b0.toml --out $(BUILD)/signoff/uoc2_b0 $(SIGNOFF_ARGS) > $(BUILD)/signoff/uoc2_b0.log 2>&1 & \
+	for target in $(OWN_CHECKS); do \
+	  $(MAKE) $$target > $(BUILD)/signoff/$$target.log 2>&1; echo "$$target $$?" >> $(BUILD)/signoff/own.txt; \
+	done; \
+	wait
+	tail -n 1 $(BUILD)/signoff/uoc2.log $(BUILD)/signoff/uoc2_b0.log
+	python3 scripts/signoff_summary.py --run A0=$(BUILD)/signoff/uoc2/report.json \
+	  --run B0=$(BUILD)/signoff/uoc2_b0/report.json --checks own=$(BUILD)/signoff/own.txt
 
 ci-gate: $(PNR_DIR)/3_place.timing $(PNR_DIR)/final.def
 	python3 scripts/ci_gate.py --pending signoff/pending --timing $(PNR_DIR)/3_place.timing \

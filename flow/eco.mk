@@ -8,9 +8,9 @@ B0_PNR = $(B0_BUILD)/pnr
 B0_RESULTS = $(B0_PNR)/results/asap7/uoc2/base
 B0_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-.PHONY: b0-synth b0-plan b0-layout b0
+.PHONY: b0-synth b0-plan b0-golden b0-layout b0-equiv b0-scan-shift b0
 
-b0: b0-synth b0-layout
+b0: b0-rtl b0-golden b0-layout
 
 # the patched RTL, synthesized alone for the equivalence and the sign-off
 b0-synth: b0-rtl
@@ -22,8 +22,16 @@ b0-plan: $(PNR_DIR)/final.def
 	mkdir -p $(B0_ECO)
 	python3 $(B0_ROOT)/scripts/eco_b0.py --netlist $(PNR_RESULTS)/6_final.v --def $(PNR_DIR)/final.def \
 	  --libs $(B0_LIBS) --tcl $(B0_ECO)/edits.tcl --verilog $(B0_ECO)/planned.v --report $(B0_ECO)/plan.rpt \
-	  --names $(B0_ECO)/names.txt
+	  --names $(B0_ECO)/names.txt --cells $(B0_ECO)/cells.txt
 	cat $(B0_ECO)/plan.rpt
+
+# the gate-level golden of B0: A0's synthesized netlist with the same cells,
+# made anew under the spares' names, so that it keeps A0's choices where the
+# RTL leaves a value open
+b0-golden: b0-plan $(SYNTH_TARGET)
+	mkdir -p $(B0_BUILD)/golden
+	python3 $(B0_ROOT)/scripts/eco_b0.py --netlist $(SYNTH_TARGET) --libs $(B0_LIBS) --create $(B0_ECO)/cells.txt \
+	  --verilog $(B0_BUILD)/golden/uoc2.v --report $(B0_BUILD)/golden/plan.rpt
 
 # the edits on A0's database, routed again, then the final report and GDS
 b0-layout: b0-plan
@@ -38,3 +46,11 @@ b0-layout: b0-plan
 	cp $(B0_RESULTS)/6_final.odb $(B0_BUILD)/final.odb
 	grep "router violations\|nets to route" $(B0_ECO)/eco.log
 	cat $(B0_PNR)/reports/asap7/uoc2/base/6_final_timing.rpt
+
+# the routed B0 netlist against the patched RTL
+b0-equiv: b0-rtl
+	$(B0_EQUIV_CMD)
+
+# every scan chain of the B0 netlist shifts, with A0's stitch order
+b0-scan-shift:
+	SCAN_NETLIST=$(B0_RESULTS)/6_final.v SCAN_OUT=build/checks/scan_b0 bash tools/scan_shift.sh

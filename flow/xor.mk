@@ -31,10 +31,10 @@ xor-metal:
 	$(XOR_VARIANT) --add 50/0 150.0 100.0 150.5 100.024 $(XOR_A0) $(XOR_DIR)/a0_metal.gds
 	$(XOR_CMD) --report $(XOR_DIR)/a0_metal.rpt $(XOR_A0) $(XOR_DIR)/a0_metal.gds
 
-# one scan flop moved by a site must fail on the placed cells and the base layers
+# B0 with one scan flop moved by a site must fail on the placed cells and the base layers
 xor-bad:
-	$(call xor-need,$(XOR_A0))
-	$(XOR_VARIANT) --move SDFHx1_ASAP7_75t_L --dx 0.054 $(XOR_A0) $(XOR_DIR)/a0_moved.gds
-	$(XOR_CMD) --report $(XOR_DIR)/a0_moved.rpt $(XOR_A0) $(XOR_DIR)/a0_moved.gds; \
-	  status=$$?; test $$status -eq 1 && grep -q "^FAIL placed cells" $(XOR_DIR)/a0_moved.rpt && \
-	  grep -q "^FAIL layer 2/0" $(XOR_DIR)/a0_moved.rpt
+	$(call xor-need,$(XOR_A0) $(XOR_B0))
+	$(XOR_VARIANT) --move SDFHx1_ASAP7_75t_L --dx 0.054 $(XOR_B0) $(XOR_DIR)/b0_moved.gds
+	$(XOR_CMD) --report $(XOR_DIR)/b0_moved.rpt $(XOR_A0) $(XOR_DIR)/b0_moved.gds; \
+	  status=$$?; test $$status -eq 1 && grep -q "^FAIL placed cells" $(XOR_DIR)/b0_moved.rpt && \
+	  grep -q "^FAIL layer 2/0" $(XOR_DIR)/b0_moved.rpt

@@ -9,16 +9,20 @@ from eco_plan import EcoPlan, Signal, free_spares  # noqa: E402
 
 parser = argparse.ArgumentParser(description="plan the B0 changes on the spare cells of the routed A0 netlist")
 parser.add_argument("--netlist", required=True)
-parser.add_argument("--def", dest="def_path", required=True)
+parser.add_argument("--def", dest="def_path", help="placement of the routed netlist, whose spares are used")
+parser.add_argument("--create", help="cells of an earlier plan, made anew on a netlist without spares")
 parser.add_argument("--libs", required=True)
-parser.add_argument("--tcl", required=True, help="edits for the layout database")
+parser.add_argument("--tcl", help="edits for the layout database")
+parser.add_argument("--cells", help="each gate's spare, kind and pins, for --create")
 parser.add_argument("--verilog", help="the netlist with the edits, for the equivalence check")
-parser.add_argument("--report", required=True)
+parser.add_argument("--report")
 parser.add_argument("--names", help="spare flops and the RTL registers that they implement")
 parser.add_argument("--only", choices=["priority", "status"], help="one change alone")
 args = parser.parse_args()
 
 plan = EcoPlan(args.netlist, args.def_path, args.libs, "eco_b0")
+if args.create:
+    plan.load_cells(args.create)
 reg = plan.register_out
 
 
@@ -28,16 +32,13 @@ def flop_name(base, index):
 
 # bank conflicts alternate
 # Every gate that reads head_valid[0] reads the arbitrated valid instead,
-# which is 0 while stream 0 is deferred by a conflict. The arbitration and
+# which is 0 while stream 0 yields to a head of stream 1 that lost a
+# conflict. The arbitration and
 # the pops are then those of B0. The occupancy of stream 0 must keep its head
 # while deferred, so the next state of the registers that read the head's
 # presence is corrected for that case, outside reset for those that have one.
 if args.only != "status":
     valid0_name = plan.register(flop_name("u_lookup_in.head_valid", 0))
-    valid0 = reg(flop_name("u_lookup_in.head_valid", 0))
-    valid1 = reg(flop_name("u_lookup_in.head_valid", 1))
-    bank0 = reg(flop_name("u_lookup_in.head_addr", 5))
-    bank1 = reg(flop_name("u_lookup_in.head_addr", 53))
     reset = reg(re.escape("u_reset.rst") + r"\$\w+")
 
     # The gated valid enters the register's repeater tree at its root, so that
@@ -47,21 +48,37 @@ if args.only != "status":
     roots, direct = plan.tree_roots(valid0_qn)
     scan = plan.scan_loads(valid0_qn)
     valid0_raw_n = plan.exact(valid0_qn)
-    prio, prio_flop = plan.flop("prio", "u_lookup_in.prio")
-    differ = plan.gate("XOR2x1", "bank_differ", A=~bank0, B=~bank1)
-    same1 = plan.gate("NOR2x1", "stream1_same_bank", A=~valid1, B=differ)
-    arbitrated = plan.gate("AOI21x1", "valid0_arbitrated", A1=prio, A2=same1, B=valid0_raw_n)
-    arbitrated_n = plan.gate("INVx2", "valid0_arbitrated_n", A=arbitrated)
+    valid1_raw_n = plan.exact(plan.netlist.pins[plan.register(flop_name("u_lookup_in.head_valid", 1))]["QN"])
+    bank0_raw_n = plan.exact(plan.netlist.pins[plan.register(flop_name("u_lookup_in.head_addr", 5))]["QN"])
+    bank1_raw_n = plan.exact(plan.netlist.pins[plan.register(flop_name("u_lookup_in.head_addr", 53))]["QN"])
+
+    # The flop holds the complement of wait1 on QN, so its D takes the next
+    # value itself. Stream 0 yields while wait1 is set and the banks agree.
+    waiting_n, waiting_flop = plan.flop("wait1_n", "u_lookup_in.wait1")
+    differ = plan.gate("XOR2x1", "bank_differ", A=bank0_raw_n, B=bank1_raw_n)
+    differ_copy = plan.gate("XOR2x1", "bank_differ_copy", A=~bank0_raw_n, B=~bank1_raw_n)
     valid0_raw = plan.gate("INVx2", "valid0_register", A=valid0_raw_n)
+    arbitrated_n = plan.gate("OAI21x1", "valid0_arbitrated_n", A1=waiting_n, A2=differ, B=valid0_raw)
     for name, pin in roots:
         plan.move(name, pin, arbitrated_n)
     for name, pin in direct:
         if pin != "SI":
             plan.move(name, pin, arbitrated_n)
+
+    # the register drives one inverter, and the other readers a copy
+    valid0_copy_n = plan.gate("INVx2", "valid0_copy_n", A=valid0_raw)
+
+    # The scan inputs in the tree read the register through a buffer of
+    # their own, so that their long wires stay off the arbitration.
+    scan_copies = {}
+    plan.scan_only |= {"valid0_scan_n", "valid0_scan"}
     for name, pin, inverted in scan:
-        plan.move(name, pin, valid0_raw if inverted else valid0_raw_n)
-    deferred_n = plan.gate("NAND3x1", "deferred0_n", A=valid0_raw, B=same1, C=prio)
-    deferred = plan.gate("INVx2", "deferred0", A=deferred_n)
+        if False not in scan_copies:
+            scan_copies[False] = plan.gate("BUFx4f", "valid0_scan_n", A=valid0_copy_n)
+        if inverted and True not in scan_copies:
+            scan_copies[True] = plan.gate("INVx2", "valid0_scan", A=scan_copies[False])
+        plan.move(name, pin, scan_copies[inverted])
+    deferred = plan.gate("NOR3x1", "deferred0", A=valid0_copy_n, B=waiting_n, C=differ_copy)
     live_n = plan.gate("NAND2x1", "deferred0_live_n", A=deferred, B=~reset)
     live = plan.gate("INVx2", "deferred0_live", A=live_n)
 
@@ -79,7 +96,8 @@ if args.only != "status":
     plan.move(tail_name, "D", plan.gate("INVx2", "tail_valid0_kept", A=tail_kept_n))
 
     ready_name = plan.register(flop_name("u_lookup_in.ready_q", 0))
-    ready_next = plan.register_in(flop_name("u_lookup_in.ready_q", 0))
+    # the hold buffer on this input is left out, since the new gates delay it
+    ready_next = plan.before_hold_buffer(plan.register_in(flop_name("u_lookup_in.ready_q", 0)))
     ready_next_n = plan.gate("INVx2", "ready0_next_n", A=ready_next)
     plan.move(ready_name, "D", plan.gate("AOI21x1", "ready0_kept", A1=live, A2=push0, B=ready_next_n))
 
@@ -88,7 +106,7 @@ if args.only != "status":
     load = Signal(plan.netlist.pins[head_gate]["ENA"])
     # The enable arrives late, so the correction reads the net ahead of its
     # last inverter where there is one, and a spare buffer drives the gates.
-    load_n = plan.inverted_source(load.net)
+    load_n = None if plan.planned("head0_load_n") else plan.inverted_source(load.net)
     if load_n is None:
         load_n = plan.gate("INVx2", "head0_load_n", A=load)
     held_load = plan.gate("NOR2x1", "head0_load_kept", A=load_n, B=deferred)
@@ -103,19 +121,28 @@ if args.only != "status":
     kind1 = reg(flop_name("u_lookup_in.lkp_resp_kind", 1))
     missed_n = plan.gate("NAND3x1", "resp_miss0_n", A=resp_valid, B=kind0, C=~kind1)
     drop_kept = plan.gate("NAND2x1", "head_drop0_kept", A=~reg(flop_name("u_lookup_in.head_drop", 0)), B=missed_n)
-    drop_n = plan.gate("AOI22x1", "head_drop0_next_n", A1=deferred, A2=drop_kept, B1=deferred_n, B2=drop_next)
+    drop_n = plan.gate("AOI22x1", "head_drop0_next_n", A1=deferred, A2=drop_kept, B1=~deferred, B2=drop_next)
     plan.move(drop_name, "D", plan.gate("INVx2", "head_drop0_next", A=drop_n))
 
-    # A bank takes a conflict when the served stream loads its head
-    # register, so the toggle reads the head registers' load enables.
+    # wait1 is set when stream 0 is served in a conflict and cleared when
+    # stream 1 loads its head. A served stream loads its head register, so
+    # the update reads the head registers' load enables.
     head1_gate = plan.clock_gate_of(plan.register(flop_name("u_lookup_in.head_addr", 48)))
     load1 = Signal(plan.netlist.pins[head1_gate]["ENA"])
-    prio_n = plan.gate("INVx2", "prio_n", A=prio)
-    served_n = plan.gate("AOI22x1", "served_load_n", A1=load, A2=prio_n, B1=load1, B2=prio)
-    conflict_n = plan.gate("NAND2x1", "conflict_n", A=valid0_raw, B=same1)
-    toggle = plan.gate("NOR2x1", "toggle", A=conflict_n, B=served_n)
-    following = plan.gate("XOR2x1", "prio_next", A=prio, B=toggle)
-    plan.connect_input(prio_flop, "D", plan.gate("NAND2x1", "prio_next_n", A=~reset, B=following))
+    load1_n = None if plan.planned("wait1_next_n_a2_n") else plan.inverted_source(load1.net)
+    load1_n = load1_n or ~load1
+    waiting = plan.gate("INVx2", "wait1", A=waiting_n)
+    conflict = plan.gate("NOR3x1", "conflict", A=valid0_copy_n, B=valid1_raw_n, C=differ_copy)
+    due = plan.gate("NOR2x1", "stream0_due", A=waiting, B=~conflict)
+    following_n = plan.gate("AOI22x1", "wait1_next_n", A1=waiting, A2=load1_n, B1=due, B2=load)
+    plan.connect_input(waiting_flop, "D", plan.gate("NOR2x1", "wait1_next", A=following_n, B=reset))
+
+    # the gated valid and the corrections after the late enables
+    plan.weights[r"valid0_register"] = 16.0
+    plan.weights[r"valid0_arbitrated_n|bank_differ|deferred0|wait1_n"] = 8.0
+    plan.weights[r"head0_load_kept"] = 16.0
+    plan.weights[r"head0_load_n|head_valid0.*|tail_valid0.*|head_drop0.*|wait1_next.*"] = 4.0
+    plan.weights[r"ready0.*"] = 16.0
 
 # snoop clears a held block
 # A snoop clears whole blocks, so a held block loses a line exactly when its
@@ -131,6 +158,7 @@ if args.only != "priority":
         clear_set = []
         for bit in range(6):
             copy, copy_flop = plan.flop(f"clear_set_{bank}{bit}", f"u_snoop.clear_set[{6 * bank + bit}]")
+            plan.weights[f"clear_set_{bank}{bit}"] = 16.0
             plan.connect_input(copy_flop, "D", ~reg(flop_name("u_snoop.row_set", 6 * bank + bit)))
             clear_set.append(copy)
         mask = [reg(flop_name("u_snoop.ls_s_clr_mask", 32 * bank + w)) for w in range(8)]
@@ -138,7 +166,7 @@ if args.only != "priority":
             pipe = f"g_bank[{bank}].u_pipe"
             valid = reg(re.escape(f"{pipe}.{stage}_valid") + r"\$\w+")
             fill_block = reg(flop_name(f"{pipe}.{stage}_block", block_fields["fb"]))
-            held_n = plan.gate("NAND2x1", f"held_n_{bank}{stage}", A=valid, B=~fill_block)
+            held = plan.gate("NOR2x1", f"held_{bank}{stage}", A=~valid, B=fill_block)
 
             same = []
             for bit in range(6):
@@ -146,20 +174,24 @@ if args.only != "priority":
                 same.append(plan.gate("XOR2x1", f"set_same_{bank}{stage}{bit}", A=~hold_set, B=clear_set[bit]))
             low_n = plan.gate("NAND3x1", f"set_differs_low_{bank}{stage}", A=same[0], B=same[1], C=same[2])
             high_n = plan.gate("NAND3x1", f"set_differs_high_{bank}{stage}", A=same[3], B=same[4], C=same[5])
-            match = plan.gate("NOR3x1", f"held_same_set_{bank}{stage}", A=low_n, B=high_n, C=held_n)
+            # the set compare lies near the row's set, the rest near the pipe,
+            # so only the match crosses between them
+            match = plan.gate("NOR2x1", f"held_same_set_{bank}{stage}", A=low_n, B=high_n)
 
             # registered clear mask at the head way, from the registers' QN
             way = [reg(flop_name(f"{pipe}.{stage}_block", block_fields["head_way"] + bit)) for bit in range(3)]
             pairs = []
             for pair in range(4):
-                pairs.append(plan.gate("AOI22x1", f"clear_pair_{bank}{stage}{pair}",
+                pairs.append(plan.mux("AOI22x1", f"clear_pair_{bank}{stage}{pair}",
                                        A1=~mask[2 * pair], A2=~way[0], B1=~mask[2 * pair + 1], B2=way[0]))
             quads = []
             for quad in range(2):
-                quads.append(plan.gate("OAI22x1", f"clear_quad_n_{bank}{stage}{quad}",
+                quads.append(plan.mux("OAI22x1", f"clear_quad_n_{bank}{stage}{quad}",
                                        A1=pairs[2 * quad], A2=way[1], B1=pairs[2 * quad + 1], B2=~way[1]))
-            cleared = plan.gate("AOI22x1", f"head_cleared_{bank}{stage}", A1=quads[0], A2=~way[2], B1=quads[1], B2=way[2])
-            unused.append(plan.gate("NAND2x1", f"in_use_n_{bank}{stage}", A=match, B=cleared))
+            cleared = plan.mux("AOI22x1", f"head_cleared_{bank}{stage}", A1=quads[0], A2=~way[2], B1=quads[1], B2=way[2])
+            match_drive = plan.gate("BUFx4f", f"held_same_set_drive_{bank}{stage}", A=match)
+            plan.weights[f"held_same_set_{bank}{stage}"] = 8.0
+            unused.append(plan.gate("NAND3x1", f"in_use_n_{bank}{stage}", A=match_drive, B=cleared, C=held))
 
     # the register stores the complement, so its QN is the event
     some_low = plan.gate("NAND2x1", "in_use_bank0", A=unused[0], B=unused[1])
@@ -171,7 +203,7 @@ if args.only != "priority":
     def upper_zero(base):
         """a net that is 1 when address bits 9 to 2 are all 0, found by function"""
         leaves = [plan.netlist.pins[plan.register(flop_name(base, bit))]["QN"] for bit in range(2, 10)]
-        signal = plan.find_function(leaves, all)
+        signal = None if plan.planned(f"{base.split('.')[-1]}_upper_zero") else plan.find_function(leaves, all)
         if signal is not None:
             return signal
         name = base.split(".")[-1]
@@ -195,7 +227,7 @@ if args.only != "priority":
     clear_n = plan.gate("NAND2x1", "status_clear_n", A=hit, B=seen)
 
     status_n, status_flop = plan.flop("snoop_in_use", "u_regs.snoop_in_use")
-    status = plan.gate("INVx2", "snoop_in_use", A=status_n)
+    status = plan.gate("INVx2", "status_bit", A=status_n)
     kept_n = plan.gate("AOI21x1", "status_kept_n", A1=status, A2=clear_n, B=in_use)
     counter_clear = reg(flop_name("u_regs.rst_delay", 1))
     plan.connect_input(status_flop, "D", plan.gate("NOR2x1", "status_next", A=kept_n, B=counter_clear))
@@ -212,10 +244,17 @@ if args.only != "priority":
     merged_n = plan.gate("NOR2x1", "rdata0_next_n", A=before, B=shown)
     plan.move(rdata, "D", plan.gate("INVx2", "rdata0_next", A=merged_n))
 
-plan.assign(free_spares(plan))
-plan.write_tcl(args.tcl)
+if args.create:
+    plan.create()
+else:
+    plan.assign(free_spares(plan))
+if args.tcl:
+    plan.write_tcl(args.tcl)
 if args.verilog:
     plan.write_verilog(args.verilog)
-plan.write_report(args.report)
+if args.report:
+    plan.write_report(args.report)
 if args.names:
     plan.write_names(args.names)
+if args.cells:
+    plan.write_cells(args.cells)

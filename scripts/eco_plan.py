@@ -17,6 +17,14 @@ STAND_INS = {
 # a stand-in is taken only when it lies this much nearer than the kind itself
 STAND_IN_GAIN_UM = 10.0
 BUFFERS = ("BUF", "HB")
+# a scan buffer must lie this near its flop, and the scan load this much further
+SCAN_BUFFER_UM = 12.0
+# a new net this long gets a buffer within this distance of its driver
+LONG_NET_UM = 40.0
+# a net of A0 whose new readers span this much gets a buffer at its driver
+LONG_TAP_UM = 30.0
+TAP_BUFFER_UM = 25.0
+DRIVE_BUFFER_UM = 25.0
 
 
 class Signal:
@@ -46,11 +54,14 @@ class EcoPlan:
     def __init__(self, netlist_path, def_path, lib_dir, prefix):
         self.netlist = Netlist(netlist_path)
         self.netlist.connect(read_functions(lib_dir))
-        self.place = read_locations(def_path)
+        self.place = read_locations(def_path) if def_path else {}
+        self.created = False
         self.prefix = prefix
         self.gates = []
         self.moves = []
         self.count = 0
+        self.weights = {}
+        self.scan_only = set()
 
     # queries
     def register(self, pattern):
@@ -68,6 +79,13 @@ class EcoPlan:
 
     def register_in(self, pattern, pin="D"):
         return Signal(self.netlist.pins[self.register(pattern)][pin])
+
+    def before_hold_buffer(self, signal):
+        """the net ahead of a hold buffer that drives the signal's net, if any"""
+        driver = self.netlist.driver.get(signal.net)
+        if driver and self.netlist.cells[driver[0]].startswith("HB") and len(self.netlist.loads[signal.net]) == 1:
+            return self.exact(self.netlist.pins[driver[0]]["A"], signal.inverted)
+        return signal
 
     def tree(self, net):
         """nets that carry the same value through inverters and buffers, with polarity"""
@@ -188,9 +206,22 @@ class EcoPlan:
                 if self.netlist.cells[name].startswith("ICG") and pin == "ENA"]
 
     # edits
+    def mux(self, kind, note, **inputs):
+        """an AOI22 or OAI22 whose A2 and B2 are complements, so that the other
+        kind with those two pins swapped gives the same function"""
+        other = {"AOI22x1": "OAI22x1", "OAI22x1": "AOI22x1"}[kind]
+        signal = self.gate(kind, note, **inputs)
+        self.gates[-1].alternatives = [(other, {"A1": "A1", "A2": "B2", "B1": "B1", "B2": "A2"})]
+        return signal
+
+    def options(self, gate):
+        """the spare kinds that can build a gate, each with its pins' sources"""
+        return ([(gate.kind, {pin: pin for pin in gate.inputs})] + STAND_INS.get(gate.kind, [])
+                + getattr(gate, "alternatives", []))
+
     def gate(self, kind, note, output_pin="Y", **inputs):
         for pin, signal in list(inputs.items()):
-            if self.needs_inverter(signal):
+            if self.needs_inverter(signal) or self.planned(f"{note}_{pin.lower()}_n"):
                 inputs[pin] = self.gate("INVx2", f"{note}_{pin.lower()}_n", A=~signal)
         gate = Gate(kind, inputs, output_pin, note)
         self.count += 1
@@ -209,7 +240,7 @@ class EcoPlan:
 
     def connect_input(self, gate, pin, signal):
         """set a gate's input later, with an inverter where the polarity is missing"""
-        if self.needs_inverter(signal):
+        if self.needs_inverter(signal) or self.planned(f"{gate.note}_{pin.lower()}_n"):
             signal = self.gate("INVx2", f"{gate.note}_{pin.lower()}_n", A=~signal)
         gate.inputs[pin] = signal
 
@@ -274,11 +305,12 @@ class EcoPlan:
             centre = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
             gate.pins = {pin: pin for pin in gate.inputs}
             options = []
-            for kind, pins in [(gate.kind, gate.pins)] + STAND_INS.get(gate.kind, []):
+            for kind, pins in self.options(gate):
                 pool = spares_free.get(kind, [])
                 if pool:
                     pool.sort(key=lambda name: math.dist(self.place[name], centre))
-                    gain = 0.0 if kind == gate.kind else STAND_IN_GAIN_UM
+                    native = kind == gate.kind or (kind, pins) in getattr(gate, "alternatives", [])
+                    gain = 0.0 if native else STAND_IN_GAIN_UM
                     options.append((math.dist(self.place[pool[0]], centre) + gain, kind, pins))
             if not options:
                 raise SystemExit(f"eco: no spare {gate.kind} left for {gate.note}")
@@ -287,10 +319,252 @@ class EcoPlan:
             gate.master = kind
             gate.pins = pins
             gate.distance = math.dist(self.place[gate.spare], centre)
+        self.improve(spares_free)
+
+        # A spare flop's QN also drives the next flop of its scan chain, often
+        # far away. That load moves to a buffer beside the flop, so that the
+        # weak QN drives only the new logic.
+        for gate in [gate for gate in self.gates if gate.kind.startswith("SDF")]:
+            output = self.netlist.pins[gate.spare]["QN"]
+            here = self.place[gate.spare]
+            loads = [(name, pin) for name, pin in self.netlist.loads.get(output, []) if pin == "SI"]
+            pool = sorted(spares_free.get("BUFx4f", []), key=lambda name: math.dist(self.place[name], here))
+            if not loads or not pool:
+                continue
+            distance = math.dist(self.place[pool[0]], here)
+            if distance > SCAN_BUFFER_UM or all(math.dist(self.place[name], here) < distance + SCAN_BUFFER_UM
+                                                  for name, _ in loads):
+                continue
+            buffer = self.gate("BUFx4f", f"scan_buffer_{gate.note}", A=self.exact(output))
+            for name, pin in loads:
+                self.move(name, pin, buffer)
+            new = self.gates[-1]
+            spares_free["BUFx4f"].remove(pool[0])
+            new.spare, new.master, new.pins = pool[0], "BUFx4f", {"A": "A"}
+            new.distance = new.wire = distance
+
+        self.buffer_long_taps(spares_free)
+        self.drive_long_nets(spares_free)
+
+    def span(self, net):
+        """the half perimeter of a new net over its driver and loads"""
+        points = [self.place[gate.spare] for gate in self.gates if gate.net == net]
+        points += [self.place[gate.spare] for gate in self.gates
+                   if any(signal.net == net for signal in gate.inputs.values())]
+        points += [self.place[name] for name, _, signal in self.moves if signal.net == net and name in self.place]
+        if len(points) < 2:
+            return 0.0
+        xs = [point[0] for point in points]
+        ys = [point[1] for point in points]
+        return max(xs) - min(xs) + max(ys) - min(ys)
+
+    def drive_long_nets(self, spares_free):
+        """A weak spare gate that drives a long net gets a spare buffer beside it"""
+        long = [gate for gate in self.gates
+                if not gate.kind.startswith(("BUF", "INVx2")) and self.span(gate.net) >= LONG_NET_UM]
+        for gate in sorted(long, key=lambda gate: -self.span(gate.net)):
+            here = self.place[gate.spare]
+            pool = sorted(spares_free.get("BUFx4f", []), key=lambda name: math.dist(self.place[name], here))
+            if not pool or math.dist(self.place[pool[0]], here) > DRIVE_BUFFER_UM:
+                continue
+            old = gate.net
+            buffer = self.gate("BUFx4f", f"drive_{gate.note}", A=Signal(old))
+            for user in self.gates[:-1]:
+                for pin, signal in user.inputs.items():
+                    if signal.net == old:
+                        user.inputs[pin] = Signal(buffer.net, signal.inverted)
+            self.moves = [(name, pin, Signal(buffer.net, signal.inverted) if signal.net == old else signal)
+                          for name, pin, signal in self.moves]
+            new = self.gates[-1]
+            spares_free["BUFx4f"].remove(pool[0])
+            new.spare, new.master, new.pins = pool[0], "BUFx4f", {"A": "A"}
+            new.distance = new.wire = math.dist(self.place[pool[0]], here)
+
+    def buffer_long_taps(self, spares_free):
+        """A net of A0 that new gates read far from its driver gets a spare buffer beside the driver"""
+        taps = {}
+        for gate in self.gates:
+            for pin, signal in gate.inputs.items():
+                if signal.net.startswith(self.prefix):
+                    continue
+                net = self.resolve(signal, self.place[gate.spare])
+                taps.setdefault(net, []).append((gate, pin))
+        spans = {}
+        for net, users in taps.items():
+            points = [self.place[gate.spare] for gate, _ in users]
+            driver = self.location(net)
+            if driver is None:
+                continue
+            points.append(driver)
+            xs = [point[0] for point in points]
+            ys = [point[1] for point in points]
+            spans[net] = max(xs) - min(xs) + max(ys) - min(ys)
+        for net in sorted(spans, key=lambda net: -spans[net]):
+            if spans[net] < LONG_TAP_UM:
+                break
+            here = self.location(net)
+            pool = sorted(spares_free.get("BUFx4f", []), key=lambda name: math.dist(self.place[name], here))
+            if not pool or math.dist(self.place[pool[0]], here) > TAP_BUFFER_UM:
+                continue
+            buffer = self.gate("BUFx4f", f"tap_{len(self.gates)}", A=self.exact(net))
+            for gate, pin in taps[net]:
+                gate.inputs[pin] = buffer
+            new = self.gates[-1]
+            spares_free["BUFx4f"].remove(pool[0])
+            new.spare, new.master, new.pins = pool[0], "BUFx4f", {"A": "A"}
+            new.distance = new.wire = math.dist(self.place[pool[0]], here)
+
+    def write_cells(self, path):
+        """each gate's spare, kind and pins, for the same edit on another netlist"""
+        notes = [gate.note for gate in self.gates]
+        if len(set(notes)) != len(notes):
+            raise SystemExit("eco: two gates share a note")
+        with open(path, "w") as out:
+            for gate in self.gates:
+                pins = ",".join(f"{pin}={source or '-'}" for pin, source in gate.pins.items())
+                out.write(f"{gate.note} {gate.spare} {gate.master} {pins}\n")
+
+    def load_cells(self, path):
+        """the cells of an earlier plan, to be made anew on a netlist without spares"""
+        self.rows = {}
+        for line in open(path):
+            if line.strip():
+                note, spare, master, pins = line.split()
+                if note in self.rows:
+                    raise SystemExit(f"eco: {path} names {note} twice")
+                self.rows[note] = (spare, master, pins)
+
+    def planned(self, note):
+        return note in getattr(self, "rows", {})
+
+    def create(self):
+        """new cells named and wired as in the earlier plan, and extra ones where this netlist needs them"""
+        self.created = True
+        for gate in self.gates:
+            if gate.note in self.rows:
+                spare, master, pins = self.rows.pop(gate.note)
+                gate.spare, gate.master = spare, master
+                gate.pins = {pin: (None if source == "-" else source) for pin, source in
+                             (item.split("=") for item in pins.split(","))}
+            else:
+                gate.spare, gate.master = f"{self.prefix}_extra_{gate.note}", gate.kind
+                gate.pins = {pin: pin for pin in gate.inputs}
+            gate.distance = gate.wire = 0.0
+            self.place[gate.spare] = (0.0, 0.0)
+        # copies that feed only scan inputs have no use without scan
+        unused = sorted(note for note in self.rows
+                        if note not in self.scan_only and not note.startswith(("scan_buffer_", "drive_", "tap_")))
+        if unused:
+            raise SystemExit(f"eco: the earlier plan's {', '.join(unused)} found no use")
+
+    # placement by wire length
+    # The first choice takes each gate alone, nearest its anchors. The gates
+    # are then moved between free spares and swapped, one at a time, while the
+    # weighted Manhattan length of the new connections falls.
+    def weight(self, gate):
+        # a spare flop's QN is weak, so its loads stay near it
+        base = 4.0 if gate.kind.startswith("SDF") else 1.0
+        return max([weight for pattern, weight in self.weights.items() if re.fullmatch(pattern, gate.note)] + [base])
+
+    def fixed_points(self, signal):
+        if signal.net.startswith(self.prefix):
+            return None
+        if getattr(signal, "exact", False):
+            nets = [signal.net]
+        else:
+            nets = [net for net, inverted in self.tree(signal.net) if inverted == signal.inverted]
+        points = [self.location(net) for net in nets]
+        return [point for point in points if point]
+
+    def links(self):
+        by_net = {gate.net: gate for gate in self.gates}
+        links = {id(gate): [] for gate in self.gates}
+        for gate in self.gates:
+            for signal in gate.inputs.values():
+                source = by_net.get(signal.net)
+                if source is not None:
+                    weight = max(self.weight(gate), self.weight(source))
+                    links[id(gate)].append(("gate", source, weight))
+                    links[id(source)].append(("gate", gate, weight))
+                else:
+                    # a tap loads a net of A0, whose driver was sized without it
+                    points = self.fixed_points(signal)
+                    if points:
+                        links[id(gate)].append(("points", points, 2.0 * self.weight(gate)))
+        for name, pin, signal in self.moves:
+            source = by_net.get(signal.net)
+            if source is not None and name in self.place:
+                links[id(source)].append(("points", [self.place[name]], self.weight(source)))
+        return links
+
+    def cost(self, gate, point, links, where):
+        total = 0.0
+        for kind, target, weight in links[id(gate)]:
+            if kind == "gate":
+                other = where[id(target)]
+                total += weight * (abs(point[0] - other[0]) + abs(point[1] - other[1]))
+            else:
+                total += weight * min(abs(point[0] - p[0]) + abs(point[1] - p[1]) for p in target)
+        return total
+
+    def scan_tail(self, gate, spare):
+        """A spare flop's QN also drives the next flop of its chain, so a flop
+        whose successor lies far away costs that wire too"""
+        if not gate.kind.startswith("SDF"):
+            return 0.0
+        here = self.place[spare]
+        output = self.netlist.pins[spare]["QN"]
+        far = [abs(here[0] - self.place[name][0]) + abs(here[1] - self.place[name][1])
+               for name, pin in self.netlist.loads.get(output, []) if pin == "SI" and name in self.place]
+        return self.weight(gate) * max(far + [0.0])
+
+    def improve(self, pools, rounds=30):
+        links = self.links()
+        where = {id(gate): self.place[gate.spare] for gate in self.gates}
+        for _ in range(rounds):
+            changed = False
+            for gate in self.gates:
+                here = self.cost(gate, where[id(gate)], links, where) + self.scan_tail(gate, gate.spare)
+                best = (here - 0.01, None)
+                for kind, pins in self.options(gate):
+                    native = kind == gate.kind or (kind, pins) in getattr(gate, "alternatives", [])
+                    penalty = 0.0 if native else STAND_IN_GAIN_UM * self.weight(gate)
+                    for spare in pools.get(kind, []):
+                        value = self.cost(gate, self.place[spare], links, where) + penalty + self.scan_tail(gate, spare)
+                        if value < best[0]:
+                            best = (value, ("free", kind, pins, spare))
+                for other in self.gates:
+                    if other is gate or other.master != gate.master:
+                        continue
+                    before = (here + self.cost(other, where[id(other)], links, where)
+                              + self.scan_tail(other, other.spare))
+                    where[id(gate)], where[id(other)] = where[id(other)], where[id(gate)]
+                    after = (self.cost(gate, where[id(gate)], links, where) + self.cost(other, where[id(other)], links, where)
+                             + self.scan_tail(gate, other.spare) + self.scan_tail(other, gate.spare))
+                    where[id(gate)], where[id(other)] = where[id(other)], where[id(gate)]
+                    if after - before < best[0] - here:
+                        best = (here + after - before, ("swap", other))
+                if best[1] is None:
+                    continue
+                changed = True
+                if best[1][0] == "free":
+                    _, kind, pins, spare = best[1]
+                    pools.setdefault(gate.master, []).append(gate.spare)
+                    pools[kind].remove(spare)
+                    gate.spare, gate.master, gate.pins = spare, kind, pins
+                else:
+                    other = best[1][1]
+                    gate.spare, other.spare = other.spare, gate.spare
+                    where[id(other)] = self.place[other.spare]
+                where[id(gate)] = self.place[gate.spare]
+            if not changed:
+                break
+        for gate in self.gates:
+            gate.wire = self.cost(gate, where[id(gate)], {id(gate): [(k, t, 1.0) for k, t, _ in links[id(gate)]]}, where)
 
     def actual(self, net):
         for gate in self.gates:
-            if gate.net == net and gate.kind.startswith("SDF"):
+            if gate.net == net and gate.kind.startswith("SDF") and not self.created:
                 return self.netlist.pins[gate.spare]["QN"]
         return net
 
@@ -304,6 +578,11 @@ class EcoPlan:
                     result.append((gate.spare, pin, self.actual(self.resolve(gate.inputs[source], near))))
             if not gate.kind.startswith("SDF"):
                 result.append((gate.spare, gate.output_pin, gate.net))
+            elif self.created:
+                result += [(gate.spare, "QN", gate.net), (gate.spare, "CLK", "clk"),
+                           (gate.spare, "SE", "1'b0"), (gate.spare, "SI", "1'b0")]
+            if self.created:
+                result += [(gate.spare, pin, "1'b0") for pin, source in gate.pins.items() if source is None]
         for name, pin, signal in self.moves:
             near = self.place.get(name, (0.0, 0.0))
             result.append((name, pin, self.actual(self.resolve(signal, near))))
@@ -324,7 +603,8 @@ class EcoPlan:
         text = self.netlist.text
         pieces = []
         last = 0
-        for name in sorted(edits, key=lambda item: self.netlist.spans[item][0]):
+        for name in sorted((item for item in edits if item in self.netlist.spans),
+                           key=lambda item: self.netlist.spans[item][0]):
             start, end = self.netlist.spans[name]
             body = text[start:end]
             for pin, net in edits[name]:
@@ -338,8 +618,16 @@ class EcoPlan:
             last = end
         pieces.append(text[last:])
         result = "".join(pieces)
-        wires = "".join(f" wire {gate.net};\n" for gate in self.gates if not gate.kind.startswith("SDF"))
-        first = re.search(r"^ wire ", result, re.M)
+        if self.created:
+            cells = []
+            for gate in self.gates:
+                pins = ", ".join(f".{pin}({net})" for pin, net in edits[gate.spare])
+                cells.append(f"  {gate.master}_ASAP7_75t_L {gate.spare} ({pins});\n")
+            end = result.rindex("endmodule")
+            result = result[:end] + "".join(cells) + result[end:]
+        wires = "".join(f" wire {gate.net};\n" for gate in self.gates
+                        if self.created or not gate.kind.startswith("SDF"))
+        first = re.search(r"^\s*wire ", result, re.M)
         result = result[:first.start()] + wires + result[first.start():]
         with open(path, "w") as out:
             out.write(result)
@@ -353,9 +641,10 @@ class EcoPlan:
 
     def write_report(self, path):
         with open(path, "w") as out:
-            out.write(f"{'spare':<16} {'cell':<10} {'distance (um)':>13}  function\n")
+            out.write(f"{'spare':<16} {'cell':<10} {'x (um)':>8} {'y (um)':>8} {'wire (um)':>10}  function\n")
             for gate in self.gates:
-                out.write(f"{gate.spare:<16} {gate.master:<10} {gate.distance:13.1f}  {gate.note}\n")
+                x, y = self.place[gate.spare]
+                out.write(f"{gate.spare:<16} {gate.master:<10} {x:8.1f} {y:8.1f} {gate.wire:10.1f}  {gate.note}\n")
             out.write(f"\n{len(self.gates)} spare cells, {len(self.moves)} pins moved\n")
             for name, pin, signal in self.moves:
                 out.write(f"moved {name}/{pin}\n")

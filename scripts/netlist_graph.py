@@ -58,7 +58,7 @@ class Netlist:
         self.spans = {}
         text = open(path).read()
         self.text = text
-        for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+        for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", text, re.M | re.S):
             master, name, body = match.groups()
             if master in ("module", "input", "output", "inout", "wire", "assign"):
                 continue

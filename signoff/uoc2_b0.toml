@@ -2,8 +2,11 @@ include = "signoff/uoc2.limits.toml"
 design = "eco/design_b0.json"
 patience = 3
 
+# B0 has no synthesis of its own: its gate-level golden is A0's synthesized
+# netlist with the ECO's cells added, so that it keeps A0's choices where the
+# RTL leaves a value open
 [files]
-synth = "build/b0/synth/uoc2.v"
+synth = "build/b0/golden/uoc2.v"
 def = "build/b0/final.def"
 gds = "build/b0/final.gds"
 
