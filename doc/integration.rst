@@ -213,7 +213,8 @@ things:
      - B0
    * - bank conflict between the two lookup streams
      - stream 0 is served
-     - service alternates, starting with stream 0 after a core reset
+     - stream 0 is served unless the head of stream 1 has already lost a
+       conflict, so back-to-back conflicts alternate
    * - ``STATUS`` (0x00C) bit 0
      - reads 0
      - ``SNOOP_IN_USE``, set when a snoop clears a line held in a pipe's T
@@ -222,7 +223,11 @@ things:
 The *Ridgefield-UOC2 interface* gives the register in section "Registers"
 and the conflict outcome in section "Conflicts and ordering". Every other
 register and transfer rule is unchanged. The XOR of the two GDS files
-(``make xor``) must show differences on routing metal and vias only.
+(``make xor``) must show differences on routing metal and vias only, and it
+does for the B0 layout of trial 15 on route run F1: M2 to M7 and V1 to V6
+differ, every other layer is equal. B0 uses 162 of A0's 1,536 spare cells
+and moves 15 pins of A0 cells. No instance is added, moved or resized, which
+sign-off's ``frozen`` check confirms against F1.
 
 Hand-off views
 --------------
@@ -240,24 +245,31 @@ check that reads every view back.
    * - file
      - view
      - A0 size (bytes)
+     - B0 size (bytes)
    * - ``uoc2.gds``
      - layout, a copy of the routed GDS
      - 165,209,014
+     - 166,383,480
    * - ``uoc2.lef``
      - abstract, pins and full obstructions on M1 to M9
+     - 537,647
      - 537,647
    * - ``uoc2.v``
      - routed netlist, without fill, tap and decap cells
      - 11,653,630
+     - 11,665,242
    * - ``uoc2.spef``
      - parasitics, extracted with the platform's rules
      - 230,083,783
+     - 231,335,589
    * - ``uoc2_ss.lib``, ``uoc2_tt.lib``, ``uoc2_ff.lib``
      - timing model at each corner
      - 8,931,333, 8,800,289 and 8,725,659
+     - 8,935,102, 8,799,673 and 8,725,982
    * - ``uoc2_func.sdc``, ``uoc2_shift.sdc``
      - constraints of each mode, with the port budgets resolved
      - 1,487,681 and 1,491,134
+     - 1,480,989 and 1,484,442
 
 One SPEF serves all three corners. The platform's extraction rules hold a
 single model, so an extraction at each corner would give the same file.
@@ -272,7 +284,10 @@ need the sign-off command's helper script.
 ``check.rpt`` in each folder lists what the check read: the LEF by
 ``read_lef`` with the technology LEF, each Liberty file by ``read_liberty``
 in ``sta``, and the netlist linked against the SS cell libraries with the
-SPEF read onto it. The A0 views above were written from route run F1.
+SPEF read onto it. The A0 views above were written from route run F1, the
+B0 views from B0 trial 15 on F1. The LEF of B0 equals A0's, and the check
+read the same figures from both, apart from the drivers without parasitics
+(1,346 in A0, 1,201 in B0).
 
 .. list-table::
    :header-rows: 1
@@ -289,7 +304,7 @@ SPEF read onto it. The A0 views above were written from route run F1.
 Not checked
 -----------
 
-The views of B0 have not been written, because no B0 layout meets timing yet. The
+The
 timing models were not compared with flat timing of the block, and no top
 has read the LEF or the models. The hold figures at a top therefore rest on
 the block's own sign-off. The SPEF leaves drivers of the routed

@@ -56,7 +56,7 @@
  
    // responses, [stream][bank]
    logic [1:0][1:0] resp_sel;
-@@ -80,23 +84,41 @@
+@@ -80,23 +84,44 @@
    assign miss_wait = miss_wait_q | resp_miss;
    assign lkp_ready = ready_q & ~resp_miss & {2{ports_open}};
  
@@ -73,13 +73,17 @@
 +    // alone decides whether stream 0 yields
 +    yield0 = wait1 & (head_bank[0] == head_bank[1]);
      for (int b = 0; b < 2; b++) begin
-+      take0[b] = want[0][b] & !yield0;
-       a_valid[b] = want[0][b] | want[1][b];
+-      a_valid[b] = want[0][b] | want[1][b];
 -      a_stream[b] = !want[0][b];
 -      a_addr[b] = want[0][b] ? head_addr[0] : head_addr[1];
 -      a_ltag[b] = want[0][b] ? head_ltag[0] : head_ltag[1];
 -      a_seq[b] = want[0][b] ? seq[0] : seq[1];
 -      a_drop[b] = want[0][b] ? (head_drop[0] | miss_wait[0]) : (head_drop[1] | miss_wait[1]);
++      take0[b] = want[0][b] & !yield0;
++      // take0 in place of want[0] changes nothing, since stream 0 yields only
++      // to a head of stream 1 in that bank, and keeps a_valid to what the
++      // arbitration's A0 gates give
++      a_valid[b] = take0[b] | want[1][b];
 +      a_stream[b] = !take0[b];
 +      a_addr[b] = take0[b] ? head_addr[0] : head_addr[1];
 +      a_ltag[b] = take0[b] ? head_ltag[0] : head_ltag[1];
@@ -106,7 +110,7 @@
    end
  
    assign sb_issue = pop;
-@@ -193,4 +215,7 @@
+@@ -193,4 +218,7 @@
    assert property (@(posedge clk) disable iff (rst || !ports_open) !(resp_sel[0][0] & resp_sel[0][1]));
    assert property (@(posedge clk) disable iff (rst || !ports_open) !(resp_sel[1][0] & resp_sel[1][1]));
  

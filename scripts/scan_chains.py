@@ -35,6 +35,13 @@ class Netlist:
     def is_repeater(self, name):
         return re.match(r"(BUF|HB\d|INV|CKINV)", self.cells[name]) is not None
 
+    def tied_inverter(self, name, net):
+        """a NAND or NOR with every input on one net, as a spare cell stands in for an inverter"""
+        if not self.cells[name].startswith(("NAND", "NOR")):
+            return False
+        inputs = [value for pin, value in self.pins[name].items() if pin != "Y"]
+        return bool(inputs) and all(value == net for value in inputs)
+
     def next_stage(self, net):
         """scan inputs and scan outputs reached from a net through buffers and inverters"""
         found = []
@@ -48,7 +55,7 @@ class Netlist:
             for name, pin in self.loads.get(current, []):
                 if pin == "SI" and self.is_scan_flop(name):
                     found.append(("flop", name, inversions))
-                elif pin == "A" and self.is_repeater(name) and depth < MAX_DEPTH:
+                elif depth < MAX_DEPTH and ((pin == "A" and self.is_repeater(name)) or self.tied_inverter(name, current)):
                     output = self.pins[name].get("Y")
                     if output and output not in seen:
                         seen.add(output)

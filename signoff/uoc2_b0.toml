@@ -52,3 +52,8 @@ reason = "every AXI4-Lite response is OKAY: unmapped reads return 0 and writes t
 what = "unread_input"
 names = ["s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "registers are word aligned and eight bits wide in byte 0, so address bits 1:0, data bits 31:8 and strobes 3:1 have no use"
+
+# B0's new registers are spare flip-flops under their A0 instance names
+[[retimed]]
+registers = ["u_snoop.clear_set*", "u_snoop.sn_in_use", "u_regs.snoop_in_use"]
+reason = "B0 builds these registers from spare flip-flops of A0, which keep their spare names, and the row-set copies and sn_in_use hold the register's complement, so neither name nor behaviour pairs them; what they feed is compared over random cycles, and make b0-equiv proves them with the mapping in build/b0/eco/names.txt"
