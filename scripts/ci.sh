@@ -23,6 +23,7 @@ step() {
 }
 
 step function make signoff-ci
+step b0-function make b0-test
 step placement make place
 step routing make route
 step early-signoff make early
