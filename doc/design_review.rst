@@ -12,8 +12,9 @@ The last column names the testbench run or flow run that covers each finding
 and its result. The testbench runs are those of ``design.json`` (``+test=NAME``);
 each passed in sign-off's bench check at the commit that set the queue to five
 rows. The B0 rows name runs of the B0 testbench on the patched RTL copy, which
-sign-off's bench check also ran. The B-step layout, its equivalence and its
-sign-off have not been made.
+sign-off's bench check also ran, and the B-step's layout of trial 15 on
+route run F1 with its sign-off run, its equivalence proof and the XOR of its
+GDS against A0's.
 
 Review of the specification
 ---------------------------
@@ -175,7 +176,9 @@ Review of the specification
      - low
      - A0 registers the AXI4-Lite inputs on ``aclk``, and spare groups are
        placed near the AXI4-Lite registers.
-     - B-step sign-off run, not made
+     - B0 sign-off run on trial 15, ``slack`` passed (the clear path is not
+       among the failing ends of any trial); XOR against F1 only on M2 to M7
+       and V1 to V6 (``make xor``), passed
    * - R18 (B0)
      - The clear, taken from the registered AXI4-Lite write in one core
        cycle, could meet a snoop's set in the same cycle.

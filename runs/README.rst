@@ -4,7 +4,7 @@ Runs
 This folder holds the records of the layout and sign-off runs of uoc2. Each
 run that decided something has a short record of its cause, fix and figures
 in ``synthesis.rst``, ``placement.rst``, ``route.rst``, ``hold.rst``,
-``power.rst`` or ``signoff.rst``,
+``power.rst``, ``eco.rst`` or ``signoff.rst``,
 and every placement and route run so far is listed in the table below. The
 figures of the last whole sign-off run are in ``signoff.csv``.
 
@@ -72,6 +72,14 @@ IR1      5_1_grt     --        --         --        1         --   --          -
 IR2      6_final     +10.4     0          +8.7      0         0    12,523      91,729
 IR3      6_final     +14.4     0          +9.0      0         0    12,517      91,428
 F1       6_final     +14.3     0          +9.0      0         0    12,518      91,434
+B0-T4    6_final     -157.8    -5,222     +9.0      --        0    12,518      91,434
+B0-T5    6_final     -230.5    -15,258    +9.5      --        0    12,518      91,434
+B0-T7    6_final     -33.5     -118       +7.7      --        0    12,518      91,434
+B0-T11   6_final     -28.8     -293       +8.7      --        0    12,518      91,434
+B0-T13   6_final     -2.5      -2.5       +8.7      --        0    12,518      91,434
+B0-T15   6_final     -2.2      -2.2       +8.8      --        0    12,518      91,434
+B0-T16   6_final     -53.4     -128       +9.4      --        0    12,518      91,434
+B0-T17   6_final     -2.2      -2.2       +8.7      --        0    12,518      91,434
 =======  ==========  ========  =========  ========  ========  ===  ==========  ======
 
 A-grt1 stopped in pin access, and the timing of A-grt2 was unusable (see
@@ -82,7 +90,10 @@ stopped at the same overflow check (see ``hold.rst``), and so did IR0 and
 IR1. IR2 was set aside because its tree stage read scripts that were being
 edited, and IR3 failed sign-off's electrical check on the slew of 8 pins
 (see ``power.rst``). The DRC count is that of the router after detailed
-routing.
+routing. The B0 rows are metal-only edits of F1 from its spare cells
+(``eco.rst``), which keep F1's cells and area; trials 1 to 3, 6, 8 to 10,
+12 and 14 are given there only. B0-T15 is the B0 layout that was signed
+off.
 
 Continuous integration
 ----------------------

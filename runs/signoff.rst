@@ -175,7 +175,7 @@ layout work shared the machine. Its figures are in ``signoff.csv``.
      - F1
    * - setup slack, ``func``, SS / TT / FF
      - +29.0 / +158.3 / +208.8 ps
-     - +24.8 / +149.6 / +199.4 ps
+     - +24.8 / +149.6 / +181.4 ps
    * - hold slack, ``func``, SS / TT / FF
      - +22.3 / +12.6 / +6.0 ps
      - +24.8 / +16.1 / +9.6 ps
@@ -409,7 +409,8 @@ on altered copies of the B0 RTL (``tb/run_bench.sh`` on each copy):
      - result
    * - A0
      - all twelve runs fail, eleven on the conflict check (``bank 1
-       conflict went to stream 0, the priority names stream 1``) and
+       conflict went to stream 0, stream 1 was due``, with the bench of
+       the ``wait1`` rule) and
        ``regs`` on the status bit (``AXI read of 00c returned 00000000,
        expected 00000001``)
    * - A0, conflict check taken out
@@ -437,14 +438,112 @@ were made without it. ``make b0-test`` passes all twelve runs with it. The
 copy whose priority also toggles in stalled cycles was not run again, and
 neither were the A0 runs on the B0 RTL with the A0 testbench.
 
+B0 on trial 15
+--------------
+
+The B0 layout of trial 15 (``runs/eco.rst``), an edit of route run F1's
+database from its spare cells, was judged whole by ``signoff run
+signoff/uoc2_b0.toml --record`` at commit 6aa4a30, in a checkout whose
+``build/pnr`` held F1 as the clean checkout of 52bcc9c had built it and
+whose ``build/b0`` held the patched RTL, the golden netlist and trial 15's
+database and GDS. The configuration includes the same locked limits as A0.
+Its synthesized netlist is A0's with the ECO's cells added (``make
+b0-golden``), and ``[frozen]`` names F1's DEF as the start. The run took
+96 minutes and gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed, 499 s
+   PASS  equiv        6 of 6 items passed, 364 s
+   PASS  rtl          7 of 7 items passed, 2059 s
+           note: not a full proof: 1 of 41627 compare points rest on 20000 random cycles (u_regs.s_axi_rdata[0])
+   PASS  slack        36 of 36 items passed, 602 s
+   PASS  electrical   13 of 13 items passed, 592 s
+   PASS  mutants      2 of 2 items passed, 421 s
+   SIGNOFF PASS uoc2_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every other check (lock, placement, size, structure, grid, design, bench,
+coverage, macros, crossings, parasitics, corners, gatesim, lvs, power,
+routing, drc, ir, exceptions, clocks, constrained, sdc and goals) passed as
+well. The frozen check found no change to placement, base layers, pins, pin
+order, outline, clock tree or the layers V7 to M9. The record wrote B0's
+figures beside A0's in ``signoff.csv``.
+
+An earlier whole run on the same layout, with the RTL patch before commit
+6aa4a30, failed ``rtl``: 154 registers behind the A-stage arbitration
+differed from the RTL, but only in states with ``wait1`` set and no head of
+stream 1, which the RTL never reaches. The RTL's ``a_valid`` kept
+``want[0]`` there, while the spare logic gives ``take0``. The patch now
+writes ``a_valid[b] = take0[b] | want[1][b]``, equal in every reachable
+state, and the check passed. The spare flops that hold the complement of
+their register (the row-set copies, ``sn_in_use``) and the status register
+behind them are listed under ``[[retimed]]``, since no name pairs them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A0, F1
+     - B0, trial 15
+   * - setup slack, ``func``, SS / TT / FF
+     - +24.8 / +149.6 / +181.4 ps
+     - +8.0 / +150.6 / +181.4 ps
+   * - hold slack, ``func``, SS / TT / FF
+     - +24.8 / +16.1 / +9.6 ps
+     - +24.8 / +16.1 / +4.9 ps
+   * - setup slack, ``shift``, SS
+     - +5.39 ns
+     - +5.39 ns
+   * - worst slew, SS (limit 0.32 ns)
+     - 0.270 ns
+     - 0.3199 ns
+   * - port skew at SS, ``clk`` / ``aclk``
+     - 21.7 / 7.9 ps
+     - 21.5 / 7.8 ps
+   * - static IR drop, VDD
+     - 2.40%
+     - 2.40%
+   * - power at the workload
+     - 179.9 mW
+     - 179.9 mW
+   * - coverage, lines / branches
+     - 99.6% / 99.1%
+     - 99.6% / 99.3%
+   * - mutants caught, all / control
+     - 27 of 30 / 17 of 20
+     - 28 of 30 / 18 of 20
+   * - rename rate, ratio to the proportional rate
+     - 6.70, 2.01
+     - 6.91, 2.07
+   * - wire length, vias
+     - 1,619,302 um, 1,247,005
+     - 1,626,553 um, 1,255,841
+
+Both worst ends of B0 lie on the path that the change lengthened most,
+``ready_q[0]`` of the lookup input, whose next state now passes an
+inverter and an AOI21 that keep stream 0's ready low while it yields:
+setup +8.0 ps at SS from ``u_dec_in.row_stream``, and hold +4.9 ps at FF
+from ``lkp0_valid``. The plan left out A0's hold buffer on that input,
+because the two new gates delay it instead. The worst slew (0.3199 ns at
+``rebuffer5756/A``, 0.1 ps inside the limit) is an A0 net that the router
+drew 166 um long around the new wires, against 87 um in F1. Those three
+figures are B0's thinnest margins. The mutant draw left survivors 5 and 27
+of the whole draw and 108 and 111 of the control draw.
+
+Beside the sign-off run, the equivalence checker proved trial 15's routed
+netlist equal to the patched RTL (``make b0-equiv``, 78 s, certificate
+accepted), and a copy with one input of the bank-compare XOR moved to
+another register failed. The 32 scan chains of B0's netlist shift (``make
+b0-scan-shift``), the XOR against F1 passed and its bad case failed as it
+must (``make xor``, ``make xor-bad``), and the views were written and read
+back (``make views-b0``).
+
 What was not run
 ----------------
 
-No release run has been made for B0. B0 has been
-synthesized and planned on spare cells, and three trial layouts of it were
-routed on run F1 (``runs/eco.rst``), but none meets timing, so its whole
-sign-off was not run. The equivalence checker has not proved a B0 netlist
-equal to the patched RTL. The B0 function checks were not repeated after
-the ``regs`` phase for a delivered block was added. The per-port audits of
-the timing checks run one port at a time and use little memory, so a second
+No release run has been made for either revision at the commits above, and
+``make signoff`` has not yet been run end to end from a clean checkout with
+both revisions: A0 was signed off from a clean checkout of 52bcc9c, and B0
+in a checkout that reused that build. The per-port audits of the timing
+checks run one port at a time and use little memory, so a second
 configuration's run can share the machine with them.
