@@ -104,7 +104,9 @@ longest steps were routing (485 s, the electrical repair after routing
 included), the early sign-off check (271 s) and the function checks (198 s).
 The layout steps run on 8 threads. A second clean run, of commit 03039d8,
 passed the same 13 steps in 1,422 s while a whole sign-off run and a B0
-layout edit shared the machine.
+layout edit shared the machine. A fourteenth step, the B0 testbench on the
+patched copy (``make b0-test``), was added later; it passed in 56 s in a
+fresh clone on its own.
 
 ==============================================  ========
 step                                            time (s)
