@@ -204,7 +204,7 @@ Trials 5 to 15 on F1
 
 Trial 5 retimed the toggle as above and placed each gate by wire length,
 and missed by 230 ps: the gated valid now waited for ``head_valid[1]``,
-whose register drives 52 um of wire in A0 and is valid only 268 ps after
+whose register drives 52 um of wire in A0 and is valid only 242 ps after
 the clock edge at its true polarity. No arrangement of spare gates that
 reads it meets the 599 ps by which the gated valid must reach the root of
 the valid's repeater tree (136.5 ps of slack in F1 at ``at_fb`` of pipe 1).
