@@ -105,8 +105,9 @@ included), the early sign-off check (271 s) and the function checks (198 s).
 The layout steps run on 8 threads. A second clean run, of commit 03039d8,
 passed the same 13 steps in 1,422 s while a whole sign-off run and a B0
 layout edit shared the machine. A fourteenth step, the B0 testbench on the
-patched copy (``make b0-test``), was added later; it passed in 56 s in a
-fresh clone on its own.
+patched copy (``make b0-test``), was added later. A clean clone of commit
+46dd2bb then passed all 14 steps with an empty ``HOME`` in 1,478 s (the
+B0 step 61 s, routing 733 s), while a B0 sign-off run shared the machine.
 
 ==============================================  ========
 step                                            time (s)
