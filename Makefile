@@ -58,8 +58,10 @@ signoff-ci:
 early: $(PNR_DIR)/3_place.def
 	signoff run signoff/uoc2.toml --early $(PNR_DIR)/3_place.def --out $(BUILD)/signoff/early
 
-# the whole sign-off of both steppings: the command on A0's and B0's layouts
-# side by side, the project's own checks meanwhile, then one summary
+# the whole sign-off of both steppings: the command on A0's layout, then on
+# B0's, the project's own checks meanwhile, then one summary. The two runs go
+# one after the other: side by side they needed more than the machine's 48 GB,
+# and the kernel stopped one of them. A release passes SIGNOFF_ARGS=--release.
 SIGNOFF_ARGS ?=
 OWN_CHECKS := check-floorplan xcheck scan-shift pnr-clock-report equiv-final b0-equiv b0-scan-shift xor xor-bad
 
@@ -68,8 +70,8 @@ signoff: route
 	mkdir -p $(BUILD)/signoff
 	: > $(BUILD)/signoff/own.txt
 	$(MAKE) b0; echo "b0-layout $$?" >> $(BUILD)/signoff/own.txt
-	signoff run signoff/uoc2.toml --out $(BUILD)/signoff/uoc2 $(SIGNOFF_ARGS) > $(BUILD)/signoff/uoc2.log 2>&1 & \
-	signoff run signoff/uoc2_b0.toml --out $(BUILD)/signoff/uoc2_b0 $(SIGNOFF_ARGS) > $(BUILD)/signoff/uoc2_b0.log 2>&1 & \
+	{ signoff run signoff/uoc2.toml --out $(BUILD)/signoff/uoc2 $(SIGNOFF_ARGS) > $(BUILD)/signoff/uoc2.log 2>&1; \
+	  signoff run signoff/uoc2_b0.toml --out $(BUILD)/signoff/uoc2_b0 $(SIGNOFF_ARGS) > $(BUILD)/signoff/uoc2_b0.log 2>&1; } & \
 	for target in $(OWN_CHECKS); do \
 	  $(MAKE) $$target > $(BUILD)/signoff/$$target.log 2>&1; echo "$$target $$?" >> $(BUILD)/signoff/own.txt; \
 	done; \
