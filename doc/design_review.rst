@@ -303,6 +303,36 @@ RTL. The bench runs were made in Verilator through ``tb/run_bench.sh``.
      - No port sequence reaches it, by the proof below. The mutant stays a
        survivor.
      -
+   * - A block with one line per enabled way is stored (mutant 27,
+       ``!mask[w]`` stuck at 0 in the enabled-way count of ``bank_drop``,
+       bank 0, way 7).
+     - For each bank, three masks enable ways 5 to 7, 2 to 4 and 0 to 2. A
+       three-line block is filled under each mask and must hit on both
+       streams. The mutant counts two ways and drops the last line.
+     - test=waydis, passed; the mutant fails at phase 39 with block 51
+       missed
+   * - A decoder row waits behind an older hit of its stream that still
+       waits for rows (mutant 109, ``sb_issue_seq[s] == SEQ_W'(q)`` stuck at
+       1 in ``after_dec``, stream 1, number 3).
+     - After a core reset, stream 1 looks up 0 to 7 blocks, so that the
+       waiting hit takes each number in turn. Stream 0 fills the queue under
+       a rename stall, then stream 1 looks up the waiting hit, a miss and a
+       hit that is dropped and resent during the decoder row's wait. The
+       mutant marks the waiting hit as younger than the row at the resend,
+       so the row reaches rename first.
+     - test=miss, passed; the mutant fails at phase 33 with the row's
+       micro-op in place of the hit's
+   * - Validity of a chain's second line (mutant 5, ``valid[5]`` stuck at 1
+       in the ``valid1`` term of bank 1, head in way 0).
+     - No port sequence reaches it, by the proof for the third line below.
+       The mutant stays a survivor.
+     -
+   * - Oldest outstanding number at the youngest place of the ring
+       (mutant 28, bit 1 of the ``ring_up`` index stuck at 1 for place 7,
+       stream 0, cycles without a discard).
+     - No port sequence reaches it, by the proof below. The mutant stays a
+       survivor.
+     -
    * - The fill clears only chains of valid heads, as the RTL does.
      - The protocol models were changed to that rule (*Ridgefield-UOC2
        protocol models*, section "Results").
@@ -337,3 +367,42 @@ reachable, because every valid head has every line of its chain valid:
 Each step keeps the property, so the third line's validity term is 1
 whenever the head it follows is valid, and the compare cannot differ from
 the mutant's.
+
+The same property covers the second line (mutant 5). Its validity term
+changes ``hit`` only for a valid head in way 0 whose second line is way 5
+and invalid, and ``lines``, ``ways`` and ``kinds`` do not depend on it. The
+row at T was read at A and the valid bits are those of T. No tag write falls
+between the two, because a tag write is granted only in a cycle without a
+lookup at A, and the valid bits of its ways are set in the cycle after the
+write. A lookup that read the row before the write therefore still sees the
+new block's ways invalid, and every valid head in the old row has an intact
+chain. Reading the rows and valid bits of both banks at T in all twelve runs
+found no valid head with an invalid second line.
+
+Oldest number at the youngest place
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Place 7 of a stream's ring is the number ``issue_next`` itself. The mutant
+moves the oldest bit found there to ``issue_next | 2``, and only for stream 0
+in a cycle without a discard. This changes ``oldest`` only when place 7 holds
+the one outstanding number of the stream.
+
+#. If the stream issues in that cycle, the number is the new lookup. The wrong
+   bit lives for one cycle, in which the lookup is at T. Its pipe request
+   comes at D two cycles after the issue, when the number is at place 6 and
+   found correctly. The bit set instead names a number that is not
+   outstanding, so no pipe request reads it.
+#. If the stream does not issue, the outstanding lookup would have to be
+   alive behind seven younger lookups of its stream that have all ended.
+   Younger lookups are not granted before it, so all seven were discarded
+   at T, each by a miss or by a drop in a miss wait. A miss closes the port
+   before more than two younger lookups of its stream are accepted, so at
+   most three lookups end in one miss wait. A wait ends only when its last decoder
+   row is accepted, and that row then waits for rows behind the older
+   lookup, holding the decoder port. A second miss wait therefore cannot
+   end while the older lookup is alive, and at most six younger lookups can
+   be discarded.
+
+A probe of the scoreboard in all twelve runs, and in a round of stream 0
+built for this case with two miss waits behind a waiting hit, found at
+most six younger lookups ended behind a live one.

@@ -472,6 +472,29 @@ def case_miss():
         lookups(p, "l0", queue)
         p.add("l1", "gap", 30)
         lookups(p, "l1", again[:2] + [gone] + again + again[:k])
+
+    # An older hit waits for rows while the last decoder row of a younger miss
+    # waits behind it and the stream issues again. A core reset restarts the
+    # sequence numbers, so the waiting hit takes each number in turn.
+    ahead = [case.block(0, 40 + k, [6], plain=True) for k in range(6)]
+    before = [case.block(1, 40 + k, [case.rng.randint(1, 6)]) for k in range(7)]
+    waiting = case.block(0, 47, [5])
+    resent = case.block(1, 47, [4])
+    lost = case.block(1, 61, [5])
+    lost.dec_rows = lost.dec_rows[:1]
+    for number in range(8):
+        p = case.phase("core reset, sequence numbers from 0")
+        p.add("ct", "rst", 6)
+        p = case.phase("fill for the waiting hit at number %d" % number)
+        fill_all(p, ahead + before[:number] + [waiting, resent])
+        if number:
+            p = case.phase("stream 1 takes numbers 0 to %d" % (number - 1))
+            lookups(p, "l1", before[:number])
+        p = case.phase("hit at number %d waits for rows ahead of a decoder row" % number)
+        p.add("rn", "rdy", 0, 80)
+        lookups(p, "l0", ahead)
+        p.add("l1", "gap", 12)
+        lookups(p, "l1", [waiting, lost, resent])
     return case
 
 
@@ -896,6 +919,22 @@ def case_waydis():
     p = case.phase("new copy hits")
     lookups(p, "l0", [kept])
     p.add("ax", "wr", REG_WAYDIS0, 0, 1)
+
+    # A block with one line per enabled way must be kept. Three ways at a time
+    # cover every way of both banks.
+    for bank in (0, 1):
+        for ways in ((5, 6, 7), (2, 3, 4), (0, 1, 2)):
+            mask = 0xFF & ~sum(1 << w for w in ways)
+            blk = case.block(bank, 50 + ways[0], [case.rng.randint(1, 6) for _ in ways])
+            p = case.phase("ways %d to %d of bank %d enabled" % (ways[0], ways[-1], bank))
+            p.add("ax", "wr", REG_WAYDIS0 + 4 * bank, mask, 1)
+            p = case.phase("three-line block into the three ways")
+            p.add("ev", "fill", blk.ident, 0)
+            p = case.phase("three-line block hits")
+            lookups(p, "l0", [blk])
+            lookups(p, "l1", [blk])
+        p = case.phase("all ways of bank %d enabled again" % bank)
+        p.add("ax", "wr", REG_WAYDIS0 + 4 * bank, 0, 1)
     return case
 
 
