@@ -333,6 +333,12 @@ RTL. The bench runs were made in Verilator through ``tb/run_bench.sh``.
      - No port sequence reaches it, by the proof below. The mutant stays a
        survivor.
      -
+   * - Tag of the branch-record output while no record is presented
+       (mutant 111, ``r_valid`` stuck at 1 as the load condition of
+       ``bpu_tag``, bank 1).
+     - No port sequence reaches it while ``bpu1_valid`` is high, by the
+       proof below. The mutant stays a survivor.
+     -
    * - The fill clears only chains of valid heads, as the RTL does.
      - The protocol models were changed to that rule (*Ridgefield-UOC2
        protocol models*, section "Results").
@@ -406,3 +412,29 @@ the one outstanding number of the stream.
 A probe of the scoreboard in all twelve runs, and in a round of stream 0
 built for this case with two miss waits behind a waiting hit, found at
 most six younger lookups ended behind a live one.
+
+Tag of the branch-record output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``r_ltag`` loads only when ``d_go`` is high, and ``r_valid`` is ``d_go``
+one cycle later, so ``r_ltag`` is unchanged in every cycle that follows one
+with ``r_valid`` low. The mutant loads ``bpu_tag`` from ``r_ltag`` in every
+cycle instead of only when ``r_valid`` is high. From the first cycle with
+``r_valid`` high onward, every cycle has either ``r_valid`` high, where both
+load, or ``r_ltag`` equal to ``bpu_tag``, where the mutant's load changes
+nothing:
+
+#. After a cycle with ``r_valid`` high, ``bpu_tag`` holds that cycle's
+   ``r_ltag``. If ``d_go`` was low in it, ``r_ltag`` keeps its value and
+   ``r_valid`` falls, so the two are equal; if ``d_go`` was high,
+   ``r_valid`` stays high.
+#. After a cycle with ``r_valid`` low and the two equal, ``bpu_tag`` keeps
+   its value, and ``r_ltag`` keeps its value too unless ``d_go`` was high,
+   in which case ``r_valid`` is high.
+
+A core reset clears ``r_valid`` and ``bpu_valid`` but neither register, so
+it keeps the property. Only before the first record after power-up can the
+two differ, and then the mutant changes ``bpu1_tag`` only while
+``bpu1_valid`` is low, in a cycle that presents no record: records are
+taken only while they are valid (*Ridgefield-UOC2 interface*,
+section "Conventions").

@@ -285,7 +285,9 @@ need the sign-off command's helper script.
 ``read_lef`` with the technology LEF, each Liberty file by ``read_liberty``
 in ``sta``, and the netlist linked against the SS cell libraries with the
 SPEF read onto it. The A0 views above were written from route run F1, the
-B0 views from B0 trial 15 on F1. The LEF of B0 equals A0's, and the check
+B0 views from B0 trial 15 on F1. ``make views views-b0`` in the clean build
+of release 1.0 (commit 49d8818) wrote both sets again, and the check read
+the same figures from them. The LEF of B0 equals A0's, and the check
 read the same figures from both, apart from the drivers without parasitics
 (1,346 in A0, 1,201 in B0).
 
@@ -308,7 +310,17 @@ The
 timing models were not compared with flat timing of the block, and no top
 has read the LEF or the models. The hold figures at a top therefore rest on
 the block's own sign-off. The SPEF leaves drivers of the routed
-netlist without parasitics in the check's annotation report (1,346 in F1). They were not
-traced. The SDC of each mode was written but not read back by another tool.
+netlist without parasitics in the check's annotation report. They were
+traced on the views of the release 1.0 build (``report_parasitic_annotation
+-report_unannotated`` in ``sta`` on the netlist and SPEF of each folder, run
+by hand and not part of ``make views``), and each one drives no load, so
+its net has no wire to extract: in A0, the outputs of the 1,344 spare
+gates (the 192 spare flops are clocked and on the scan chains, so their
+outputs are wired) and the unused carry outputs (``CON``) of two full
+adders; in B0, the outputs of the 1,198 spare gates that the plan left
+unused, the same two carry outputs, and the
+hold buffer ``hold24029``, which fed the D input of ``ready_q[0]`` of the
+lookup input in A0 and which B0's plan took off that input (its two new
+gates delay it instead). The SDC of each mode was written but not read back by another tool.
 The supply pins were not checked against a chip grid, and the IR figures
 assume a feed on every M9 strap.
