@@ -538,12 +538,52 @@ b0-scan-shift``), the XOR against F1 passed and its bad case failed as it
 must (``make xor``, ``make xor-bad``), and the views were written and read
 back (``make views-b0``).
 
+Release 1.0
+-----------
+
+Release 1.0 is commit 49d8818. In a clean checkout of it, ``make signoff
+SIGNOFF_ARGS=--release`` built A0 and B0 from the committed files, ran the
+project's own checks, and ran ``signoff run --release`` on each revision,
+A0 first and then B0. A0's release run compared its figures with the
+records in ``signoff.csv`` and gave SIGNOFF PASS; B0's had not ended at
+this commit. Every own check passed (``b0-layout``, ``check-floorplan``, ``xcheck``, ``scan-shift``,
+``pnr-clock-report``, ``equiv-final``, ``b0-equiv``, ``b0-scan-shift``,
+``xor`` and ``xor-bad``, each with exit status 0):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 522 s
+   PASS  sdc          20 of 20 items passed, 9687 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS uoc2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The A0 layout came out equal to route run F1 (setup +24.8 ps at SS, hold
++9.6 ps at FF, 1,619,302 um of wire, 179.9 mW), and B0's plan used the same
+162 spare cells as trial 15. The A0 run took 161 minutes; the per-port audits of its timing
+checks ran from its 16th minute to its end. In the same build, ``make views views-b0`` wrote the hand-off views
+of both revisions and read them back with the figures of
+*Ridgefield-UOC2 integration*, section "Hand-off views".
+
+Two earlier attempts were not used. The first ran the two sign-offs side
+by side, as ``make signoff`` then did. Their early checks together needed
+all 48 GB of the machine, and the kernel stopped the A0 run during its
+timing checks, so the two now run one after the other. That attempt also
+ran in a checkout where the locked limits could not be found, so its lock
+check had nothing to compare. The second, a clean checkout of ad88788,
+gave SIGNOFF PASS on A0 with the same figures, and its B0 run had passed
+every check up to ``rtl`` when the machine was shut down, before the audits
+of the timing constraints had ended. Commit 49d8818 adds to ad88788 only the
+new phases of the ``waydis`` and ``miss`` runs and the design review's
+proofs for mutants 5 and 28. In the release build, a B0 release run started
+by hand beside A0's audits, to end sooner, took the machine to 3 GB of free
+memory after its first 12 checks had passed and was stopped; it is not used,
+and B0's release run is the one that ``make signoff`` started after A0's.
+
 What was not run
 ----------------
 
-No release run has been made for either revision at the commits above, and
-``make signoff`` has not yet been run end to end from a clean checkout with
-both revisions: A0 was signed off from a clean checkout of 52bcc9c, and B0
-in a checkout that reused that build. The per-port audits of the timing
-checks run one port at a time and use little memory, so a second
-configuration's run can share the machine with them.
+CI has not been run on commit 49d8818; its last clean run is that of
+46dd2bb (``runs/README.rst``). ``make signoff`` does not build the hand-off
+views, which were built by ``make views views-b0`` in the same checkout
+after the layouts.
