@@ -327,12 +327,17 @@ RTL. The bench runs were made in Verilator through ``tb/run_bench.sh``.
      - No port sequence reaches it, by the proof for the third line below.
        The mutant stays a survivor.
      -
-   * - Oldest outstanding number at the youngest place of the ring
-       (mutant 28, bit 1 of the ``ring_up`` index stuck at 1 for place 7,
-       stream 0, cycles without a discard).
-     - No port sequence reaches it, by the proof below. The mutant stays a
-       survivor.
-     -
+   * - The oldest outstanding number six places behind the next number to
+       issue (mutant 28, bit 1 of the ``ring_up`` index stuck at 1 for place
+       7, stream 0, cycles without a discard).
+     - Each stream in turn looks up eight hits, a miss and two more hits
+       under a rename stall, with the round played at every sequence number
+       (the round of a decoder row between older and younger hits, at the
+       end of test=miss). The mutant writes place 7's bit, a 0, over the
+       place of ``issue_next | 2``, so that an oldest number six behind the
+       next is no longer marked oldest, no request is eligible, and the
+       phase never ends.
+     - test=miss, passed; the mutant fails at phase 52 with a phase time-out
    * - Tag of the branch-record output while no record is presented
        (mutant 111, ``r_valid`` stuck at 1 as the load condition of
        ``bpu_tag``, bank 1).
@@ -388,30 +393,16 @@ found no valid head with an invalid second line.
 Oldest number at the youngest place
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Place 7 of a stream's ring is the number ``issue_next`` itself. The mutant
-moves the oldest bit found there to ``issue_next | 2``, and only for stream 0
-in a cycle without a discard. This changes ``oldest`` only when place 7 holds
-the one outstanding number of the stream.
-
-#. If the stream issues in that cycle, the number is the new lookup. The wrong
-   bit lives for one cycle, in which the lookup is at T. Its pipe request
-   comes at D two cycles after the issue, when the number is at place 6 and
-   found correctly. The bit set instead names a number that is not
-   outstanding, so no pipe request reads it.
-#. If the stream does not issue, the outstanding lookup would have to be
-   alive behind seven younger lookups of its stream that have all ended.
-   Younger lookups are not granted before it, so all seven were discarded
-   at T, each by a miss or by a drop in a miss wait. A miss closes the port
-   before more than two younger lookups of its stream are accepted, so at
-   most three lookups end in one miss wait. A wait ends only when its last decoder
-   row is accepted, and that row then waits for rows behind the older
-   lookup, holding the decoder port. A second miss wait therefore cannot
-   end while the older lookup is alive, and at most six younger lookups can
-   be discarded.
-
-A probe of the scoreboard in all twelve runs, and in a round of stream 0
-built for this case with two miss waits behind a waiting hit, found at
-most six younger lookups ended behind a live one.
+An earlier version of this review argued that no port sequence reaches
+mutant 28. The argument took the mutant to move only the bit found at place
+7 of the ring. The redirected write also puts place 7's value on the place
+of ``issue_next | 2``, and that value is 0 unless place 7 holds the oldest
+number, so in a cycle without a discard the mutant clears the oldest mark
+of stream 0 whenever its oldest outstanding number is ``issue_next + 2``
+with bit 1 of ``issue_next`` clear: six numbers behind the next to issue. B0's release run caught the
+mutant in the B0 bench's round of a decoder row between older and younger
+hits, which keeps eight hits of one stream waiting, and the same round, now
+at the end of the A0 bench's test=miss, catches it on A0.
 
 Tag of the branch-record output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

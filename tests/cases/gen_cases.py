@@ -411,6 +411,28 @@ def case_mixed():
     return case
 
 
+def decoder_between(case):
+    """Rename stops while a stream's older hits wait in pipe 0 and its miss is
+    answered in pipe 1. The miss's decoder row then waits for rows between the
+    older hits and the younger hits resent behind it. A few lookups between the
+    rounds move the stream's sequence numbers, so that the round is played at
+    every number."""
+    older = [case.block(0, 56 + k // 4, [6], plain=True) for k in range(7)] + [case.block(0, 58, [6, 5, 4])]
+    missed = case.block(1, 62, [5])
+    missed.dec_rows = missed.dec_rows[:1]
+    younger = [case.block(1, 63, [6], plain=True), case.block(1, 63, [4], plain=True)]
+    p = case.phase("fill for a decoder row between older and younger hits")
+    fill_all(p, older + younger)
+    for channel in ("l0", "l1"):
+        for step in (1, 2):
+            for k in range(8):
+                p = case.phase("sequence numbers moved by %d" % step)
+                lookups(p, channel, older[:step])
+                p = case.phase("decoder row between older and younger hits, %s step %d round %d" % (channel, step, k))
+                p.add("rn", "rdy", 0, 100)
+                lookups(p, channel, older + [missed] + younger)
+
+
 def case_miss():
     case = Case("miss", 3)
     present = spread(case, 24, ([6], [4], [5, 5], [6, 4, 3]), sets=range(0, 32))
@@ -1148,6 +1170,7 @@ def main():
     cases = [case_workload(), case_mixed(), case_miss(), case_fillbuf(), case_evict(),
              case_snoop(), case_waydis(), case_reset(), case_regs(), case_stall(),
              case_random(1), case_random(2)]
+    decoder_between(next(case for case in cases if case.name == "miss"))
     for case in cases:
         case.write()
         print("wrote tests/cases/%s.txt" % case.name)
