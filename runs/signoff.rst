@@ -132,7 +132,8 @@ checkout) and also gave SIGNOFF PASS, now with the record compared:
 
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS uoc2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
- The run took 102 minutes, most of them in the per-port audits, while other
+
+The run took 102 minutes, most of them in the per-port audits, while other
 layout work shared the machine. Its figures are in ``signoff.csv``.
 
 .. code-block:: text
@@ -544,9 +545,9 @@ Release 1.0
 Release 1.0 is commit 49d8818. In a clean checkout of it, ``make signoff
 SIGNOFF_ARGS=--release`` built A0 and B0 from the committed files, ran the
 project's own checks, and ran ``signoff run --release`` on each revision,
-A0 first and then B0. A0's release run compared its figures with the
-records in ``signoff.csv`` and gave SIGNOFF PASS; B0's had not ended at
-this commit. Every own check passed (``b0-layout``, ``check-floorplan``, ``xcheck``, ``scan-shift``,
+A0 first and then B0. Both release runs compared their figures with the
+records in ``signoff.csv`` and gave SIGNOFF PASS, and every own check
+passed (``b0-layout``, ``check-floorplan``, ``xcheck``, ``scan-shift``,
 ``pnr-clock-report``, ``equiv-final``, ``b0-equiv``, ``b0-scan-shift``,
 ``xor`` and ``xor-bad``, each with exit status 0):
 
@@ -558,10 +559,33 @@ this commit. Every own check passed (``b0-layout``, ``check-floorplan``, ``xchec
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS uoc2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       10 of 10 items passed, 670 s
+   PASS  mutants      2 of 2 items passed, 507 s
+   PASS  rtl          7 of 7 items passed, 2670 s
+   PASS  sdc          20 of 20 items passed, 8530 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS uoc2_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 The A0 layout came out equal to route run F1 (setup +24.8 ps at SS, hold
 +9.6 ps at FF, 1,619,302 um of wire, 179.9 mW), and B0's plan used the same
-162 spare cells as trial 15. The A0 run took 161 minutes; the per-port audits of its timing
-checks ran from its 16th minute to its end. In the same build, ``make views views-b0`` wrote the hand-off views
+162 spare cells as trial 15, with figures equal to trial 15's
+(setup +8.0 ps at SS, hold +4.9 ps at FF, worst slew 0.3199 ns, 1,626,553
+um of wire). The mutants checks caught 28 of 30 and 18 of 20 on A0 and 29 of
+30 and 18 of 20 on B0, whose draw caught mutant 28 (section "After release
+1.0"). The A0 run took 161 minutes and the B0 run 142; the per-port audits
+of the timing checks ran from about the 16th minute of each to its end.
+``make signoff`` then ended with its summary:
+
+.. code-block:: text
+
+   A0       verdict        SIGNOFF PASS (5 n/a, 29 pass)
+   B0       verdict        SIGNOFF PASS (4 n/a, 30 pass)
+   SUMMARY PASS
+
+and every own check in it read ``pass``. In the same build, ``make views views-b0`` wrote the hand-off views
 of both revisions and read them back with the figures of
 *Ridgefield-UOC2 integration*, section "Hand-off views".
 
@@ -579,6 +603,34 @@ proofs for mutants 5 and 28. In the release build, a B0 release run started
 by hand beside A0's audits, to end sooner, took the machine to 3 GB of free
 memory after its first 12 checks had passed and was stopped; it is not used,
 and B0's release run is the one that ``make signoff`` started after A0's.
+
+After release 1.0
+-----------------
+
+B0's release run caught mutant 28, which A0's release run had left and the
+design review had argued unreachable. The B0 bench catches it in its round
+of a decoder row between older and younger hits, which keeps eight hits of
+one stream waiting; the argument had missed that the mutant also clears
+the oldest mark six places behind the next number to issue
+(*Ridgefield-UOC2 design review*, section "Oldest number at the youngest
+place"). Commit 14ea4b2 moves that round from the B0 patch into A0's miss
+run, where it runs at the end, and leaves B0's generated cases unchanged.
+On its content, ``signoff run signoff/uoc2.toml --only
+bench,coverage,mutants -j 4`` gave:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 100 s
+   PASS  coverage     3 of 3 items passed, 143 s
+   PASS  mutants      2 of 2 items passed, 518 s
+           note: survivor 5 (all): rtl/uoc2_tag_compare.sv:56: g_bank[1].u_pipe.u_compare.valid[5] stuck at 1 in 'next1_hot[w][v] & valid[v]', in the logic of g_bank[1].u_pipe.u_compare.valid1
+           note: survivor 108 (control): rtl/uoc2_tag_compare.sv:60: 'valid2[w] | (next2_hot[w][v] & valid[v])' stuck at 1, in the logic of g_bank[0].u_pipe.u_compare.valid2
+           note: survivor 111 (control): rtl/uoc2_pipe.sv:495: g_bank[1].u_pipe.r_valid stuck at 1 as the condition of 'if (r_valid) begin', in the logic of g_bank[1].u_pipe.bpu_tag
+
+That is 29 of 30 and 18 of 20 mutants caught, coverage unchanged at 99.6%
+of lines and 99.1% of branches, and the bench figures unchanged. The
+twelve runs of ``make test`` and of ``make b0-test`` pass at that commit.
+Release 1.0 stays at 49d8818; this change is not in it.
 
 What was not run
 ----------------
