@@ -753,33 +753,33 @@ Alternating conflict priority
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A conflict is a cycle in which both lookup registers hold a head and both
-heads want the same bank. A0 offers the bank the head of stream 0. B0 adds
-one register to the lookup input, ``wait1``, which is set when the head of
-stream 1 has lost a conflict and is still waiting. While ``wait1`` is set,
-a conflict goes to stream 1, and otherwise to stream 0. Outside a conflict
-each head is offered to its own bank as in A0.
+heads want the same bank. A0 offers the bank the head of stream 0. B0 adds a
+priority bit to the lookup input, ``turn``, which names the stream that wins
+the next conflict (0 for stream 0). Outside a conflict each head is offered
+to its own bank as in A0.
 
-``wait1`` is set at the end of a conflict cycle in which the bank takes the
-head of stream 0, and cleared at the end of the cycle in which the head of
-stream 1 leaves its lookup register. The core reset clears it. A conflict
-cycle in which the bank takes nothing, because its pipe is full or a forced
-fill or forced snoop read holds it, leaves ``wait1`` as it is, so that a
-stall pattern cannot choose the winner. Back-to-back conflicts therefore
-alternate between the streams, and a waiting head lets at most one lookup
-of the other stream pass it (review finding R12). The first conflict after
-a core reset, and the first after stream 1 has issued, go to stream 0.
+``turn`` toggles at the end of every conflict cycle in which the bank takes
+a lookup, whichever stream it takes. A conflict cycle in which the bank takes
+nothing, because its pipe is full or a forced fill or forced snoop read
+holds it, leaves ``turn`` as it is, so that a stall pattern cannot choose the
+winner. Cycles without a conflict leave it as well, even when one stream
+issues alone. The core reset clears ``turn``, so the first conflict after a
+reset goes to stream 0. Successive conflicts therefore alternate between the
+streams, and a waiting head lets at most one lookup of the other stream pass
+it (review finding R12).
 
-``wait1`` is set only while stream 1 holds a head, so the yield of stream 0
-is decided by ``wait1`` and the bank compare alone. An assertion in the
-lookup input checks that ``wait1`` implies ``head_valid[1]``. The rule was
-chosen over a free-running priority bit because the spare cells must build
-it within the slack of the tag-address path. A free-running bit needs
-``head_valid[1]`` in the yield term, and that register's output arrives too
-late for two more gate stages.
+Stream 0 yields when ``turn`` is 1, stream 1 holds a head and the heads want
+one bank. The yield has room for only one gate after the registers, so B0
+keeps a second register, ``turn1_held``, loaded with the next value of
+``turn`` and of ``head_valid[1]`` together, and stream 0 yields on
+``turn1_held`` and the bank compare alone. ``turn1_held`` equals
+``turn & head_valid[1]`` in every cycle, which an assertion in the lookup
+input checks. The gates of the toggle and of ``turn1_held`` lie on the paths
+into the two registers, which end later in the cycle than the yield.
 
 The change lies on the tag-address path of the A-stage arbitration: the
 selects of ``a_stream``, ``a_addr``, ``a_ltag``, ``a_seq`` and ``a_drop``
-and both pop terms now depend on ``wait1``.
+and both pop terms now depend on ``turn1_held``.
 
 Status bit
 ~~~~~~~~~~

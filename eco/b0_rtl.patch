@@ -45,23 +45,26 @@
      .cfg_clear(cfg_clear)
 --- a/rtl/uoc2_lookup_in.sv
 +++ b/rtl/uoc2_lookup_in.sv
-@@ -66,6 +66,10 @@
+@@ -66,6 +66,13 @@
    // arbitration, [stream][bank]
    logic [1:0][1:0] want;
    logic [1:0] head_bank;
 +  logic [1:0] take0;
 +  logic conflict;
++  logic taken;
 +  logic yield0;
-+  logic wait1;
++  logic turn;
++  logic turn_next;
++  logic turn1_held;
  
    // responses, [stream][bank]
    logic [1:0][1:0] resp_sel;
-@@ -80,23 +84,44 @@
+@@ -80,23 +87,48 @@
    assign miss_wait = miss_wait_q | resp_miss;
    assign lkp_ready = ready_q & ~resp_miss & {2{ports_open}};
  
 -  // bank arbitration, stream 0 first
-+  // bank arbitration, a conflict goes to stream 1 when its head has lost one
++  // bank arbitration, the stream of turn wins a conflict
    always_comb begin
      for (int s = 0; s < 2; s++) begin
        head_bank[s] = addr_bank(head_addr[s]);
@@ -69,9 +72,9 @@
        want[s][1] = head_valid[s] & head_bank[s];
      end
 +    conflict = head_valid[0] & head_valid[1] & (head_bank[0] == head_bank[1]);
-+    // wait1 is set only while stream 1 holds a head, so the bank compare
++    // turn1_held is turn while stream 1 holds a head, so the bank compare
 +    // alone decides whether stream 0 yields
-+    yield0 = wait1 & (head_bank[0] == head_bank[1]);
++    yield0 = turn1_held & (head_bank[0] == head_bank[1]);
      for (int b = 0; b < 2; b++) begin
 -      a_valid[b] = want[0][b] | want[1][b];
 -      a_stream[b] = !want[0][b];
@@ -92,30 +95,34 @@
 +    end
 +    pop[0] = head_valid[0] & a_ready[head_bank[0]] & !yield0;
 +    pop[1] = head_valid[1] & a_ready[head_bank[1]] & !take0[head_bank[1]];
++    taken = conflict & a_ready[head_bank[0]];
++    turn_next = turn ^ taken;
 +  end
 +
-+  // A head of stream 1 that loses a conflict wins the next one. A conflict
-+  // that the bank does not take decides nothing, so that a stall pattern
-+  // cannot pick the winner.
++  // The turn passes on each conflict that the bank takes. A conflict that the
++  // bank does not take leaves it, so that a stall pattern cannot pick the
++  // winner. turn1_held is loaded from the next states rather than decoded
++  // from turn and head_valid[1], because the yield has no time for the
++  // register's late output.
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
-+      wait1 <= 1'b0;
-+    end else if (wait1) begin
-+      wait1 <= !head_load[1];
++      turn <= 1'b0;
++      turn1_held <= 1'b0;
 +    end else begin
-+      wait1 <= conflict & a_ready[head_bank[0]];
++      turn <= turn_next;
++      turn1_held <= turn_next & head_valid_next[1];
      end
 -    pop[0] = head_valid[0] & a_ready[head_bank[0]];
 -    pop[1] = head_valid[1] & a_ready[head_bank[1]] & !want[0][head_bank[1]];
    end
  
    assign sb_issue = pop;
-@@ -193,4 +218,7 @@
+@@ -193,4 +225,7 @@
    assert property (@(posedge clk) disable iff (rst || !ports_open) !(resp_sel[0][0] & resp_sel[0][1]));
    assert property (@(posedge clk) disable iff (rst || !ports_open) !(resp_sel[1][0] & resp_sel[1][1]));
  
-+  // the yield leaves out head_valid[1]
-+  assert property (@(posedge clk) disable iff (rst) !wait1 || head_valid[1]);
++  // the yield's register against its decode
++  assert property (@(posedge clk) disable iff (rst) turn1_held == (turn & head_valid[1]));
 +
  endmodule
 --- a/rtl/uoc2_pipe.sv
