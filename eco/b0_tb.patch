@@ -1,6 +1,6 @@
 --- a/tb/uoc2_tb.sv
 +++ b/tb/uoc2_tb.sv
-@@ -67,6 +67,12 @@
+@@ -67,6 +67,20 @@
    localparam int EXP_MISS = 1;
    localparam int EXP_EITHER = 2;
  
@@ -10,17 +10,30 @@
 +  // STATUS read mode, against the order of a snoop's set and the clear
 +  localparam int MODE_STATUS = 5;
 +
++  // conflict cases that a case can require, by the code of its control check
++  localparam int TURN_ARM = 0;
++  localparam int TURN_PARTED = 1;
++  localparam int TURN_AFTER_HELD = 2;
++  localparam int TURN_AFTER_RESET = 3;
++  localparam int TURN_FIRST_CYCLE = 4;
++  localparam int TURN_CASES = 5;
++
    // clock and design ports
    logic clk;
    logic rst_n;
-@@ -427,6 +433,18 @@
+@@ -427,6 +441,23 @@
    logic [543:0] icb_hist [3];
    int icb_seen;
  
-+  // B0 conflict turn, rebuilt from the responses: a head of stream 1 that
-+  // lost a conflict wins the next one
-+  logic wait1;
++  // B0 conflict priority, rebuilt from the responses
++  logic turn;
 +  int turns [2];
++  int held_total;
++  int held_run;
++  logic alone1;
++  logic reset_turn1;
++  int open_edge [2];
++  int turn_cases [TURN_CASES];
 +
 +  // B0 status clear against a snoop set, in edges of the bench's count
 +  logic clear_armed;
@@ -32,7 +45,7 @@
    function automatic void fail(input string msg);
      $display("BENCH FAIL cycle %0d phase %0d: %s", cycle, phase, msg);
      errors++;
-@@ -816,6 +834,10 @@
+@@ -816,6 +847,10 @@
        fail($sformatf("lkp%0d: response to block %0d %0d cycles after its acceptance, expected %0d", s,
                       if_blk[s][h], cycle - if_acc[s][h], RESP_CYCLES));
      end
@@ -43,7 +56,7 @@
      if (tag !== if_tag[s][h]) begin
        fail($sformatf("lkp%0d: response tag %0d, expected %0d (block %0d)", s, tag, if_tag[s][h], if_blk[s][h]));
      end
-@@ -873,6 +895,47 @@
+@@ -873,6 +908,91 @@
      endcase
    endfunction
  
@@ -53,25 +66,69 @@
 +    logic [1:0] head;
 +    logic [1:0] bank;
 +    logic [1:0] issued;
++    logic first_cycle;
++    string after;
 +    for (int s = 0; s < 2; s++) begin
 +      head[s] = if_count[s] > 0 && if_acc[s][if_head[s]] < cycle - 2;
 +      bank[s] = blk_addr[if_blk[s][if_head[s]]][5];
 +    end
 +    issued = {lkp1_resp_valid === 1'b1, lkp0_resp_valid === 1'b1};
-+    if (head[0] && head[1] && bank[0] == bank[1]) begin
-+      if (issued[!wait1]) begin
-+        fail($sformatf("bank %0d conflict went to stream %0d, stream %0d was due", bank[0], !wait1, wait1));
-+      end
-+      if (issued[wait1]) begin
-+        turns[wait1]++;
-+      end
-+      if (issued[0] && !wait1) begin
-+        wait1 = 1'b1;
-+      end
++    if (!(head[0] && head[1] && bank[0] == bank[1])) begin
++      if (issued[1] && turn) alone1 = 1'b1;
++      return;
 +    end
-+    if (issued[1]) begin
-+      wait1 = 1'b0;
++
++    // held by a full pipe, a forced fill or a forced snoop read
++    if (issued == 2'b00) begin
++      held_run++;
++      held_total++;
++      return;
 +    end
++
++    first_cycle = cycle - 3 == (open_edge[0] > open_edge[1] ? open_edge[0] : open_edge[1]);
++    for (int s = 0; s < 2; s++) first_cycle &= if_acc[s][if_head[s]] == open_edge[s];
++    after = "";
++    if (turn && alone1) after = {after, ", after stream 1 issued alone"};
++    if (held_run > 0) after = {after, $sformatf(", after %0d conflicts the bank did not take", held_run)};
++    if (reset_turn1) after = {after, ", first conflict after a core reset that found the bit at 1"};
++    if (first_cycle) after = {after, ", in the first cycle after the ports opened"};
++    if (issued == 2'b11) begin
++      fail($sformatf("bank %0d conflict issued both streams%s", bank[0], after));
++    end else if (issued[!turn]) begin
++      fail($sformatf("bank %0d conflict went to stream %0d, stream %0d was due%s", bank[0], !turn, turn, after));
++    end
++    turns[issued[1]]++;
++
++    if (turn && alone1) turn_cases[TURN_PARTED]++;
++    if (held_run % 2 == 1) turn_cases[TURN_AFTER_HELD]++;
++    if (reset_turn1) turn_cases[TURN_AFTER_RESET]++;
++    if (first_cycle) turn_cases[TURN_FIRST_CYCLE]++;
++    turn = !turn;
++    held_run = 0;
++    alone1 = 1'b0;
++    reset_turn1 = 1'b0;
++  endfunction
++
++  // A conflict case that a phase was built for must have arisen since the last arm.
++  function automatic void require_turn_case(input int code);
++    string what;
++    if (code == TURN_ARM) begin
++      for (int k = 0; k < TURN_CASES; k++) turn_cases[k] = 0;
++      return;
++    end
++    case (code)
++      TURN_PARTED: what = "conflict due to stream 1 after stream 1 issued alone";
++      TURN_AFTER_HELD: what = "conflict taken after an odd number of conflicts the bank did not take";
++      TURN_AFTER_RESET: what = "conflict after a core reset in mid-traffic that found the bit at 1";
++      TURN_FIRST_CYCLE: what = "conflict in the first cycle after the ports opened";
++      default: begin
++        fail($sformatf("conflict check %0d is not defined", code));
++        return;
++      end
++    endcase
++    $display("INFO %s: %0d since the check was armed", what, turn_cases[code]);
++    if (turn_cases[code] == 0) fail($sformatf("no %s, the case did not arise", what));
++    turn_cases[code] = 0;
 +  endfunction
 +
 +  // With both tag ports free the walk compares the row of set s at edge 2 + s
@@ -91,15 +148,23 @@
    function automatic void take_accept(input int s);
      int t;
      if (if_count[s] >= IFQ) begin
-@@ -927,6 +990,7 @@
-       own_misses[s] = 0;
-       wait_acc[s] = -1;
-     end
-+    wait1 = 1'b0;
-     job_count = 0;
-     job_head = 0;
-     dec_busy = 1'b0;
-@@ -1153,6 +1217,20 @@
+@@ -912,6 +1032,15 @@
+ 
+   // reset of the bench's own view
+   function automatic void flush_all();
++    // The reset discards the responses of the last cycles before it, so the
++    // bit is known only when one stream has no lookup open.
++    reset_turn1 = turn && (if_count[0] == 0 || if_count[1] == 0)
++                  && if_count[0] + if_count[1] + rq_count[0] + rq_count[1] > 0;
++    turn = 1'b0;
++    held_run = 0;
++    alone1 = 1'b0;
++    open_edge[0] = -1;
++    open_edge[1] = -1;
+     held_valid = 1'b0;
+     for (int s = 0; s < 2; s++) begin
+       if_count[s] = 0;
+@@ -1153,6 +1282,20 @@
          pc[CH_SN]++;
          continue;
        end
@@ -120,7 +185,19 @@
        if (cmd_op[CH_SN][pc[CH_SN]] == OP_CHK) begin
          // back-to-back snoops: the walk takes 64 to 140 cycles, plus the registered ready
          delta = snp_acc_last - snp_acc_prev;
-@@ -1254,6 +1332,7 @@
+@@ -1214,6 +1357,11 @@
+     while (pc[CH_CT] < cmd_count[CH_CT] && guard < 4) begin
+       guard++;
+       if (cmd_op[CH_CT][pc[CH_CT]] == OP_SYNC) break;
++      if (cmd_op[CH_CT][pc[CH_CT]] == OP_CHK) begin
++        require_turn_case(int'(cmd_arg[CH_CT][pc[CH_CT]][0]));
++        pc[CH_CT]++;
++        continue;
++      end
+       if (cmd_op[CH_CT][pc[CH_CT]] == OP_RST) begin
+         if (!rst_seen) begin
+           start_reset(int'(cmd_arg[CH_CT][pc[CH_CT]][0]));
+@@ -1254,6 +1402,7 @@
        2: return own_misses[0];
        3: return own_hits[1];
        4: return own_misses[1];
@@ -128,7 +205,7 @@
        default: return 0;
      endcase
    endfunction
-@@ -1292,6 +1371,9 @@
+@@ -1292,6 +1441,9 @@
            ax_w_done = 1'b1;
          end
          if (ax_aw_done && ax_w_done) begin
@@ -138,21 +215,29 @@
            ax_state = 2;
            ax_left = int'(cmd_arg[CH_AX][pc[CH_AX]][3]);
            ax_resp_seen = 1'b0;
-@@ -1490,6 +1572,7 @@
+@@ -1490,6 +1642,8 @@
      $display("INFO responses stream 0: %0d hit %0d miss %0d dropped; stream 1: %0d hit %0d miss %0d dropped",
               n_hit[0], n_miss[0], n_drop[0], n_hit[1], n_miss[1], n_drop[1]);
      $display("INFO lookups whose outcome was open: %0d hit, %0d missed", n_either_hit, n_either_miss);
-+    $display("INFO conflicts served: %0d to stream 0, %0d to stream 1", turns[0], turns[1]);
++    $display("INFO conflicts served: %0d to stream 0, %0d to stream 1; %0d not taken", turns[0], turns[1],
++             held_total);
      if (burst_first >= 0 && test_name != "workload") begin
        $display("INFO lines per cycle in the measured burst: %0d lines over %0d cycles", burst_lines,
                 burst_last - burst_first + 1);
-@@ -1650,6 +1733,14 @@
+@@ -1650,6 +1804,21 @@
      icb_hist[0] = '0;
      icb_hist[1] = '0;
      icb_hist[2] = '0;
-+    wait1 = 1'b0;
++    turn = 1'b0;
 +    turns[0] = 0;
 +    turns[1] = 0;
++    held_total = 0;
++    held_run = 0;
++    alone1 = 1'b0;
++    reset_turn1 = 1'b0;
++    open_edge[0] = -1;
++    open_edge[1] = -1;
++    for (int k = 0; k < TURN_CASES; k++) turn_cases[k] = 0;
 +    clear_armed = 1'b0;
 +    held_set = 0;
 +    set_edge = -1;
@@ -161,15 +246,17 @@
  
      d_rst_n = 1'b0;
      d_aclk_en = 1'b0;
-@@ -1798,6 +1889,7 @@
+@@ -1798,6 +1967,9 @@
  
      // handshakes and outputs of the cycle
      if (rcnt == 0 && reset_done) begin
++      if (open_edge[0] < 0 && lkp0_ready === 1'b1) open_edge[0] = cycle;
++      if (open_edge[1] < 0 && lkp1_ready === 1'b1) open_edge[1] = cycle;
 +      check_turn();
        if (lkp0_valid && lkp0_ready === 1'b1) take_accept(0);
        if (lkp1_valid && lkp1_ready === 1'b1) take_accept(1);
        if (lkp0_resp_valid === 1'b1) take_response(0, lkp0_resp_kind, lkp0_resp_tag);
-@@ -1840,6 +1932,7 @@
+@@ -1840,6 +2012,7 @@
          snp_acc_prev = snp_acc_last;
          snp_acc_last = cycle;
          snp_rise = -1;
@@ -202,53 +289,52 @@
  
  def addr_bank(addr):
      return (addr >> 5) & 1
-@@ -148,8 +153,57 @@
+@@ -148,8 +153,56 @@
      absent: bool
  
  
 +class Arbiter:
 +    """Choice at A between the heads of the two streams. A0 always serves
-+    stream 0. In B0 a head of stream 1 that lost a conflict the bank took
-+    wins the next conflict."""
++    stream 0. B0 serves the stream that turn names and toggles turn after
++    every conflict that the bank takes."""
 +
-+    def __init__(self, stepping="A0"):
++    def __init__(self, stepping="A0", turn=0):
 +        self.stepping = stepping
-+        self.wait1 = 0
++        self.turn = turn
 +
 +    def step(self, banks, ready):
 +        """banks holds the bank of each stream's head, None for none. Returns
 +        the streams that issue."""
-+        if banks[0] is not None and banks[0] == banks[1]:
-+            if not ready[banks[0]]:
-+                return []
-+            issued = [self.wait1]
-+        else:
-+            issued = [s for s in (0, 1) if banks[s] is not None and ready[banks[s]]]
-+        if self.stepping == "B0":
-+            if 1 in issued:
-+                self.wait1 = 0
-+            elif banks[0] is not None and banks[0] == banks[1]:
-+                self.wait1 = 1
-+        return issued
++        if banks[0] is None or banks[0] != banks[1]:
++            return [s for s in (0, 1) if banks[s] is not None and ready[banks[s]]]
++        if not ready[banks[0]]:
++            return []
++        if self.stepping == "A0":
++            return [0]
++        winner = self.turn
++        self.turn ^= 1
++        return [winner]
 +
 +
 +def longest_wait(stepping, banks0, banks1):
 +    """Most cycles that a head waits at A when both banks take a lookup in
-+    every cycle and each stream presents its next lookup at once."""
-+    arbiter = Arbiter(stepping)
-+    queues = [list(banks0), list(banks1)]
-+    waited = [0, 0]
++    every cycle and each stream presents its next lookup at once. A B0 phase
++    may start with turn at either value."""
 +    worst = 0
-+    while queues[0] or queues[1]:
-+        heads = [q[0] if q else None for q in queues]
-+        issued = arbiter.step(heads, (True, True))
-+        for s in (0, 1):
-+            if s in issued:
-+                queues[s].pop(0)
-+                waited[s] = 0
-+            elif queues[s]:
-+                waited[s] += 1
-+                worst = max(worst, waited[s])
++    for turn in ((0, 1) if stepping == "B0" else (0,)):
++        arbiter = Arbiter(stepping, turn)
++        queues = [list(banks0), list(banks1)]
++        waited = [0, 0]
++        while queues[0] or queues[1]:
++            heads = [q[0] if q else None for q in queues]
++            issued = arbiter.step(heads, (True, True))
++            for s in (0, 1):
++                if s in issued:
++                    queues[s].pop(0)
++                    waited[s] = 0
++                elif queues[s]:
++                    waited[s] += 1
++                    worst = max(worst, waited[s])
 +    return worst
 +
 +
@@ -261,7 +347,7 @@
          self.blocks = blocks
          self.state = {b: State(set(), True) for b in blocks}
          self.enable = 1
-@@ -157,6 +211,7 @@
+@@ -157,6 +210,7 @@
          self.hits = [[0, 0], [0, 0]]
          self.misses = [[0, 0], [0, 0]]
          self.fills = [0, 0]
@@ -269,7 +355,7 @@
  
      def enabled_ways(self, bank):
          return WAYS - bin(self.mask[bank]).count("1")
-@@ -169,6 +224,20 @@
+@@ -169,6 +223,20 @@
          self.misses = [[0, 0], [0, 0]]
          self.fills = [0, 0]
  
@@ -290,7 +376,7 @@
      def run_phase(self, phase):
          cmds = phase.cmds
          blocks = self.blocks
-@@ -374,9 +443,24 @@
+@@ -374,9 +442,24 @@
          # unless nothing else runs in the phase
          quiet = not any(cmds[ch] for ch in ("l0", "l1", "ev", "sn", "ct")) and not reset
          read_config = [self.enable, list(self.mask)]
@@ -315,7 +401,7 @@
                  if address == REG_CTRL:
                      read_config[0] = data & 1
                  elif address in (REG_WAYDIS0, REG_WAYDIS1):
-@@ -390,6 +474,13 @@
+@@ -390,6 +473,13 @@
  
          self.enable, self.mask = enable, mask
          self.state = end
@@ -329,7 +415,7 @@
  
      def annotate_read(self, c, config, quiet, before=None):
          """A read at the reset edge may be taken before or after the reset."""
-@@ -405,6 +496,12 @@
+@@ -405,6 +495,12 @@
              c.lo = c.hi = config[1][0]
          elif address == REG_WAYDIS1:
              c.lo = c.hi = config[1][1]
@@ -342,7 +428,7 @@
          elif address == REG_STATUS:
              c.lo = c.hi = 0
          elif address in COUNTER_MODE:
-@@ -632,10 +729,10 @@
+@@ -632,10 +728,10 @@
      return mask
  
  
@@ -365,12 +451,13 @@
  import os
  import random
  import sys
-@@ -29,9 +30,12 @@
+@@ -29,9 +30,13 @@
  QUEUE_ROWS = queue_rows()
  MEAS_BOUND = 4
  MEAS_RESP = 5
 +MEAS_WAIT = 6
 +RESP_CYCLES = 3
++TURN_ARM, TURN_PARTED, TURN_AFTER_HELD, TURN_AFTER_RESET, TURN_FIRST_CYCLE = range(5)
  ROW_WAIT_BOUND = 64
  FOLLOW_BOUND = 7
  COUNTERS = (REG_HIT0, REG_MISS0, REG_HIT1, REG_MISS1, REG_FILL)
@@ -378,7 +465,7 @@
  
  
  class Case:
-@@ -118,7 +122,7 @@
+@@ -118,7 +123,7 @@
          return blk
  
      def write(self):
@@ -387,7 +474,7 @@
          path = os.path.join(HERE, self.name + ".txt")
          out = ["# generated by tests/cases/gen_cases.py, do not edit",
                 "# numbers are hexadecimal"]
-@@ -433,6 +437,38 @@
+@@ -433,6 +438,131 @@
                  lookups(p, channel, older + [missed] + younger)
  
  
@@ -423,10 +510,103 @@
 +            waited_lookups(p, "l1", second, bound)
 +
 +
++def turn_check(case, note, *codes):
++    p = case.phase(note)
++    for code in codes:
++        p.add("ct", "chk", code)
++    return p
++
++
++def conflicts_parted(case):
++    """Stream 0 alternates between the banks and stream 1 stays on bank 0, so
++    each conflict that stream 0 wins is followed by stream 1 issuing alone,
++    and the next conflict is due to stream 1."""
++    bank0 = [case.block(0, 44 + k // 2, [6], plain=True) for k in range(4)]
++    bank1 = [case.block(1, 44 + k // 2, [6], plain=True) for k in range(4)]
++    p = case.phase("fill for the conflicts after a lone issue")
++    fill_all(p, bank0 + bank1)
++    p = case.phase("conflicts after stream 1 issued alone")
++    p.add("ct", "chk", TURN_ARM)
++    lookups(p, "l0", alternate(bank0, bank1, 16))
++    lookups(p, "l1", bank0 * 2)
++    turn_check(case, "a conflict went to stream 1 after it issued alone", TURN_PARTED)
++
++
++def conflicts_held(case):
++    """Conflicts in every cycle on bank 0 while the bank takes nothing: its
++    pipe held full by rename, forced snoop reads and forced fills. Only a run
++    of odd length shows a bit that toggled in the held cycles, so rename stops
++    for consecutive lengths."""
++    bank0 = [case.block(0, 46 + k // 4, [6], plain=True) for k in range(8)]
++    commits = [case.block(0, 54, [6]), case.block(0, 55, [5, 4]), case.block(0, 54, [4, 6, 5])]
++    p = case.phase("fill for the held conflicts")
++    fill_all(p, bank0)
++
++    stalls = ((("rdy", 0, 40), "rename stopped for 40 cycles"), (("rdy", 0, 41), "rename stopped for 41 cycles"),
++              (("pat", 0b0011, 4, 120), "rename ready in two cycles of four"))
++    for k, (stall, note) in enumerate(stalls):
++        p = case.phase("conflicts held by a full pipe, %s" % note)
++        if k == 0:
++            p.add("ct", "chk", TURN_ARM)
++        p.add("rn", *stall)
++        lookups(p, "l0", bank0 * 2)
++        lookups(p, "l1", bank0[::-1] * 2)
++    turn_check(case, "a conflict was taken after an odd run held by the pipe", TURN_AFTER_HELD)
++
++    p = case.phase("conflicts held by forced snoop reads")
++    p.add("ct", "chk", TURN_ARM)
++    p.add("sn", "gap", 6)
++    p.add("sn", "snp", case.page())
++    lookups(p, "l0", bank0 * 8)
++    lookups(p, "l1", bank0[::-1] * 8)
++    turn_check(case, "a conflict was taken after an odd run held by the walk", TURN_AFTER_HELD)
++
++    # stream 1 returns after gaps of one to four cycles, so that its heads meet
++    # each hold at another offset and some runs are odd
++    p = case.phase("conflicts held by forced fills")
++    p.add("ct", "chk", TURN_ARM)
++    fill_all(p, commits)
++    lookups(p, "l0", bank0 * 12)
++    for k in range(32):
++        p.add("l1", "lk", bank0[k % 8].ident)
++        p.add("l1", "gap", 1 + k % 4)
++    turn_check(case, "a conflict was taken after an odd run held by a fill", TURN_AFTER_HELD)
++
++
++def conflict_resets(case):
++    """Conflicts from the first cycle the ports open after a core reset, and a
++    core reset while the bit is 1. One lookup of stream 0 against three of
++    stream 1 leaves the bit at 1 from either value, and the streams then keep
++    to their own banks until the reset."""
++    bank0 = [case.block(0, 20 + k // 2, [6], plain=True) for k in range(6)]
++    bank1 = [case.block(1, 20 + k // 2, [6], plain=True) for k in range(2)]
++    p = case.phase("core reset, then conflicts from the first cycle the ports open")
++    p.add("ct", "chk", TURN_ARM)
++    p.add("ct", "rst", 6)
++    for channel, first in (("l0", 0), ("l1", 1)):
++        p.add(channel, "waitrst")
++        lookups(p, channel, bank0[first::2])
++    turn_check(case, "a conflict came in the first cycle after the ports opened", TURN_FIRST_CYCLE)
++
++    p = case.phase("refill for the core reset with the bit at 1")
++    fill_all(p, bank0 + bank1)
++    p = case.phase("core reset while the bit is 1 and hits wait for rename")
++    p.add("ct", "chk", TURN_ARM)
++    p.add("rn", "rdy", 0, 60)
++    lookups(p, "l0", bank0[:1] + bank1)
++    lookups(p, "l1", bank0[1:4])
++    p.add("ct", "gap", 30)
++    p.add("ct", "rst", 6)
++    for channel, first in (("l0", 0), ("l1", 1)):
++        p.add(channel, "waitrst")
++        lookups(p, channel, bank0[first::2])
++    turn_check(case, "the first conflicts after the core reset", TURN_AFTER_RESET, TURN_FIRST_CYCLE)
++
++
  def case_miss():
      case = Case("miss", 3)
      present = spread(case, 24, ([6], [4], [5, 5], [6, 4, 3]), sets=range(0, 32))
-@@ -1028,6 +1064,33 @@
+@@ -1028,6 +1158,33 @@
      return case
  
  
@@ -460,7 +640,7 @@
  def case_regs():
      case = Case("regs", 9)
      p = case.phase("reset values")
-@@ -1086,6 +1149,85 @@
+@@ -1086,6 +1243,85 @@
      return case
  
  
@@ -546,7 +726,7 @@
  def case_stall():
      case = Case("stall", 10)
      blocks = spread(case, 24, ([6], [6, 6], [5, 4, 6], [4]), sets=range(0, 24))
-@@ -1167,10 +1309,19 @@
+@@ -1167,10 +1403,22 @@
  
  
  def main():
@@ -563,6 +743,9 @@
 +        conflict_turns(named["mixed"])
 +        status_resets(named["reset"])
 +        status_tests(named["regs"])
++        conflicts_parted(named["mixed"])
++        conflicts_held(named["mixed"])
++        conflict_resets(named["reset"])
      for case in cases:
          case.write()
          print("wrote tests/cases/%s.txt" % case.name)

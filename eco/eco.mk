@@ -4,7 +4,7 @@ B0_DIR := $(BUILD)/b0
 B0_PATCHES := eco/b0_rtl.patch eco/b0_tb.patch
 B0_SOURCES = $(sort $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv tb/*.sh tb/cells/*.sv model/*.py)) tests/cases/gen_cases.py
 
-.PHONY: b0-rtl b0-test
+.PHONY: b0-rtl b0-test b0-bench-bad
 
 # The copy is made again only when the digest of its sources and patches changes.
 b0-rtl:
@@ -21,3 +21,7 @@ b0-rtl:
 
 b0-test: b0-rtl
 	BENCH_OUT=$(abspath $(B0_DIR))/bench bash $(B0_DIR)/tb/run_bench.sh
+
+# every fault of the conflict priority must fail the B0 bench
+b0-bench-bad: b0-rtl
+	bash eco/b0_bench_bad.sh
