@@ -124,12 +124,14 @@ Review of the specification
        also toggled in stalled cycles let a stall pattern in step with the
        conflicts give every accepted conflict to one stream.
      - low
-     - A head of stream 1 that lost a conflict wins the next one, and a
-       conflict that the bank does not take decides nothing. The B0
-       testbench checks the stream served in every conflict of every run,
-       and bounds the response time of each lookup in the conflict phases.
+     - A priority bit names the winner of each conflict and toggles on every
+       conflict that the bank takes. A conflict that the bank does not take
+       decides nothing (finding P1). The B0 testbench checks the stream
+       served in every conflict of every run, and bounds the response time
+       of each lookup in the conflict phases.
      - B0 test=mixed (conflicts in every cycle and every other cycle, with
        and without rename stalls), passed; the same runs fail on A0
+
    * - R13
      - A lookup held before its result was registered was compared with the
        row of a later snoop or fill read of another set and gave a false
@@ -267,6 +269,91 @@ Review of the specification
        of the next slot. The
        decoder and rename ports use the same format.
      - test=miss (decoder, fill-buffer and store paths give one format), passed
+
+Review of the B0 priority bit
+-----------------------------
+
+Release 1.0's B0 gave a conflict to stream 1 only while a head of stream 1
+that had lost one was still waiting. The change to a priority bit that
+toggles on every conflict that the bank takes (*Ridgefield-UOC2
+specification*, section "B-step") was reviewed against the requirements and
+the changed sections alone. Findings P1 to P5 are that review's; P0 is the
+fault that led to the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P0
+     - A conflict in bank 0 goes to stream 0 and stream 1's head waits. In
+       the next cycle stream 0's next head wants bank 1, so stream 1's head
+       issues alone. The next conflict also goes to stream 0, so two
+       successive conflicts go to one stream, against the requirement that
+       B0 alternate on successive conflicts.
+     - high
+     - The priority bit ``turn`` replaces ``wait1``. Issuing alone leaves
+       it, so the next conflict goes to stream 1.
+     - B0 test=mixed (stream 0 alternating between the banks while stream 1
+       stays on bank 0), passed; release 1.0's RTL patch fails 11 of the 12
+       B0 runs on that case, and the same rule as a fault patch fails in
+       ``make b0-bench-bad``
+   * - P1
+     - A cycle in which the bank is held by a full pipe was counted as a
+       conflict, so the next conflict going to the same stream broke the
+       text's own "successive conflicts alternate".
+     - low
+     - Only conflicts that the bank takes are counted, and those alternate.
+       A held cycle leaves ``turn`` as it is.
+     - B0 test=mixed (held runs of 32 and 33 cycles under rename stops, 64
+       one-cycle runs under a snoop walk's forced reads, forced fills),
+       passed; a fault patch that toggles on held cycles fails in
+       ``make b0-bench-bad``
+   * - P2
+     - The spare flip-flops have no reset pin, and the text gave no reset for
+       ``turn1_held``. A clear that only an asynchronous reset could give
+       would leave ``turn`` at 1 after a reset, and the first conflict would
+       go to stream 1.
+     - high
+     - Both registers are cleared synchronously through a gate on D, as
+       every register of the lookup input is, and the patched RTL codes the
+       same clear. The assertion on ``turn1_held`` is disabled during the
+       core reset.
+     - B0 test=reset (a core reset in mid-traffic that finds the bit at 1,
+       then lookups in the first cycle that the ports open), passed; a fault
+       patch without the clear fails in ``make b0-bench-bad``; the
+       equivalence proof of B0
+   * - P3
+     - A spare flip-flop on a gated clock leaf, or a ``head_valid[1]`` whose D
+       net carries only the load value of a clock-gated register, would make
+       ``turn1_held`` miss its next value, and stream 1 would wait as in A0.
+     - low
+     - Every spare flip-flop hangs on an ungated leaf of the core clock
+       tree, and the valid bits of the lookup register have no clock gate,
+       so the D net of ``head_valid[1]`` is its next value in every cycle.
+     - the equivalence proof of B0's routed netlist, which treats a clock
+       gate as an enable
+   * - P4
+     - "A waiting head lets at most one lookup of the other stream pass it"
+       was false for lookups of the other stream to the other bank, and the
+       rule was stated in two documents in different words.
+     - low
+     - The bound names lookups that reach the waiting head's bank. The
+       outcome is given once in *Ridgefield-UOC2 interface*, section
+       "Conflicts and ordering", and the specification describes the
+       registers that build it.
+     - B0 test=mixed (response bounds from the longest wait at A), passed
+   * - P5
+     - The claim that the yield has room for one gate gave no slack, cell or
+       wire to check it by.
+     - low
+     - The specification gives route run F1's slack on the tag-address path
+       and the two gates that B0 adds there.
+     - the B0 layout trials in ``runs/`` and B0's sign-off
 
 Checks after the RTL freeze
 ---------------------------

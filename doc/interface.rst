@@ -784,15 +784,17 @@ Conflicts and ordering
      - outcome
    * - Two lookups want one bank in one cycle.
      - A0 issues stream 0. Stream 1 waits in its lookup register as long as
-       stream 0 keeps presenting lookups to that bank. B0 keeps a priority
-       bit that names the winner of the next conflict. It is 0 (stream 0)
-       after the core reset and toggles after every conflict cycle in which
-       the bank takes the winner's lookup. A conflict cycle in which the bank
-       takes neither, because its pipe is full or a forced fill or snoop read
-       holds it, leaves the bit unchanged, and so does a cycle without a
-       conflict. In B0 successive conflicts therefore alternate, and a
-       waiting lookup lets at most one lookup of the other stream pass it.
-       Responses and micro-ops are unchanged apart from the delay.
+       stream 0 keeps presenting lookups to that bank. B0 issues the stream
+       named by a priority bit, which is 0 (stream 0) after the core reset
+       and toggles after every such cycle in which the bank takes the
+       lookup. A cycle in which the bank takes neither, because its pipe is
+       full or a forced fill or snoop read holds it, leaves the bit
+       unchanged, and so does a cycle in which the heads want different
+       banks or only one stream holds a head. In B0 the conflicts that the
+       bank takes therefore alternate between the streams, and a waiting
+       lookup lets at most one lookup of the other stream reach its bank
+       ahead of it. Responses and micro-ops are unchanged apart from the
+       delay.
    * - The queue is full and a block of several lines waits for rows while the
        other stream's single-line hits arrive.
      - The waiting block is served first. While it waits, neither the other

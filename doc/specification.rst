@@ -754,28 +754,41 @@ Alternating conflict priority
 
 A conflict is a cycle in which both lookup registers hold a head and both
 heads want the same bank. A0 offers the bank the head of stream 0. B0 adds a
-priority bit to the lookup input, ``turn``, which names the stream that wins
-the next conflict (0 for stream 0). Outside a conflict each head is offered
-to its own bank as in A0.
+priority bit to the lookup input, ``turn``, which names the stream that the
+bank is offered in a conflict (0 for stream 0), and the other head waits.
+Outside a conflict each head is offered to its own bank as in A0. The
+outcome seen at the ports is given in *Ridgefield-UOC2 interface*, section
+"Conflicts and ordering".
 
 ``turn`` toggles at the end of every conflict cycle in which the bank takes
-a lookup, whichever stream it takes. A conflict cycle in which the bank takes
-nothing, because its pipe is full or a forced fill or forced snoop read
-holds it, leaves ``turn`` as it is, so that a stall pattern cannot choose the
-winner. Cycles without a conflict leave it as well, even when one stream
-issues alone. The core reset clears ``turn``, so the first conflict after a
-reset goes to stream 0. Successive conflicts therefore alternate between the
-streams, and a waiting head lets at most one lookup of the other stream pass
-it (review finding R12).
+the offered lookup. A conflict cycle in which the bank takes nothing, because
+its pipe is full or a forced fill or forced snoop read holds it, is not
+counted and leaves ``turn`` as it is, so that a stall pattern cannot choose
+the winner. Cycles without a conflict leave it as well, even when one stream
+issues alone. Successive conflicts that the bank takes therefore go to
+alternate streams.
 
 Stream 0 yields when ``turn`` is 1, stream 1 holds a head and the heads want
-one bank. The yield has room for only one gate after the registers, so B0
-keeps a second register, ``turn1_held``, loaded with the next value of
-``turn`` and of ``head_valid[1]`` together, and stream 0 yields on
+one bank. The yield feeds the selects of the tag address, which in route run
+F1 had 136.5 ps of slack at the slow corner (at ``at_fb`` of pipe 1). B0
+adds two spare gates there, the bank compare and the gated valid of stream 0,
+with the wire to and from their spare groups. A decode of ``turn`` and
+``head_valid[1]`` would add a third gate and the late output of
+``head_valid[1]``, whose register drives 52 um of wire. B0 therefore keeps a second register,
+``turn1_held``, loaded in every cycle with the next value of ``turn`` and the
+next value of ``head_valid[1]`` together, and stream 0 yields on
 ``turn1_held`` and the bank compare alone. ``turn1_held`` equals
-``turn & head_valid[1]`` in every cycle, which an assertion in the lookup
-input checks. The gates of the toggle and of ``turn1_held`` lie on the paths
-into the two registers, which end later in the cycle than the yield.
+``turn & head_valid[1]`` in every cycle outside the core reset, which an
+assertion in the lookup input checks. The gates of the toggle and of
+``turn1_held`` lie on the paths into the two registers, which end later in
+the cycle than the yield.
+
+Both registers are spare flip-flops, which have no reset pin and hang on
+ungated leaves of the core clock tree like every spare flip-flop. The core
+reset clears them synchronously, through a gate on D, as it clears the other
+registers of the lookup input, so the first conflict after a reset goes to
+stream 0. The valid bits of the lookup register have no clock gate, so the
+D input of ``head_valid[1]`` carries its next value in every cycle.
 
 The change lies on the tag-address path of the A-stage arbitration: the
 selects of ``a_stream``, ``a_addr``, ``a_ltag``, ``a_seq`` and ``a_drop``
