@@ -377,6 +377,24 @@ RTL. The bench runs were made in Verilator through ``tb/run_bench.sh``.
        of the simulator script. Each fails once on its own fault patch
        (``make bounds-bad``).
      - all twelve runs, passed; the three fault patches were caught
+   * - Every valid head has every line of its chain valid, in both banks
+       and every cycle outside reset (the property behind mutants 5 and
+       108).
+     - A checker bound into ``uoc2`` keeps a copy of the head, last and next
+       fields of every tag row, written on the tag port's writes, and checks
+       the valid bits of each cycle against it. It fails once on a fill that
+       leaves out the second line's way and once on one that leaves out the
+       third (``make bounds-bad``).
+     - all twelve runs of ``make test`` and of the B0 testbench, passed;
+       both fault patches were caught by this checker first
+   * - Every cycle with ``bpu_valid`` high follows one with ``r_valid`` high
+       and the core reset low, and ``bpu_tag`` holds that cycle's ``r_ltag``
+       (the property behind mutant 111).
+     - A checker bound into ``uoc2_pipe``, for both pipes. It fails once on a
+       fault patch that delays ``bpu_valid`` by one cycle (``make
+       bounds-bad``).
+     - all twelve runs of ``make test`` and of the B0 testbench, passed; the
+       fault patch was caught at cycle 690 of test=workload
    * - A stream's second block in pipe 0 is granted in the cycle of its
        older block in pipe 1 (mutant 22 of the mutants check,
        ``pipe_follows[0]`` stuck at 0 in ``follow0``).
@@ -389,7 +407,7 @@ RTL. The bench runs were made in Verilator through ``tb/run_bench.sh``.
        ``uoc2_tag_compare`` stuck at 1).
      - No port sequence reaches it, by the proof below. The mutant stays a
        survivor.
-     -
+     - the chain checker below, in every run of ``make test``
    * - A block with one line per enabled way is stored (mutant 27,
        ``!mask[w]`` stuck at 0 in the enabled-way count of ``bank_drop``,
        bank 0, way 7).
@@ -413,7 +431,7 @@ RTL. The bench runs were made in Verilator through ``tb/run_bench.sh``.
        in the ``valid1`` term of bank 1, head in way 0).
      - No port sequence reaches it, by the proof for the third line below.
        The mutant stays a survivor.
-     -
+     - the chain checker below, in every run of ``make test``
    * - The oldest outstanding number six places behind the next number to
        issue (mutant 28, bit 1 of the ``ring_up`` index stuck at 1 for place
        7, stream 0, cycles without a discard).
@@ -428,9 +446,10 @@ RTL. The bench runs were made in Verilator through ``tb/run_bench.sh``.
    * - Tag of the branch-record output while no record is presented
        (mutant 111, ``r_valid`` stuck at 1 as the load condition of
        ``bpu_tag``, bank 1).
-     - No port sequence reaches it while ``bpu1_valid`` is high, by the
-       proof below. The mutant stays a survivor.
-     -
+     - The mutant changes ``bpu1_tag`` only in cycles with ``bpu1_valid``
+       low, by the argument below, so no port sequence sees it. The mutant
+       stays a survivor. An earlier argument was wrong (see below).
+     - the record checker below, in every run of ``make test``
    * - The fill clears only chains of valid heads, as the RTL does.
      - The protocol models were changed to that rule (*Ridgefield-UOC2
        protocol models*, section "Results").
@@ -477,6 +496,12 @@ new block's ways invalid, and every valid head in the old row has an intact
 chain. Reading the rows and valid bits of both banks at T in all twelve runs
 found no valid head with an invalid second line.
 
+The chain checker asserts the property itself in every cycle of every run
+of ``make test`` and of the B0 testbench. It fired in none of them. It keeps
+its own copy of the chain fields, so it checks the stored state, and the
+step from there to the compare at T (no tag write between A and T) rests on
+the grant logic, which no checker covers.
+
 Oldest number at the youngest place
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -494,25 +519,22 @@ at the end of the A0 bench's test=miss, catches it on A0.
 Tag of the branch-record output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``r_ltag`` loads only when ``d_go`` is high, and ``r_valid`` is ``d_go``
-one cycle later, so ``r_ltag`` is unchanged in every cycle that follows one
-with ``r_valid`` low. The mutant loads ``bpu_tag`` from ``r_ltag`` in every
-cycle instead of only when ``r_valid`` is high. From the first cycle with
-``r_valid`` high onward, every cycle has either ``r_valid`` high, where both
-load, or ``r_ltag`` equal to ``bpu_tag``, where the mutant's load changes
-nothing:
+The mutant loads ``bpu_tag`` from ``r_ltag`` in every cycle instead of only
+when ``r_valid`` is high. ``bpu_valid`` is cleared by the core reset and
+otherwise loads ``r_valid``, so every cycle with ``bpu_valid`` high follows
+one with ``r_valid`` high and the reset low. In that cycle both the RTL and
+the mutant load ``bpu_tag`` from ``r_ltag``, so the two agree whenever a
+record is presented, and the mutant changes ``bpu1_tag`` only while
+``bpu1_valid`` is low. Records are taken only while they are valid
+(*Ridgefield-UOC2 interface*, section "Conventions"), so no port sequence
+sees the change.
 
-#. After a cycle with ``r_valid`` high, ``bpu_tag`` holds that cycle's
-   ``r_ltag``. If ``d_go`` was low in it, ``r_ltag`` keeps its value and
-   ``r_valid`` falls, so the two are equal; if ``d_go`` was high,
-   ``r_valid`` stays high.
-#. After a cycle with ``r_valid`` low and the two equal, ``bpu_tag`` keeps
-   its value, and ``r_ltag`` keeps its value too unless ``d_go`` was high,
-   in which case ``r_valid`` is high.
-
-A core reset clears ``r_valid`` and ``bpu_valid`` but neither register, so
-it keeps the property. Only before the first record after power-up can the
-two differ, and then the mutant changes ``bpu1_tag`` only while
-``bpu1_valid`` is low, in a cycle that presents no record: records are
-taken only while they are valid (*Ridgefield-UOC2 interface*,
-section "Conventions").
+An earlier version of this argument held that from the first record on,
+every cycle has ``r_valid`` high or ``r_ltag`` equal to ``bpu_tag``, and that
+a core reset keeps this because it clears neither register. That is false. A
+block in D can be granted in the first cycle of a core reset, so ``r_ltag``
+loads while the reset clears ``r_valid``, and ``bpu_tag`` keeps the last
+record's tag until the next record. A checker of that property failed in
+test=reset (bank 1, granted at cycle 304, the first cycle of the core reset,
+failed at cycle 305) and in random_1 (cycle 1698, bank 1). The checker now
+asserts the property above, which the mutant also keeps.

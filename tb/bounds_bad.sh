@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# exit 0 when every fault patch trips its index check, 1 when one does not, 2 when a run could not start
+# exit 0 when every fault patch trips its own checker first, 1 when one does not, 2 when a run could not start
 set -u
 cd "$(dirname "$0")/.."
 
@@ -9,9 +9,8 @@ mkdir -p "$out"
 python3 tests/cases/gen_cases.py > "$out/gen.log" || exit 2
 
 missed=0
-for pair in d_line_past_last:mixed r_pos_fill_buffer:fillbuf fill_index_past_last:mixed; do
-  fault=${pair%%:*}
-  test=${pair##*:}
+# fault patch, test, and a pattern for the first BENCH FAIL line
+while read -r -u 3 fault test expect; do
   work=$out/$fault
   rm -rf "$work"
   mkdir -p "$work"
@@ -25,8 +24,15 @@ for pair in d_line_past_last:mixed r_pos_fill_buffer:fillbuf fill_index_past_las
 
   first=$(grep -m1 'BENCH FAIL' "$work/$test.log")
   case $first in
-    *"index 3"*) echo "$fault ($test): caught: $first" ;;
-    *) echo "$fault ($test): not caught by an index check: ${first:-no failure}"; missed=$((missed + 1)) ;;
+    *$expect*) echo "$fault ($test): caught: $first" ;;
+    *) echo "$fault ($test): not caught as $expect: ${first:-no failure}"; missed=$((missed + 1)) ;;
   esac
-done
+done 3<<'EOF'
+d_line_past_last mixed u_bounds: D-stage line index 3
+r_pos_fill_buffer fillbuf u_bounds: fill-buffer line and branch record index 3
+fill_index_past_last mixed u_bounds: fill-buffer index 3
+set_mask_second_line mixed u_chain_bounds*has line 2
+set_mask_third_line mixed u_chain_bounds*has line 3
+bpu_valid_one_cycle_late workload u_record_bounds: record with
+EOF
 [ "$missed" -eq 0 ] || exit 1

@@ -61,6 +61,127 @@ module uoc2_fill_bounds (
 
 endmodule
 
+// A valid head has every line of its chain valid, so the validity terms of
+// the tag compare never decide a hit. The chain fields of the tag rows are
+// kept here as the tag port writes them, because the rows are only seen at
+// the compare for the set being looked up.
+module uoc2_chain_bounds
+  import uoc2_pkg::*;
+#(
+  parameter int BANK = 0
+) (
+  input logic clk,
+  input logic rst,
+  input logic [SETS-1:0][WAYS-1:0] valid,
+  input logic [1:0] tag_write,
+  input logic [SET_W-1:0] tag_set,
+  input logic [2*256-1:0] tag_data
+);
+
+  logic [SETS-1:0][WAYS-1:0] head;
+  logic [SETS-1:0][WAYS-1:0] last;
+  logic [SETS-1:0][WAYS-1:0][WAY_W-1:0] next;
+  tag_entry_t [WAYS-1:0] written;
+  logic [WAY_W-1:0] second;
+  logic [WAY_W-1:0] third;
+  int bad_set;
+  int bad_head;
+  int bad_line;
+  int bad_way;
+  logic seen;
+
+  assign written = tag_data;
+
+  initial seen = 1'b0;
+
+  always @(posedge clk) begin
+    // rows and valid bits of the cycle
+    bad_line = 0;
+    if (rst !== 1'b1 && !seen) begin
+      for (int s = 0; s < SETS; s++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          if (bad_line == 0 && valid[s][w] === 1'b1 && head[s][w] === 1'b1 && last[s][w] !== 1'b1) begin
+            second = next[s][w];
+            third = next[s][second];
+            bad_set = s;
+            bad_head = w;
+            if (valid[s][second] !== 1'b1) begin
+              bad_line = 2;
+              bad_way = second;
+            end else if (last[s][second] !== 1'b1 && valid[s][third] !== 1'b1) begin
+              bad_line = 3;
+              bad_way = third;
+            end
+          end
+        end
+      end
+    end
+    if (bad_line != 0) begin
+      seen = 1'b1;
+      $display("BENCH FAIL %m: bank %0d set %0d, valid head in way %0d has line %0d (way %0d) invalid at %0t",
+               BANK, bad_set, bad_head, bad_line, bad_way, $time);
+      $error("uoc2_bounds: chain line invalid");
+    end
+
+    // tag write, per half row
+    for (int h = 0; h < 2; h++) begin
+      if (tag_write[h] === 1'b1) begin
+        for (int w = 4 * h; w < 4 * h + 4; w++) begin
+          head[tag_set][w] <= written[w].head;
+          last[tag_set][w] <= written[w].last;
+          next[tag_set][w] <= written[w].next;
+        end
+      end
+    end
+  end
+
+endmodule
+
+// Every record at the output was at R in the cycle before, outside a core
+// reset, and carries the tag R held then. bpu_tag is compared only while
+// bpu_valid is high. In other cycles it can differ from r_ltag, because a
+// block granted in the first cycle of a core reset loads r_ltag while the
+// reset clears r_valid.
+module uoc2_record_bounds
+  import uoc2_pkg::*;
+(
+  input logic clk,
+  input logic rst,
+  input logic r_valid,
+  input logic [LTAG_W-1:0] r_ltag,
+  input logic bpu_valid,
+  input logic [LTAG_W-1:0] bpu_tag
+);
+
+  logic past_rst;
+  logic past_valid;
+  logic [LTAG_W-1:0] past_ltag;
+  logic seen;
+
+  initial begin
+    past_rst = 1'bx;
+    past_valid = 1'bx;
+    past_ltag = 'x;
+    seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (bpu_valid === 1'b1 && !seen
+        && (past_rst !== 1'b0 || past_valid !== 1'b1 || bpu_tag !== past_ltag)) begin
+      seen = 1'b1;
+      $display("BENCH FAIL %m: record with bpu_tag %h, previous cycle r_valid %b rst %b r_ltag %h at %0t (tag of the branch-record output)",
+               bpu_tag, past_valid, past_rst, past_ltag, $time);
+      $error("uoc2_bounds: bpu_tag");
+    end
+
+    // values of this cycle, for the next
+    past_rst = rst;
+    past_valid = r_valid;
+    past_ltag = r_ltag;
+  end
+
+endmodule
+
 bind uoc2_pipe uoc2_pipe_bounds u_bounds (
   .clk(clk),
   .rst(rst),
@@ -76,4 +197,31 @@ bind uoc2_fill uoc2_fill_bounds u_bounds (
   .rst(rst),
   .writing(fm_data_wr_req != '0 || fm_tag_wr_req != '0),
   .data_index(data_index)
+);
+
+bind uoc2_pipe uoc2_record_bounds u_record_bounds (
+  .clk(clk),
+  .rst(rst),
+  .r_valid(r_valid),
+  .r_ltag(r_ltag),
+  .bpu_valid(bpu_valid),
+  .bpu_tag(bpu_tag)
+);
+
+bind uoc2 uoc2_chain_bounds #(.BANK(0)) u_chain_bounds0 (
+  .clk(clk),
+  .rst(rst),
+  .valid(g_bank[0].u_line_state.valid),
+  .tag_write(g_bank[0].u_pipe.tag_ce & {2{g_bank[0].u_pipe.fill_wr_go}}),
+  .tag_set(g_bank[0].u_pipe.tag_addr),
+  .tag_data(g_bank[0].u_pipe.fm_tag_wdata)
+);
+
+bind uoc2 uoc2_chain_bounds #(.BANK(1)) u_chain_bounds1 (
+  .clk(clk),
+  .rst(rst),
+  .valid(g_bank[1].u_line_state.valid),
+  .tag_write(g_bank[1].u_pipe.tag_ce & {2{g_bank[1].u_pipe.fill_wr_go}}),
+  .tag_set(g_bank[1].u_pipe.tag_addr),
+  .tag_data(g_bank[1].u_pipe.fm_tag_wdata)
 );

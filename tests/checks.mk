@@ -17,6 +17,6 @@ scan-shift:
 scan-shift-bad:
 	bash tools/scan_shift.sh --cut auto; test $$? -eq 1
 
-# every three-entry array read at index 3 by a fault patch must fail the bench
+# every fault patch must fail the bench, first in its own checker
 bounds-bad:
 	bash tb/bounds_bad.sh
