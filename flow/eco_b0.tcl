@@ -44,6 +44,15 @@ proc eco_connect {instance pin net_name} {
   dict set ::eco_touched $net_name 1
 }
 
+# wire length of every net before the edits
+set ::eco_length [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    dict set ::eco_length [$net getName] [$wire getLength]
+  }
+}
+
 global_route -start_incremental
 source $::env(ECO_EDITS)
 
@@ -93,6 +102,48 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
   }
   global_route -end_incremental
+}
+
+# The router moves untouched nets aside to make room for the new wires, and
+# a few come out far longer than in A0 (one fill data net went from 8 fF to
+# 31 fF and 400 ps of slew). A net drawn half as long again, and at least
+# 15 um longer, loses its wire and is routed again, for up to three rounds.
+proc detoured_nets {} {
+  set block [ord::get_db_block]
+  set scale [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [dict exists $::eco_touched $name] || ![dict exists $::eco_length $name]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set before [dict get $::eco_length $name]
+    set after [$wire getLength]
+    if {2 * $after > 3 * $before && $after - $before > 15 * $scale} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set nets [detoured_nets]
+  puts "eco: round $round finds [llength $nets] untouched nets drawn longer"
+  if {[llength $nets] == 0} {
+    break
+  }
+  global_route -start_incremental
+  foreach net $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 \
+    -droute_end_iter 24 -verbose 1
+  puts "eco: round $round ends with violations on [llength [violation_nets $drc_report]] nets"
 }
 
 write_db $::env(ECO_OUT)

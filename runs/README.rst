@@ -80,6 +80,17 @@ B0-T13   6_final     -2.5      -2.5       +8.7      --        0    12,518      9
 B0-T15   6_final     -2.2      -2.2       +8.8      --        0    12,518      91,434
 B0-T16   6_final     -53.4     -128       +9.4      --        0    12,518      91,434
 B0-T17   6_final     -2.2      -2.2       +8.7      --        0    12,518      91,434
+B0-T18   6_final     -16.3     -32.6      +9.1      --        0    12,518      91,434
+B0-T19   6_final     -4.5      -12.2      +8.9      --        0    12,518      91,434
+B0-T20   6_final     -5.7      -9.1       +9.1      --        0    12,518      91,434
+B0-T21   6_final     -8.4      -15.6      +9.3      --        0    12,518      91,434
+B0-T22   6_final     -8.2      -49.9      +9.4      --        0    12,518      91,434
+B0-T23   6_final     -23.7     -24.9      +9.0      --        0    12,518      91,434
+B0-T24   6_final     -1.0      -1.0       +9.1      --        0    12,518      91,434
+B0-T25   6_final     -14.3     -28.4      +9.2      --        0    12,518      91,434
+B0-T26   6_final     -18.0     -18.0      +9.3      --        0    12,518      91,434
+B0-T27   6_final     -3.7      -3.7       +9.3      --        0    12,518      91,434
+B0-T28   6_final     +3.1      0          +9.2      --        0    12,518      91,434
 =======  ==========  ========  =========  ========  ========  ===  ==========  ======
 
 A-grt1 stopped in pin access, and the timing of A-grt2 was unusable (see
@@ -92,8 +103,9 @@ edited, and IR3 failed sign-off's electrical check on the slew of 8 pins
 (see ``power.rst``). The DRC count is that of the router after detailed
 routing. The B0 rows are metal-only edits of F1 from its spare cells
 (``eco.rst``), which keep F1's cells and area; trials 1 to 3, 6, 8 to 10,
-12 and 14 are given there only. B0-T15 is the B0 layout that was signed
-off.
+12 and 14 are given there only. B0-T15 is the B0 layout of release 1.0.
+Trials 18 to 28 build the priority bit that replaced release 1.0's rule,
+and B0-T28 is the layout that ``make b0`` now builds.
 
 Continuous integration
 ----------------------

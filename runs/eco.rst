@@ -279,6 +279,100 @@ only on M2 to M7 and V1 to V6, and every other layer is equal:
    75/0       V7         routing      0.000000         0      0  ok
    PASS every difference lies on routing metal and vias
 
+Priority bit on F1, trials 18 to 28
+-----------------------------------
+
+Release 1.0's ``wait1`` rule gave two successive conflicts to stream 0
+whenever stream 1's waiting head issued alone between them, so B0 now keeps
+the priority bit ``turn`` and the register ``turn1_held`` (specification,
+section "B-step"). The yield reads ``turn1_held`` exactly as it read
+``wait1``, so the tag-address path keeps its two gates, and the new gates
+lie on the paths into the two flops. In F1 the D input of
+``head_valid[1]``, which ``turn1_held`` reads, had 152 ps of slack, and
+``wait1``'s D in release 1.0's B0 had 103 ps.
+
+The paths that decided each trial, from the flow's final report and an
+analysis of the same database with its own parasitics:
+
+* Trial 18 put the toggle's OAI22 25 um from stream 0's load enable, on the
+  net that also times ``ready_q[0]`` and ``tail_valid[0]`` (12.6 fF
+  against 6.9 fF in release 1.0), and the toggle's XOR2 drove three pins at
+  115 ps of slew. The ``turn1_held`` flop sat in the group north of the
+  arbitration, and the planner put the yield's OAI21 on an OAI22.
+* Trial 19 weighted the new gates like the late corrections and kept
+  stand-ins with joined inputs off the late nets. The flop went back beside
+  the yield (``spare_57_0``).
+* Trial 20 built each flop's next state as one multiplexer on the taken
+  conflict, with both polarities of it from both polarities of the load
+  enables. The two flops reached +68 and +77 ps, and the worst ends moved
+  to ``ready_q[0]`` (-5.7 ps) and ``head_drop[0]``, whose A0 nets now
+  carried the new taps.
+* Trials 21 and 22 read only the enables' true nets, and folded the
+  correction of ``ready_q[0]`` into the reset input of the AOI211 that
+  forms its next state in A0, so that its late input passes no new gate and
+  its hold buffer stays (55 to 57 ps of setup slack from then on). The
+  worst end became the snoop unit's registered clear mask (-8.2 ps): the
+  copy of ``row_set[0]`` sat 37 um from its register, whose weak QN then
+  drove 14.7 fF.
+* Trial 23 pulled the copies to their registers by making the set
+  compares' copy inputs cheap, which stretched the status compare to
+  -23.7 ps. Trial 24 weighted only the copies' D taps instead, and missed
+  by 1.0 ps at ``turn1_held``.
+* Trials 25 and 26 brought stream 1's enable, which lies about 90 um away,
+  in both polarities, and two nets of A0 that the router then drew around
+  the new wires missed by 14 and 18 ps: the branch macros' write data
+  from ``_081045_`` went from 7.7 fF to 31.3 fF and 403 ps of slew.
+* Trial 27 routes again, after the first detailed route, every untouched
+  net that came out more than twice as long and at least 20 um longer
+  than in F1 (two nets). Its worst end was ``u_fill.tag_match_q[1]``
+  (-3.7 ps, 57.7 ps in F1), whose driver's net had grown from 64 um to
+  121 um, under the threshold. Trial 28 takes nets half as long again and
+  15 um longer, for up to three rounds. The rounds routed 3, 5 and 2 nets
+  again in under a minute each, and the flow's report met setup and hold
+  with no pin over the slew limit.
+
+======  ============  ============  ============  ==========
+trial   setup WNS     setup TNS     hold WNS FF   slew viol.
+======  ============  ============  ============  ==========
+18      -16.3 ps      -32.6 ps      +9.1 ps       4
+19      -4.5 ps       -12.2 ps      +8.9 ps       0
+20      -5.7 ps       -9.1 ps       +9.1 ps       5
+21      -8.4 ps       -15.6 ps      +9.3 ps       5
+22      -8.2 ps       -49.9 ps      +9.4 ps       0
+23      -23.7 ps      -24.9 ps      +9.0 ps       2
+24      -1.0 ps       -1.0 ps       +9.1 ps       1
+25      -14.3 ps      -28.4 ps      +9.2 ps       6
+26      -18.0 ps      -18.0 ps      +9.3 ps       2
+27      -3.7 ps       -3.7 ps       +9.3 ps       0
+28      +3.1 ps       0             +9.2 ps       0
+======  ============  ============  ============  ==========
+
+Every trial routed with 0 router violations, and the equivalence checker
+proved the planned netlists of trials 18, 20 and 22 equal to the patched
+RTL before their layouts ran. Trial 28 uses 177 spare cells and moves 15
+pins of A0 cells. On it:
+
+* the flow's report at the slow corner ends at ``turn1_held``'s D with
+  +3.1 ps, and the new registers' hold slack at FF is 37 ps or more
+  (``ready_q[0]`` 37.2 ps from ``lkp0_valid``, with its A0 hold buffer
+  kept), against A0's own worst of +9.2 ps;
+* ``make b0-equiv`` proved the routed netlist equal to the patched RTL
+  (``EQUIVALENT``, certificate accepted);
+* ``make b0-scan-shift`` shifted all 32 chains (``SCAN PASS``, 12,521
+  flops);
+* ``make xor`` found differences only on M2 to M7 and V1 to V6 (256 s on
+  4 threads):
+
+.. code-block:: text
+
+   50/0       M5         routing    168.110184      8048      0  ok
+   60/0       M6         routing    122.697664      6744      0  ok
+   70/0       M7         routing    100.689568      2145      0  ok
+   75/0       V7         routing      0.000000         0      0  ok
+   80/0       M8         routing      0.000000         0      0  ok
+   PASS every difference lies on routing metal and vias
+
+
 What was not done
 -----------------
 

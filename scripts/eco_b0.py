@@ -32,9 +32,8 @@ def flop_name(base, index):
 
 # bank conflicts alternate
 # Every gate that reads head_valid[0] reads the arbitrated valid instead,
-# which is 0 while stream 0 yields to a head of stream 1 that lost a
-# conflict. The arbitration and
-# the pops are then those of B0. The occupancy of stream 0 must keep its head
+# which is 0 while stream 0 yields to a head of stream 1 whose turn it is.
+# The arbitration and the pops are then those of B0. The occupancy of stream 0 must keep its head
 # while deferred, so the next state of the registers that read the head's
 # presence is corrected for that case, outside reset for those that have one.
 if args.only != "status":
@@ -52,9 +51,9 @@ if args.only != "status":
     bank0_raw_n = plan.exact(plan.netlist.pins[plan.register(flop_name("u_lookup_in.head_addr", 5))]["QN"])
     bank1_raw_n = plan.exact(plan.netlist.pins[plan.register(flop_name("u_lookup_in.head_addr", 53))]["QN"])
 
-    # The flop holds the complement of wait1 on QN, so its D takes the next
-    # value itself. Stream 0 yields while wait1 is set and the banks agree.
-    waiting_n, waiting_flop = plan.flop("wait1_n", "u_lookup_in.wait1")
+    # The flop's QN is the complement of turn1_held, so its D takes the next
+    # value itself. Stream 0 yields while turn1_held is set and the banks agree.
+    waiting_n, waiting_flop = plan.flop("turn1_held_n", "u_lookup_in.turn1_held")
     differ = plan.gate("XOR2x1", "bank_differ", A=bank0_raw_n, B=bank1_raw_n)
     differ_copy = plan.gate("XOR2x1", "bank_differ_copy", A=~bank0_raw_n, B=~bank1_raw_n)
     valid0_raw = plan.gate("INVx2", "valid0_register", A=valid0_raw_n)
@@ -95,12 +94,6 @@ if args.only != "status":
     tail_kept_n = plan.gate("AOI21x1", "tail_valid0_kept_n", A1=live, A2=push0, B=tail_next)
     plan.move(tail_name, "D", plan.gate("INVx2", "tail_valid0_kept", A=tail_kept_n))
 
-    ready_name = plan.register(flop_name("u_lookup_in.ready_q", 0))
-    # the hold buffer on this input is left out, since the new gates delay it
-    ready_next = plan.before_hold_buffer(plan.register_in(flop_name("u_lookup_in.ready_q", 0)))
-    ready_next_n = plan.gate("INVx2", "ready0_next_n", A=ready_next)
-    plan.move(ready_name, "D", plan.gate("AOI21x1", "ready0_kept", A1=live, A2=push0, B=ready_next_n))
-
     # the head registers hold while deferred
     head_gate = plan.clock_gate_of(plan.register(flop_name("u_lookup_in.head_addr", 0)))
     load = Signal(plan.netlist.pins[head_gate]["ENA"])
@@ -114,6 +107,22 @@ if args.only != "status":
     for gate in plan.clock_gates_reading(load.net):
         plan.move(gate, "ENA", held_drive)
 
+    # ready_q[0] is low while a lookup goes to the tail
+    # Its next state is the NOR of several terms in A0, so the correction
+    # joins the term of a single input that does not wait for the head
+    # registers' load enable, and the late terms pass no new gate.
+    ready_next = plan.before_hold_buffer(plan.register_in(flop_name("u_lookup_in.ready_q", 0)))
+    ready_gate, _ = plan.netlist.driver[ready_next.net]
+    term_pins = {"AOI211x1": ("B", "C"), "NOR3x1": ("A", "B", "C"), "NOR2x1": ("A", "B"), "AOI21x1": ("B",)}
+    master = plan.netlist.cells[ready_gate].split("_ASAP7")[0]
+    early_terms = [pin for pin in term_pins.get(master, ())
+                   if not plan.reaches(plan.netlist.pins[ready_gate][pin], load_n.net)]
+    if not early_terms:
+        raise SystemExit(f"eco: no early term at {ready_gate} ({master}) for the ready correction")
+    term = Signal(plan.netlist.pins[ready_gate][early_terms[-1]])
+    pushed_n = plan.gate("NAND2x1", "ready0_pushed_n", A=live, B=push0)
+    plan.move(ready_gate, early_terms[-1], plan.gate("NAND2x1", "ready0_term", A=~term, B=pushed_n))
+
     drop_name = plan.register(flop_name("u_lookup_in.head_drop", 0))
     drop_next = plan.register_in(flop_name("u_lookup_in.head_drop", 0))
     resp_valid = reg(flop_name("u_lookup_in.lkp_resp_valid", 0))
@@ -124,25 +133,63 @@ if args.only != "status":
     drop_n = plan.gate("AOI22x1", "head_drop0_next_n", A1=deferred, A2=drop_kept, B1=~deferred, B2=drop_next)
     plan.move(drop_name, "D", plan.gate("INVx2", "head_drop0_next", A=drop_n))
 
-    # wait1 is set when stream 0 is served in a conflict and cleared when
-    # stream 1 loads its head. A served stream loads its head register, so
-    # the update reads the head registers' load enables.
+    # turn toggles on a conflict that the bank takes
+    # The winner's head register loads in that cycle, so the taken conflict
+    # reads the load enable of the stream that turn1_held names, which equals
+    # turn in a conflict. Both polarities come from both polarities of the
+    # enables in one gate each, so that each flop's next state is one
+    # multiplexer after them.
     head1_gate = plan.clock_gate_of(plan.register(flop_name("u_lookup_in.head_addr", 48)))
     load1 = Signal(plan.netlist.pins[head1_gate]["ENA"])
-    load1_n = None if plan.planned("wait1_next_n_a2_n") else plan.inverted_source(load1.net)
-    load1_n = load1_n or ~load1
-    waiting = plan.gate("INVx2", "wait1", A=waiting_n)
+    # the register's weak QN drives only the yield, and a copy the rest
+    waiting_copy_n = plan.gate("BUFx4f", "turn1_held_copy_n", A=waiting_n)
+    waiting = plan.gate("INVx2", "turn1_held", A=waiting_copy_n)
     conflict = plan.gate("NOR3x1", "conflict", A=valid0_copy_n, B=valid1_raw_n, C=differ_copy)
-    due = plan.gate("NOR2x1", "stream0_due", A=waiting, B=~conflict)
-    following_n = plan.gate("AOI22x1", "wait1_next_n", A1=waiting, A2=load1_n, B1=due, B2=load)
-    plan.connect_input(waiting_flop, "D", plan.gate("NOR2x1", "wait1_next", A=following_n, B=reset))
+    conflict1_n = plan.gate("NAND2x1", "conflict_turn1_n", A=conflict, B=waiting)
+    conflict0_n = plan.gate("NAND2x1", "conflict_turn0_n", A=conflict, B=waiting_copy_n)
+    # Stream 1's enable lies some 90 um away, so one wire brings it and a
+    # NAND2 with joined inputs beside the conflict gates gives its complement.
+    load1_n = plan.gate("NAND2x1", "conflict_load1_n", A=load1, B=load1)
+    taken = plan.gate("OAI22x1", "conflict_taken", A1=conflict1_n, A2=load1_n, B1=conflict0_n, B2=load_n)
+    taken_n = plan.gate("AOI22x1", "conflict_taken_n", A1=~conflict1_n, A2=load1, B1=~conflict0_n, B2=load)
+
+    # turn and turn1_held, each a multiplexer on the taken conflict
+    turn_n, turn_flop = plan.flop("turn_n", "u_lookup_in.turn")
+    turn = plan.gate("INVx2", "turn", A=turn_n)
+    stay_n = plan.gate("NAND2x1", "turn_stays_n", A=turn, B=~reset)
+    toggle_n = plan.gate("NAND2x1", "turn_toggles_n", A=turn_n, B=~reset)
+    plan.connect_input(turn_flop, "D", plan.mux("OAI22x1", "turn_next", A1=toggle_n, A2=taken_n,
+                                                B1=stay_n, B2=taken))
+
+    # the D net of head_valid[1] already holds the reset
+    valid1_next = plan.before_hold_buffer(plan.register_in(flop_name("u_lookup_in.head_valid", 1)))
+    held_toggle_n = plan.gate("NAND2x1", "turn1_held_toggles_n", A=valid1_next, B=turn_n)
+    held_stay_n = plan.gate("NAND2x1", "turn1_held_stays_n", A=valid1_next, B=turn)
+    plan.connect_input(waiting_flop, "D", plan.mux("OAI22x1", "turn1_held_next", A1=held_toggle_n, A2=taken_n,
+                                                   B1=held_stay_n, B2=taken))
 
     # the gated valid and the corrections after the late enables
     plan.weights[r"valid0_register"] = 16.0
-    plan.weights[r"valid0_arbitrated_n|bank_differ|deferred0|wait1_n"] = 8.0
+    plan.weights[r"valid0_arbitrated_n|bank_differ.*|deferred0"] = 8.0
     plan.weights[r"head0_load_kept"] = 16.0
-    plan.weights[r"head0_load_n|head_valid0.*|tail_valid0.*|head_drop0.*|wait1_next.*"] = 4.0
-    plan.weights[r"ready0.*"] = 16.0
+    plan.weights[r"head0_load_n|head_valid0.*|head_drop0.*"] = 4.0
+    plan.weights[r"tail_valid0.*"] = 16.0
+    plan.weights[r"ready0.*"] = 4.0
+    plan.weights[r"turn1_held_n|conflict_taken(_n)?|conflict_load1_n|turn_next|turn1_held_next|turn1_held_(toggles|stays)_n"] = 16.0
+    plan.native_only |= {r"conflict_taken(_n)?|turn_next|turn1_held_next|turn1_held_(toggles|stays)_n"}
+    plan.weights[r"head_drop0_next(_n)?"] = 8.0
+    # turn's QN is read early, so its flop follows its D, not its scan successor
+    plan.heavy[r"turn_n"] = {"D": 4.0}
+    plan.early.update({
+        r"tail_valid0_kept_n": {"A1", "A2"},
+        r"head_drop0_next_n": {"A1", "A2", "B1"},
+        r"head_valid0_kept": {"B"},
+        r"head0_load_kept": {"B"},
+        r"conflict_taken(_n)?": {"A1", "B1"},
+        r"turn_next": {"A1", "B1"},
+        r"turn|turn_(stays|toggles)_n": {"A", "B"},
+        r"turn1_held_(toggles|stays)_n": {"B"},
+    })
 
 # snoop clears a held block
 # A snoop clears whole blocks, so a held block loses a line exactly when its
@@ -192,6 +239,10 @@ if args.only != "priority":
             match_drive = plan.gate("BUFx4f", f"held_same_set_drive_{bank}{stage}", A=match)
             plan.weights[f"held_same_set_{bank}{stage}"] = 8.0
             unused.append(plan.gate("NAND3x1", f"in_use_n_{bank}{stage}", A=match_drive, B=cleared, C=held))
+
+    # A copy loads the weak QN of its row-set register, which also starts the
+    # snoop unit's mask paths, so each copy lies by its register.
+    plan.heavy[r"clear_set_\d+"] = {"D": 4.0}
 
     # the register stores the complement, so its QN is the event
     some_low = plan.gate("NAND2x1", "in_use_bank0", A=unused[0], B=unused[1])

@@ -19,8 +19,10 @@ STAND_IN_GAIN_UM = 10.0
 BUFFERS = ("BUF", "HB")
 # a scan buffer must lie this near its flop, and the scan load this much further
 SCAN_BUFFER_UM = 12.0
-# a new net this long gets a buffer within this distance of its driver
+# a new net this long gets a buffer within this distance of its driver, and
+# one driven by the weak XOR2 from a shorter span
 LONG_NET_UM = 40.0
+LONG_XOR_NET_UM = 25.0
 # a net of A0 whose new readers span this much gets a buffer at its driver
 LONG_TAP_UM = 30.0
 TAP_BUFFER_UM = 25.0
@@ -62,6 +64,12 @@ class EcoPlan:
         self.count = 0
         self.weights = {}
         self.scan_only = set()
+        # gates on late nets, where a stand-in's joined pins would load the driver twice
+        self.native_only = set()
+        # input pins that arrive early in the cycle, by gate note, whose wire costs less
+        self.early = {}
+        # input pins whose wire costs more, by gate note, with the factor
+        self.heavy = {}
 
     # queries
     def register(self, pattern):
@@ -186,6 +194,23 @@ class EcoPlan:
             return self.exact(self.netlist.pins[driver[0]]["A"])
         return None
 
+    def reaches(self, net, target, limit=4000):
+        """True when the combinational fan-in of a net holds the target net"""
+        seen = set()
+        stack = [net]
+        while stack and len(seen) < limit:
+            current = stack.pop()
+            if current == target:
+                return True
+            if current in seen:
+                continue
+            seen.add(current)
+            source = self.netlist.driver.get(current)
+            if source is None or not self.netlist.combinational(source[0]):
+                continue
+            stack += [value for pin, value in self.netlist.pins[source[0]].items() if pin != source[1]]
+        return False
+
     def clock_gate_of(self, register):
         """the clock gate that clocks a register, through the clock tree's buffers"""
         net = self.netlist.pins[register]["CLK"]
@@ -216,8 +241,10 @@ class EcoPlan:
 
     def options(self, gate):
         """the spare kinds that can build a gate, each with its pins' sources"""
-        return ([(gate.kind, {pin: pin for pin in gate.inputs})] + STAND_INS.get(gate.kind, [])
-                + getattr(gate, "alternatives", []))
+        own = [(gate.kind, {pin: pin for pin in gate.inputs})] + getattr(gate, "alternatives", [])
+        if any(re.fullmatch(pattern, gate.note) for pattern in self.native_only):
+            return own
+        return own + STAND_INS.get(gate.kind, [])
 
     def gate(self, kind, note, output_pin="Y", **inputs):
         for pin, signal in list(inputs.items()):
@@ -361,7 +388,8 @@ class EcoPlan:
     def drive_long_nets(self, spares_free):
         """A weak spare gate that drives a long net gets a spare buffer beside it"""
         long = [gate for gate in self.gates
-                if not gate.kind.startswith(("BUF", "INVx2")) and self.span(gate.net) >= LONG_NET_UM]
+                if not gate.kind.startswith(("BUF", "INVx2"))
+                and self.span(gate.net) >= (LONG_XOR_NET_UM if gate.master.startswith("XOR") else LONG_NET_UM)]
         for gate in sorted(long, key=lambda gate: -self.span(gate.net)):
             here = self.place[gate.spare]
             pool = sorted(spares_free.get("BUFx4f", []), key=lambda name: math.dist(self.place[name], here))
@@ -476,21 +504,31 @@ class EcoPlan:
         points = [self.location(net) for net in nets]
         return [point for point in points if point]
 
+    def early_pins(self, gate):
+        return set().union(*[pins for pattern, pins in self.early.items() if re.fullmatch(pattern, gate.note)])
+
+    def heavy_factor(self, gate, pin):
+        factors = [pins[pin] for pattern, pins in self.heavy.items() if re.fullmatch(pattern, gate.note) and pin in pins]
+        return max(factors + [1.0])
+
     def links(self):
         by_net = {gate.net: gate for gate in self.gates}
         links = {id(gate): [] for gate in self.gates}
         for gate in self.gates:
-            for signal in gate.inputs.values():
+            early = self.early_pins(gate)
+            for pin, signal in gate.inputs.items():
+                factor = self.heavy_factor(gate, pin)
                 source = by_net.get(signal.net)
                 if source is not None:
-                    weight = max(self.weight(gate), self.weight(source))
+                    weight = 1.0 if pin in early else factor * max(self.weight(gate), self.weight(source))
                     links[id(gate)].append(("gate", source, weight))
                     links[id(source)].append(("gate", gate, weight))
                 else:
                     # a tap loads a net of A0, whose driver was sized without it
                     points = self.fixed_points(signal)
                     if points:
-                        links[id(gate)].append(("points", points, 2.0 * self.weight(gate)))
+                        weight = 1.0 if pin in early else factor * 2.0 * self.weight(gate)
+                        links[id(gate)].append(("points", points, weight))
         for name, pin, signal in self.moves:
             source = by_net.get(signal.net)
             if source is not None and name in self.place:
