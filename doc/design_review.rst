@@ -12,9 +12,9 @@ The last column names the testbench run or flow run that covers each finding
 and its result. The testbench runs are those of ``design.json`` (``+test=NAME``);
 each passed in sign-off's bench check at the commit that set the queue to five
 rows. The B0 rows name runs of the B0 testbench on the patched RTL copy, which
-sign-off's bench check also ran, and the B-step's layout of trial 15 on
-route run F1 with its sign-off run, its equivalence proof and the XOR of its
-GDS against A0's.
+sign-off's bench check also ran, and the B-step's layouts on route run F1
+(trial 15 of release 1.0, trial 28 of the priority bit) with their sign-off
+runs, equivalence proofs and the XOR of their GDS against A0's.
 
 Review of the specification
 ---------------------------
@@ -178,9 +178,9 @@ Review of the specification
      - low
      - A0 registers the AXI4-Lite inputs on ``aclk``, and spare groups are
        placed near the AXI4-Lite registers.
-     - B0 sign-off run on trial 15, ``slack`` passed (the clear path is not
-       among the failing ends of any trial); XOR against F1 only on M2 to M7
-       and V1 to V6 (``make xor``), passed
+     - B0 sign-off runs on trials 15 and 28, ``slack`` passed (the clear
+       path is not among the failing ends of any trial); XOR against F1 only
+       on M2 to M7 and V1 to V6 (``make xor``), passed
    * - R18 (B0)
      - The clear, taken from the registered AXI4-Lite write in one core
        cycle, could meet a snoop's set in the same cycle.
@@ -300,8 +300,8 @@ fault that led to the change.
        it, so the next conflict goes to stream 1.
      - B0 test=mixed (stream 0 alternating between the banks while stream 1
        stays on bank 0), passed; release 1.0's RTL patch fails 11 of the 12
-       B0 runs on that case, and the same rule as a fault patch fails in
-       ``make b0-bench-bad``
+       B0 runs on that case and A0's RTL fails all 12, and the same rule as
+       a fault patch fails in ``make b0-bench-bad``
    * - P1
      - A cycle in which the bank is held by a full pipe was counted as a
        conflict, so the next conflict going to the same stream broke the
@@ -353,7 +353,8 @@ fault that led to the change.
      - low
      - The specification gives route run F1's slack on the tag-address path
        and the two gates that B0 adds there.
-     - the B0 layout trials in ``runs/`` and B0's sign-off
+     - B0 trial 28: +16.8 ps of setup slack at ``at_fb`` of pipe 1 in its
+       sign-off run, passed
 
 Checks after the RTL freeze
 ---------------------------

@@ -213,8 +213,9 @@ things:
      - B0
    * - bank conflict between the two lookup streams
      - stream 0 is served
-     - stream 0 is served unless the head of stream 1 has already lost a
-       conflict, so back-to-back conflicts alternate
+     - a priority bit, 0 after the core reset, names the stream served and
+       toggles on every conflict that the bank takes, so those conflicts
+       alternate
    * - ``STATUS`` (0x00C) bit 0
      - reads 0
      - ``SNOOP_IN_USE``, set when a snoop clears a line held in a pipe's T
@@ -224,8 +225,8 @@ The *Ridgefield-UOC2 interface* gives the register in section "Registers"
 and the conflict outcome in section "Conflicts and ordering". Every other
 register and transfer rule is unchanged. The XOR of the two GDS files
 (``make xor``) must show differences on routing metal and vias only, and it
-does for the B0 layout of trial 15 on route run F1: M2 to M7 and V1 to V6
-differ, every other layer is equal. B0 uses 162 of A0's 1,536 spare cells
+does for the B0 layout of trial 28 on route run F1: M2 to M7 and V1 to V6
+differ, every other layer is equal. B0 uses 177 of A0's 1,536 spare cells
 and moves 15 pins of A0 cells. No instance is added, moved or resized, which
 sign-off's ``frozen`` check confirms against F1.
 
@@ -249,7 +250,7 @@ check that reads every view back.
    * - ``uoc2.gds``
      - layout, a copy of the routed GDS
      - 165,209,014
-     - 166,383,480
+     - 166,469,694
    * - ``uoc2.lef``
      - abstract, pins and full obstructions on M1 to M9
      - 537,647
@@ -257,19 +258,19 @@ check that reads every view back.
    * - ``uoc2.v``
      - routed netlist, without fill, tap and decap cells
      - 11,653,630
-     - 11,665,242
+     - 11,666,633
    * - ``uoc2.spef``
      - parasitics, extracted with the platform's rules
      - 230,083,783
-     - 231,335,589
+     - 231,398,567
    * - ``uoc2_ss.lib``, ``uoc2_tt.lib``, ``uoc2_ff.lib``
      - timing model at each corner
      - 8,931,333, 8,800,289 and 8,725,659
-     - 8,935,102, 8,799,673 and 8,725,982
+     - 8,932,246, 8,801,805 and 8,726,364
    * - ``uoc2_func.sdc``, ``uoc2_shift.sdc``
      - constraints of each mode, with the port budgets resolved
      - 1,487,681 and 1,491,134
-     - 1,480,989 and 1,484,442
+     - 1,427,453 and 1,430,906
 
 One SPEF serves all three corners. The platform's extraction rules hold a
 single model, so an extraction at each corner would give the same file.
@@ -284,12 +285,11 @@ need the sign-off command's helper script.
 ``check.rpt`` in each folder lists what the check read: the LEF by
 ``read_lef`` with the technology LEF, each Liberty file by ``read_liberty``
 in ``sta``, and the netlist linked against the SS cell libraries with the
-SPEF read onto it. The A0 views above were written from route run F1, the
-B0 views from B0 trial 15 on F1. ``make views views-b0`` in the clean build
-of release 1.0 (commit 49d8818) wrote both sets again, and the check read
-the same figures from them. The LEF of B0 equals A0's, and the check
-read the same figures from both, apart from the drivers without parasitics
-(1,346 in A0, 1,201 in B0).
+SPEF read onto it. The A0 views above were written from route run F1 in the
+clean build of release 1.0 (commit 49d8818), and the B0 views by ``make
+views-b0`` from B0 trial 28 on the same F1. The LEF of B0 equals A0's, and
+the check read the same figures from both, apart from the drivers without
+parasitics (1,346 in A0, 1,186 in B0).
 
 .. list-table::
    :header-rows: 1
@@ -317,10 +317,8 @@ by hand and not part of ``make views``), and each one drives no load, so
 its net has no wire to extract: in A0, the outputs of the 1,344 spare
 gates (the 192 spare flops are clocked and on the scan chains, so their
 outputs are wired) and the unused carry outputs (``CON``) of two full
-adders; in B0, the outputs of the 1,198 spare gates that the plan left
-unused, the same two carry outputs, and the
-hold buffer ``hold24029``, which fed the D input of ``ready_q[0]`` of the
-lookup input in A0 and which B0's plan took off that input (its two new
-gates delay it instead). The SDC of each mode was written but not read back by another tool.
+adders; in B0 (trial 28, traced the same way on its views), the outputs of
+the 1,184 spare gates that the plan leaves unused and the same two carry
+outputs. The SDC of each mode was written but not read back by another tool.
 The supply pins were not checked against a chip grid, and the IR figures
 assume a feed on every M9 strap.

@@ -632,10 +632,78 @@ of lines and 99.1% of branches, and the bench figures unchanged. The
 twelve runs of ``make test`` and of ``make b0-test`` pass at that commit.
 Release 1.0 stays at 49d8818; this change is not in it.
 
+B0 with the priority bit, trial 28
+----------------------------------
+
+B0 now keeps the priority bit ``turn`` in place of release 1.0's ``wait1``
+(*Ridgefield-UOC2 specification*, section "B-step"), on the layout of
+trial 28 (``runs/eco.rst``). A whole run of ``signoff run
+signoff/uoc2_b0.toml`` (not a release run) read it from a working build of
+commit 5f8837e, whose A0 database was route run F1 of the release 1.0
+build, unchanged. The run took 126 minutes and gave:
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed, 679 s
+   PASS  electrical   13 of 13 items passed, 699 s
+   PASS  slack        36 of 36 items passed, 703 s
+   PASS  rtl          7 of 7 items passed, 2670 s
+           note: not a full proof: 8 of 41629 compare points rest on 20000 random cycles (g_bank[0].u_pipe.u_tag1.u_macro/we_in, g_bank[0].u_pipe.u_tag0.u_macro/we_in, g_bank[0].u_line_state.plru[170] and 5 more)
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS uoc2_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every other check passed as in release 1.0's B0 run. The figures against
+release 1.0's B0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - B0 of release 1.0 (trial 15)
+     - B0 trial 28
+   * - setup slack, ``func`` at SS
+     - +8.0 ps at ``ready_q[0]``
+     - +16.8 ps at ``at_fb`` of pipe 1 (from ``head_addr[53]``)
+   * - hold slack at FF
+     - +4.9 ps, ``lkp0_valid`` to ``ready_q[0]``
+     - +9.6 ps, a scan path of the fill unit, as in A0
+   * - worst slew at SS
+     - 0.3199 ns
+     - 0.2849 ns (``spare_14_6/A2``)
+   * - flow's final report, setup and slew
+     - -2.2 ps, one pin over
+     - +3.1 ps, no pin over
+   * - port skew, ``clk`` at SS
+     - 21.5 ps
+     - 21.5 ps
+   * - spare cells used, A0 pins moved
+     - 162, 15
+     - 177, 15
+   * - mutants caught, all and control
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20 (survivors 5, 108 and 111)
+   * - coverage of lines and branches
+     - 99.6% and 99.3%
+     - 99.6% and 99.1%
+   * - rename rate (``rename_upc``)
+     - 6.906
+     - 6.994
+
+The ``frozen`` check found 0 changes to placement, base layers, pins, pin
+order, outline, clock tree and the layers V7 to M9. The sign-off's ``rtl``
+check rests 8 compare points on random cycles. The project's own proof,
+``make b0-equiv``, proved the routed netlist equal to the patched RTL with
+the certificate accepted, and ``make b0-scan-shift``, ``make xor`` and
+``make views-b0`` passed on the same layout (``runs/eco.rst``,
+``doc/integration.rst``). The record's figures stayed within 2% of
+``signoff.csv``, which still holds release 1.0's B0, so no new record was
+written. This B0 is not yet released: release 1.1 needs a release run of
+both revisions from a clean checkout.
+
 What was not run
 ----------------
 
-CI has not been run on commit 49d8818; its last clean run is that of
-46dd2bb (``runs/README.rst``). ``make signoff`` does not build the hand-off
+CI passed on the landing of 49e30ac in 1,781 s, and has not yet run on
+the B0 changes after it. ``make signoff`` does not build the hand-off
 views, which were built by ``make views views-b0`` in the same checkout
 after the layouts.
