@@ -120,6 +120,10 @@ layout edit shared the machine. A fourteenth step, the B0 testbench on the
 patched copy (``make b0-test``), was added later. A clean clone of commit
 46dd2bb then passed all 14 steps with an empty ``HOME`` in 1,478 s (the
 B0 step 61 s, routing 733 s), while a B0 sign-off run shared the machine.
+A clean clone of commit 69f74e1, with the priority bit in B0 and the new
+checkers, passed all 14 steps with an empty ``HOME`` in 1,310 s (function
+208 s, B0 testbench 89 s, routing 481 s, early sign-off 342 s) on an
+otherwise idle machine.
 
 ==============================================  ========
 step                                            time (s)

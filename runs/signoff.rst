@@ -703,7 +703,7 @@ both revisions from a clean checkout.
 What was not run
 ----------------
 
-CI passed on the landing of 49e30ac in 1,781 s, and has not yet run on
-the B0 changes after it. ``make signoff`` does not build the hand-off
+CI passed on the landing of 49e30ac in 1,781 s, and ``.ci/run`` passed all
+14 steps in a clean clone of 69f74e1 (``runs/README.rst``). ``make signoff`` does not build the hand-off
 views, which were built by ``make views views-b0`` in the same checkout
 after the layouts.
