@@ -388,6 +388,17 @@ RTL. The bench runs were made in Verilator through ``tb/run_bench.sh``.
        third (``make bounds-bad``).
      - all twelve runs of ``make test`` and of the B0 testbench, passed;
        both fault patches were caught by this checker first
+   * - The same property at the tag compare: in every cycle with a lookup
+       at T, each valid head in the row that the compare reads has every
+       line of its chain valid in the valid bits that the compare reads.
+     - A checker bound into ``uoc2_pipe``, for both pipes, on the compare's
+       own inputs (the row read at A and the valid bits of T). It fails once
+       on a fault patch that gives the compare the valid bits of the
+       previous lookup's set (``make bounds-bad``).
+     - all twelve runs of ``make test`` and of the B0 testbench, passed;
+       the fault patch was caught by this checker first in test=miss (in
+       test=mixed, test=fillbuf and test=evict the scoreboard sees the
+       missed hit first)
    * - Every cycle with ``bpu_valid`` high follows one with ``r_valid`` high
        and the core reset low, and ``bpu_tag`` holds that cycle's ``r_ltag``
        (the property behind mutant 111).
@@ -408,7 +419,7 @@ RTL. The bench runs were made in Verilator through ``tb/run_bench.sh``.
        ``uoc2_tag_compare`` stuck at 1).
      - No port sequence reaches it, by the proof below. The mutant stays a
        survivor.
-     - the chain checker below, in every run of ``make test``
+     - the chain and compare checkers below, in every run of ``make test``
    * - A block with one line per enabled way is stored (mutant 27,
        ``!mask[w]`` stuck at 0 in the enabled-way count of ``bank_drop``,
        bank 0, way 7).
@@ -432,7 +443,7 @@ RTL. The bench runs were made in Verilator through ``tb/run_bench.sh``.
        in the ``valid1`` term of bank 1, head in way 0).
      - No port sequence reaches it, by the proof for the third line below.
        The mutant stays a survivor.
-     - the chain checker below, in every run of ``make test``
+     - the chain and compare checkers below, in every run of ``make test``
    * - The oldest outstanding number six places behind the next number to
        issue (mutant 28, bit 1 of the ``ring_up`` index stuck at 1 for place
        7, stream 0, cycles without a discard).
@@ -499,9 +510,13 @@ found no valid head with an invalid second line.
 
 The chain checker asserts the property itself in every cycle of every run
 of ``make test`` and of the B0 testbench. It fired in none of them. It keeps
-its own copy of the chain fields, so it checks the stored state, and the
-step from there to the compare at T (no tag write between A and T) rests on
-the grant logic, which no checker covers.
+its own copy of the chain fields, so it checks the stored state. The step
+from there to the compare at T (the row read at A, the valid bits of T and
+no tag write between the two, which the grant logic ensures) is asserted by
+a second checker on the compare's own inputs, in every cycle with a lookup
+at T; it fired in none of the runs either. Both checkers test the property
+only on the states that the runs reach, so the proof above is what makes 5
+and 108 survivors, and the checkers are what would show the proof wrong.
 
 Oldest number at the youngest place
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -34,5 +34,6 @@ fill_index_past_last mixed u_bounds: fill-buffer index 3
 set_mask_second_line mixed u_chain_bounds*has line 2
 set_mask_third_line mixed u_chain_bounds*has line 3
 bpu_valid_one_cycle_late workload u_record_bounds: record with
+compare_valid_late miss u_compare_bounds*compare at T
 EOF
 [ "$missed" -eq 0 ] || exit 1

@@ -137,6 +137,63 @@ module uoc2_chain_bounds
 
 endmodule
 
+// The same property at the compare itself: in every cycle with a lookup at
+// T, each valid head in the row that the compare reads has every line of its
+// chain valid in the valid bits that the compare reads. This covers the step
+// from the stored rows to the compare (the row read at A, the valid bits of
+// T, no tag write between the two), whatever logic would break it.
+module uoc2_compare_bounds
+  import uoc2_pkg::*;
+#(
+  parameter int BANK = 0
+) (
+  input logic clk,
+  input logic rst,
+  input logic at_valid,
+  input logic [2*256-1:0] row,
+  input logic [WAYS-1:0] valid
+);
+
+  tag_entry_t [WAYS-1:0] entry;
+  logic [WAY_W-1:0] second;
+  logic [WAY_W-1:0] third;
+  int bad_head;
+  int bad_line;
+  int bad_way;
+  logic seen;
+
+  assign entry = row;
+
+  initial seen = 1'b0;
+
+  always @(posedge clk) begin
+    bad_line = 0;
+    if (rst !== 1'b1 && at_valid === 1'b1 && !seen) begin
+      for (int w = 0; w < WAYS; w++) begin
+        if (bad_line == 0 && valid[w] === 1'b1 && entry[w].head === 1'b1 && entry[w].last !== 1'b1) begin
+          second = entry[w].next;
+          third = entry[second].next;
+          bad_head = w;
+          if (valid[second] !== 1'b1) begin
+            bad_line = 2;
+            bad_way = second;
+          end else if (entry[second].last !== 1'b1 && valid[third] !== 1'b1) begin
+            bad_line = 3;
+            bad_way = third;
+          end
+        end
+      end
+    end
+    if (bad_line != 0) begin
+      seen = 1'b1;
+      $display("BENCH FAIL %m: bank %0d compare at T, valid head in way %0d has line %0d (way %0d) invalid at %0t",
+               BANK, bad_head, bad_line, bad_way, $time);
+      $error("uoc2_bounds: compare line invalid");
+    end
+  end
+
+endmodule
+
 // Every record at the output was at R in the cycle before, outside a core
 // reset, and carries the tag R held then. bpu_tag is compared only while
 // bpu_valid is high. In other cycles it can differ from r_ltag, because a
@@ -197,6 +254,14 @@ bind uoc2_fill uoc2_fill_bounds u_bounds (
   .rst(rst),
   .writing(fm_data_wr_req != '0 || fm_tag_wr_req != '0),
   .data_index(data_index)
+);
+
+bind uoc2_pipe uoc2_compare_bounds #(.BANK(BANK)) u_compare_bounds (
+  .clk(clk),
+  .rst(rst),
+  .at_valid(at_valid),
+  .row(tag_rdata),
+  .valid(ls_t_valid)
 );
 
 bind uoc2_pipe uoc2_record_bounds u_record_bounds (
