@@ -24,6 +24,8 @@ step() {
 
 step function make signoff-ci
 step b0-function make b0-test
+step bench-checkers make test
+step checkers-catch-bad-input make bounds-bad
 step placement make place
 step routing make route
 step early-signoff make early
