@@ -123,7 +123,14 @@ B0 step 61 s, routing 733 s), while a B0 sign-off run shared the machine.
 A clean clone of commit 69f74e1, with the priority bit in B0 and the new
 checkers, passed all 14 steps with an empty ``HOME`` in 1,310 s (function
 208 s, B0 testbench 89 s, routing 481 s, early sign-off 342 s) on an
-otherwise idle machine.
+otherwise idle machine. Two more steps were added then: the twelve bench
+runs with the project's checkers (``make test``, which the sign-off
+command's bench does not compile) and the fault patches that each checker
+must catch (``make bounds-bad``). A clean clone of commit 2a9c6f9 passed
+all 16 steps with an empty ``HOME`` in 2,371 s (function 258 s, B0
+testbench 98 s, bench with checkers 107 s, checkers' fault patches 561 s,
+routing 681 s, early sign-off 437 s) while the release 1.1 sign-off run of
+A0 shared the machine.
 
 ==============================================  ========
 step                                            time (s)
