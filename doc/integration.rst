@@ -285,9 +285,10 @@ need the sign-off command's helper script.
 ``check.rpt`` in each folder lists what the check read: the LEF by
 ``read_lef`` with the technology LEF, each Liberty file by ``read_liberty``
 in ``sta``, and the netlist linked against the SS cell libraries with the
-SPEF read onto it. The A0 views above were written from route run F1 in the
-clean build of release 1.0 (commit 49d8818), and the B0 views by ``make
-views-b0`` from B0 trial 28 on the same F1. The LEF of B0 equals A0's, and
+SPEF read onto it. The views above were written by ``make views
+views-b0`` in the clean build of release 1.1 (commit ede3f41): A0's from
+route run F1, with a check report equal to that of release 1.0's build, and
+B0's from trial 28 on the same F1. The LEF of B0 equals A0's, and
 the check read the same figures from both, apart from the drivers without
 parasitics (1,346 in A0, 1,186 in B0).
 

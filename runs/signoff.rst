@@ -697,13 +697,88 @@ the certificate accepted, and ``make b0-scan-shift``, ``make xor`` and
 ``make views-b0`` passed on the same layout (``runs/eco.rst``,
 ``doc/integration.rst``). The record's figures stayed within 2% of
 ``signoff.csv``, which still holds release 1.0's B0, so no new record was
-written. This B0 is not yet released: release 1.1 needs a release run of
-both revisions from a clean checkout.
+written. This B0 is release 1.1's B0 (section "Release 1.1").
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ede3f41. In a clean checkout of it, ``make signoff
+SIGNOFF_ARGS=--release`` built A0 and B0 from the committed files, ran the
+project's own checks, and ran ``signoff run --release`` on each revision,
+A0 first and then B0. Both release runs compared their figures with the
+records in ``signoff.csv`` and gave SIGNOFF PASS, and every own check
+passed (``b0-layout``, ``check-floorplan``, ``xcheck``, ``scan-shift``,
+``pnr-clock-report``, ``equiv-final``, ``b0-equiv``, ``b0-scan-shift``,
+``xor`` and ``xor-bad``, each with exit status 0). Excerpts of the A0 run:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 291 s
+           note: survivor 5 (all): rtl/uoc2_tag_compare.sv:56: g_bank[1].u_pipe.u_compare.valid[5] stuck at 1 in 'next1_hot[w][v] & valid[v]', in the logic of g_bank[1].u_pipe.u_compare.valid1
+           note: survivor 108 (control): rtl/uoc2_tag_compare.sv:60: 'valid2[w] | (next2_hot[w][v] & valid[v])' stuck at 1, in the logic of g_bank[0].u_pipe.u_compare.valid2
+           note: survivor 111 (control): rtl/uoc2_pipe.sv:495: g_bank[1].u_pipe.r_valid stuck at 1 as the condition of 'if (r_valid) begin', in the logic of g_bank[1].u_pipe.bpu_tag
+   PASS  sdc          20 of 20 items passed, 3628 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS uoc2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and of the B0 run (its mutants check left the same three survivors):
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       10 of 10 items passed, 302 s
+   PASS  mutants      2 of 2 items passed, 330 s
+   PASS  rtl          7 of 7 items passed, 1210 s
+           note: not a full proof: 8 of 41629 compare points rest on 20000 random cycles (g_bank[0].u_pipe.u_tag1.u_macro/we_in, g_bank[0].u_pipe.u_tag0.u_macro/we_in, g_bank[0].u_line_state.plru[170] and 5 more)
+   PASS  sdc          20 of 20 items passed, 3656 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS uoc2_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+No input of A0 (RTL, constraints, synthesis and layout scripts) changed
+between release 1.0 and this commit, and the A0 run's figures equal release
+1.0's and the record's: setup +24.8 ps at SS, hold +9.6 ps at FF, worst
+slew 0.2701 ns, port skew 21.7 ps on ``clk`` and 7.9 ps on ``aclk``, IR drop
+2.40% on VDD and 1.97% on VSS, 179.95 mW, 1,619,302 um of wire and 91,434
+placed cells. Only its mutants check differs: it caught 29 of 30 (release
+1.0: 28 of 30), since the test of commit 14ea4b2 catches mutant 28. The B0
+run's figures equal those of the trial-28 run in section "B0 with the
+priority bit, trial 28": setup +16.8 ps at ``at_fb`` of pipe 1, hold
++9.6 ps, worst slew 0.2849 ns at ``spare_14_6/A2``, port skew 21.5 ps on
+``clk`` and 7.8 ps on ``aclk``, IR drop 2.40% on VDD and 1.97% on VSS,
+180.0 mW, 1,626,883 um of wire, 99.6% of lines and 99.1% of branches, 29 of
+30 and 18 of 20 mutants, and a rename rate of 6.994. The flow's own final
+report on B0 read +3.1 ps of setup and +9.2 ps of hold at the fast corner,
+with no slew or capacitance pin over. For later comparison, the MD5 sums
+of the build: A0's ``final.def`` ceddd146723a1b0764af77a3837478a4, the
+synthesized netlist afd75b522603e207f76a834f1732f067, B0's ``final.def``
+f8a4f053e900f0d7ab8ba5bdecfd88ea.
+
+On this machine the layouts took 13 minutes (A0 by 11:28, B0 by 11:34),
+and each release run 61 minutes, most of them in the per-port audits of the
+timing checks. ``make signoff`` then ended with its summary:
+
+.. code-block:: text
+
+   A0       verdict        SIGNOFF PASS (5 n/a, 29 pass)
+   B0       verdict        SIGNOFF PASS (4 n/a, 30 pass)
+   SUMMARY PASS
+
+In the same build, ``make views views-b0`` wrote the hand-off views of
+both revisions and read them back with the figures of *Ridgefield-UOC2
+integration*, section "Hand-off views" (1,346 drivers without parasitics
+in A0 and 1,186 in B0, as before).
+
+An earlier release run of commit 557f297, which differs from ede3f41 only in
+the bench checkers, their fault patch and CI steps (none of which the
+sign-off command reads), also gave SIGNOFF PASS on A0 and B0 with the same
+A0 figures; its build was lost with the machine before B0's figures were
+copied into the repository, so it is not used.
 
 What was not run
 ----------------
 
 CI passed on the landing of 49e30ac in 1,781 s, and ``.ci/run`` passed all
-14 steps in a clean clone of 69f74e1 (``runs/README.rst``). ``make signoff`` does not build the hand-off
+16 steps in a clean clone of 2a9c6f9 (``runs/README.rst``). ``make signoff`` does not build the hand-off
 views, which were built by ``make views views-b0`` in the same checkout
 after the layouts.
