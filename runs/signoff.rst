@@ -769,6 +769,17 @@ both revisions and read them back with the figures of *Ridgefield-UOC2
 integration*, section "Hand-off views" (1,346 drivers without parasitics
 in A0 and 1,186 in B0, as before).
 
+The release runs compared B0 with release 1.0's B0 record, whose figures
+lay within its 2%. A run of its own, ``signoff run signoff/uoc2_b0.toml
+--record`` on the same B0 layout in the same build, then gave SIGNOFF PASS
+with 29 checks (``record`` not applicable, as it writes) and the same
+figures, and wrote them to ``signoff.csv`` in place of release 1.0's B0:
+
+.. code-block:: text
+
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS uoc2_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
 An earlier release run of commit 557f297, which differs from ede3f41 only in
 the bench checkers, their fault patch and CI steps (none of which the
 sign-off command reads), also gave SIGNOFF PASS on A0 and B0 with the same
