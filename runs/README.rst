@@ -129,8 +129,13 @@ command's bench does not compile) and the fault patches that each checker
 must catch (``make bounds-bad``). A clean clone of commit 2a9c6f9 passed
 all 16 steps with an empty ``HOME`` in 2,371 s (function 258 s, B0
 testbench 98 s, bench with checkers 107 s, checkers' fault patches 561 s,
-routing 681 s, early sign-off 437 s) while the release 1.1 sign-off run of
-A0 shared the machine.
+routing 681 s, early sign-off 437 s) while a sign-off run of A0 (the
+first release run of 557f297, section "Release 1.1" of ``signoff.rst``)
+shared the machine. On a later, faster machine, a clean clone of commit
+3e3816c (release 1.1 with B0's new record and the README) passed all 16
+steps with an empty ``HOME`` in 1,228 s (function 162 s, B0 testbench
+53 s, bench with checkers 47 s, checkers' fault patches 301 s, routing
+347 s, early sign-off 208 s) on an otherwise idle machine.
 
 ==============================================  ========
 step                                            time (s)

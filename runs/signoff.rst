@@ -790,6 +790,6 @@ What was not run
 ----------------
 
 CI passed on the landing of 49e30ac in 1,781 s, and ``.ci/run`` passed all
-16 steps in a clean clone of 2a9c6f9 (``runs/README.rst``). ``make signoff`` does not build the hand-off
+16 steps in a clean clone of 3e3816c (``runs/README.rst``). ``make signoff`` does not build the hand-off
 views, which were built by ``make views views-b0`` in the same checkout
 after the layouts.
