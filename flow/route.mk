@@ -10,42 +10,73 @@ ROUTE_DONT_USE = $(filter-out *xp*_ASAP7*,$(PNR_DONT_USE)) \
 
 ROUTE_MAKE = $(ORFS_MAKE) DESIGN_CONFIG=$(ROUTE_CONFIG) UOC2_ROUTE_SDC=$(PNR_SDC) \
   UOC2_CTS_TREE_ARGS='$(PNR_CTS_TREE_ARGS)' CTS_ARGS='$(PNR_CTS_KEEP_ARGS)' \
-  DONT_USE_CELLS='$(ROUTE_DONT_USE)'
+  UOC2_HOLD_REPAIR_ARGS='$(PNR_HOLD_REPAIR_ARGS)' DONT_USE_CELLS='$(ROUTE_DONT_USE)'
 ROUTE_REPORTS = $(PNR_DIR)/reports/asap7/uoc2/base
 
-.PHONY: pnr-cts pnr-grt pnr-route pnr-final
+# hold margins by stage (ps)
+# The tree stage repairs to the full margin on placement estimates. The
+# global route stage repairs only ends that miss by more than 1 ps, because
+# a repair at 0 or above also pads ends that already meet. The hold trim
+# stage then sets the margin on the extracted layout.
+CTS_HOLD_MARGIN = 10
+GRT_HOLD_MARGIN = -1
+
+.PHONY: pnr-cts pnr-grt pnr-route pnr-hold pnr-final
 
 pnr-cts: $(PNR_DIR)/4_cts.def
 pnr-grt: $(PNR_DIR)/5_1_grt.def
 pnr-route: $(PNR_DIR)/5_route.def
+pnr-hold: $(PNR_DIR)/5_4_hold.def
 pnr-final: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
 
 # input stamps, as for placement
-ROUTE_SETTINGS = $(PNR_CTS_TREE_ARGS) $(PNR_CTS_KEEP_ARGS) $(ROUTE_DONT_USE)
+ROUTE_SETTINGS = $(PNR_CTS_TREE_ARGS) $(PNR_CTS_KEEP_ARGS) $(ROUTE_DONT_USE) $(CTS_HOLD_MARGIN)
 $(eval $(call pnr-stamp,cts,$(ROUTE_CONFIG) $(PNR_CONFIG) $(PNR_SDC) \
   $(addprefix $(UOC2_ROOT)/flow/,cts.tcl post_cts.tcl scan_order.tcl route_report.tcl),$(ROUTE_SETTINGS)))
-$(eval $(call pnr-stamp,grt,$(addprefix $(UOC2_ROOT)/flow/,route_layers.tcl route_grt.tcl)))
+$(eval $(call pnr-stamp,grt,$(addprefix $(UOC2_ROOT)/flow/,route_grt_pre.tcl route_layers.tcl route_grt.tcl),$(GRT_HOLD_MARGIN)))
 $(eval $(call pnr-stamp,route,$(addprefix $(UOC2_ROOT)/flow/,route_drt.tcl route_repair.tcl)))
+$(eval $(call pnr-stamp,hold,$(UOC2_ROOT)/flow/hold_trim.tcl,$(HOLD_TRIM_SETTINGS)))
 $(eval $(call pnr-stamp,final,$(addprefix $(UOC2_ROOT)/flow/,final.tcl final_report.tcl)))
 
 $(PNR_DIR)/4_cts.def: $(PNR_DIR)/3_place.def $(PNR_STAMPS)/cts
-	$(ROUTE_MAKE) do-4_1_cts do-4_cts
+	$(ROUTE_MAKE) HOLD_SLACK_MARGIN=$(CTS_HOLD_MARGIN) do-4_1_cts do-4_cts
 	$(call pnr-def,4_cts,4_cts)
 
 # the stage fails when global routing leaves any overflow, so detailed
 # routing never starts on it
 $(PNR_DIR)/5_1_grt.def: $(PNR_DIR)/4_cts.def $(PNR_STAMPS)/grt
-	$(ROUTE_MAKE) do-5_1_grt
+	$(ROUTE_MAKE) HOLD_SLACK_MARGIN=$(GRT_HOLD_MARGIN) do-5_1_grt
 	$(call pnr-def,5_1_grt,5_1_grt)
 
 $(PNR_DIR)/5_route.def: $(PNR_DIR)/5_1_grt.def $(PNR_STAMPS)/route
 	$(ROUTE_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call pnr-def,5_route,5_route)
 
-# the merge takes the final stage's own DEF, written without routing
-# obstructions
-$(PNR_DIR)/final.def $(PNR_DIR)/final.gds &: $(PNR_DIR)/5_route.def $(PNR_STAMPS)/final
-	$(ROUTE_MAKE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+# hold trim
+# Hold is repaired on estimates before routing, so the routed design is
+# extracted and the hold buffers that its slack does not need are taken out.
+# Ends still short then get buffers on the extracted wires. Its settings:
+# the guard under the margin when a buffer goes (ps), the setup slack that
+# a string's driver must keep (ps), and the rounds of removal.
+HOLD_TRIM_GUARD = 4
+HOLD_TRIM_SETUP_FLOOR = 20
+HOLD_TRIM_ROUNDS = 2
+HOLD_TRIM_SETTINGS = $(HOLD_TRIM_GUARD) $(HOLD_TRIM_SETUP_FLOOR) $(HOLD_TRIM_ROUNDS) $(PNR_HOLD_REPAIR_ARGS)
+
+$(PNR_DIR)/5_4_hold.def: $(PNR_DIR)/5_route.def $(PNR_STAMPS)/hold
+	rm -f $(ROUTE_REPORTS)/5_4_hold_drc.rpt
+	$(ROUTE_MAKE) run RUN_SCRIPT=$(UOC2_ROOT)/flow/hold_trim.tcl RUN_LOG_NAME_STEM=5_4_hold \
+	  HOLD_TRIM_GUARD=$(HOLD_TRIM_GUARD) HOLD_TRIM_SETUP_FLOOR=$(HOLD_TRIM_SETUP_FLOOR) \
+	  HOLD_TRIM_ROUNDS=$(HOLD_TRIM_ROUNDS) > /dev/null
+	$(call pnr-def,5_4_hold,5_4_hold)
+
+# The final stage takes the hold stage's database as it stands, which is
+# what the flow's fill step does with metal fill off. The merge takes the
+# final stage's own DEF, written without routing obstructions.
+$(PNR_DIR)/final.def $(PNR_DIR)/final.gds &: $(PNR_DIR)/5_4_hold.def $(PNR_STAMPS)/final
+	cp $(PNR_RESULTS)/5_4_hold.odb $(PNR_RESULTS)/6_1_fill.odb
+	cp $(PNR_RESULTS)/5_route.sdc $(PNR_RESULTS)/6_1_fill.sdc
+	$(ROUTE_MAKE) do-6_final.sdc do-6_report do-gds
 	cp $(PNR_RESULTS)/6_final.def $(PNR_DIR)/final.def
 	cp $(PNR_RESULTS)/6_final.gds $(PNR_DIR)/final.gds
 

@@ -11,7 +11,7 @@ export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
 
 # global route
 # ASAP7's technology LEF has no antenna rules, so there is nothing to repair
-export PRE_GLOBAL_ROUTE_TCL = $(UOC2_FLOW_DIR)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(UOC2_FLOW_DIR)/route_grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(UOC2_FLOW_DIR)/route_grt.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose

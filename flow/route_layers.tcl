@@ -11,6 +11,3 @@ set_global_routing_layer_adjustment M4 0.0
 set_global_routing_layer_adjustment M5 0.0
 set_global_routing_layer_adjustment M6 0.0
 set_global_routing_layer_adjustment M7 0.0
-
-# reports of an earlier run would stand in for missing ones
-file delete {*}[glob -nocomplain $::env(REPORTS_DIR)/congestion*.rpt]
