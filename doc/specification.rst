@@ -643,10 +643,12 @@ placement held 98,032 cells, 18% above the planned 80,000. Five rows bring
 the placed design to about 80,000 cells (80,436 in route run F1) and lower
 the rename rate from 8 to the proportional 8 x 5 / 12 = 3.33 micro-ops per cycle that the specification
 accepts. The clock tree, hold repair and the repairs after routing add about
-11,000 cells, 6,624 of them hold buffers (1,528 at SRAM inputs, 1,070 on
-scan paths and 4,026 on other paths, most of them inputs whose hold budget
-starts at 0 ps), so the routed block holds about 91,000 cells (91,434 in
-F1). The workload run measured 6.70 micro-ops per cycle with five rows,
+7,230 cells, 2,850 of them hold buffers (694 at SRAM inputs, 449 on scan
+paths and 1,707 on other paths, most of them inputs whose hold budget
+starts at 0 ps), so the routed block holds about 88,000 cells (87,666 in
+route run G3). Hold is repaired on estimates before routing and set on the
+extracted layout afterwards, where the buffers that the paths do not need
+are taken out again. The workload run measured 6.70 micro-ops per cycle with five rows,
 twice the proportional rate. The burst figure takes ``min(5, 12) / 2`` = 2
 pairs into the five free rows.
 

@@ -91,6 +91,14 @@ B0-T25   6_final     -14.3     -28.4      +9.2      --        0    12,518      9
 B0-T26   6_final     -18.0     -18.0      +9.3      --        0    12,518      91,434
 B0-T27   6_final     -3.7      -3.7       +9.3      --        0    12,518      91,434
 B0-T28   6_final     +3.1      0          +9.2      --        0    12,518      91,434
+T1       5_4_hold    +14.1     0          +12.2     --        0    --          --
+T1b      6_final     +14.0     0          +10.3     --        0    12,292      87,777
+G1-grt   5_1_grt     --        --         --        1         --   --          --
+G1       6_final     +12.1     0          +10.2     0         0    12,447      90,861
+G2       6_final     +16.1     0          +10.1     0         0    12,283      87,610
+B0-T29   6_final     +6.8      0          -9.2      --        0    12,283      87,610
+G3       6_final     +15.9     0          +10.1     0         0    12,286      87,666
+B0-T30   6_final     +5.5      0          +10.1     --        0    12,286      87,666
 =======  ==========  ========  =========  ========  ========  ===  ==========  ======
 
 A-grt1 stopped in pin access, and the timing of A-grt2 was unusable (see
@@ -105,7 +113,15 @@ routing. The B0 rows are metal-only edits of F1 from its spare cells
 (``eco.rst``), which keep F1's cells and area; trials 1 to 3, 6, 8 to 10,
 12 and 14 are given there only. B0-T15 is the B0 layout of release 1.0.
 Trials 18 to 28 build the priority bit that replaced release 1.0's rule,
-and B0-T28 is the layout that ``make b0`` now builds.
+and B0-T28 is the B0 layout of release 1.1.
+
+Runs T1 to G3 take out the hold buffers that the routed layout does not
+need (``hold.rst``). T1 and T1b took F1's routed database through the new
+hold trim stage alone, and G1 to G3 ran again from F1's placement. The
+overflow of G1-grt was a marker that an earlier route had left in the
+router's report, and the overflow check now reads only the last route's
+markers. G3 is the A0 layout that ``make`` now builds, and B0-T29 and
+B0-T30 are the B0 edits on G2 and G3 (``eco.rst``).
 
 Continuous integration
 ----------------------

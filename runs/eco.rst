@@ -373,9 +373,70 @@ pins of A0 cells. On it:
    PASS every difference lies on routing metal and vias
 
 
+B0 on the recovered A0, trials 29 and 30
+----------------------------------------
+
+Release 1.2's A0 takes out most of F1's hold buffers (route run G3,
+``hold.rst``). ``make b0`` planned the unchanged B0 patch again on each new
+A0 with the same planner and settings as trial 28.
+
+* Trial 29, on route run G2, used 177 spare cells, moved 15 pins of A0
+  cells and routed 337 nets again. The flow's report met setup (+6.8 ps at
+  the slow corner) but missed hold at FF by 9.2 ps, from
+  ``u_fill.br_q[9]`` through ``_085911_`` to the write data of
+  ``g_bank[0].u_pipe.u_branch1.u_macro``. That path has no hold buffer in
+  G2. There the net ``_085911_`` carried 36.1 fF and its wire alone took
+  55.6 ps, for +39.5 ps of hold slack. The ECO routed it again among the
+  nets named by the first pass's violations, and it came out at 15.1 fF
+  and 8.3 ps. B0 may add no delay cell, so this trial was not kept.
+* Trial 30, on route run G3, used 177 spare cells, moved the same 15 pins
+  and routed 337 nets again, with 0 router violations. The flow's report
+  meets setup by 5.5 ps, at ``g_bank[1].u_pipe.at_fb`` from
+  ``u_lookup_in.head_addr[53]`` as in trial 28, and hold at FF by 10.1 ps,
+  at ``g_bank[1].u_pipe.d_block[45]`` from ``th_block[45]``, an A0 path.
+
+=======  ========  ============  ============  ============  ==========
+trial    A0        setup WNS     setup TNS     hold WNS FF   slew viol.
+=======  ========  ============  ============  ============  ==========
+29       G2        +6.8 ps       0             -9.2 ps       0
+30       G3        +5.5 ps       0             +10.1 ps      0
+=======  ========  ============  ============  ============  ==========
+
+On trial 30:
+
+* sign-off's ``slack`` and ``electrical`` checks alone gave +18.3 ps of
+  setup (``turn1_held``'s fan-in at ``at_fb``, as in the flow's report),
+  +5.9 ps of hold at FF (``evict_slot[225]`` to ``u_fill.line_slot_q[225]``,
+  the same A0 port path as A0's own worst) and a worst slew of 0.2736 ns
+  at ``spare_14_7/B2``;
+* ``make b0-equiv`` proved the routed netlist equal to the patched RTL
+  (``EQUIVALENT``, certificate accepted);
+* ``make b0-scan-shift`` shifted all 32 chains (``SCAN PASS``, 12,521
+  flops);
+* ``make xor`` against G3 found differences only on M2 to M7 and V1 to V6
+  (122 s on 4 threads), and ``make xor-bad`` failed on its planted
+  polygon as it must:
+
+.. code-block:: text
+
+   50/0       M5         routing    174.785832      8176      0  ok
+   60/0       M6         routing    130.325152      6829      0  ok
+   70/0       M7         routing    102.395488      2180      0  ok
+   75/0       V7         routing      0.000000         0      0  ok
+   80/0       M8         routing      0.000000         0      0  ok
+   PASS every difference lies on routing metal and vias
+
+Trial 29 shows a weakness that stays: an A0 path whose hold rests on a
+long wire can lose it when the ECO's router draws that wire again. The
+trim stage leaves such paths with no hold buffer, and B0 can only take
+the route as it comes. Trial 30 met hold, and no check looks for such
+paths before the ECO is routed.
+
 What was not done
 -----------------
 
-The trials read F1 from the build folder of the clean checkout that signed
-A0 off, not from a fresh ``make signoff``, so B0 has not yet been built by
-make from a clean checkout end to end.
+Trials 18 to 28 read F1 from the build folder of the clean checkout that
+signed A0 off, not from a fresh ``make signoff``. The release runs since
+then build B0 by make from a clean checkout end to end (``signoff.rst``).
+Trials 29 and 30 were built by ``make b0`` in the working build, on A0
+layouts that ``make`` had built from the committed scripts.

@@ -202,7 +202,8 @@ The port class, 3,507 buffers in C11, stays with the ``-min 0`` budgets of
 the specification. Its strings are the ones that estimates lengthen most,
 and a hold repair on extracted parasitics after detailed routing, which
 takes out surplus as well as adding, is the fix that remains in the layout.
-It was not tried. The SRAM inputs keep the buffers that their 50 ps hold
+It was not tried in these runs (see "Hold trim on the extracted layout"
+below). The SRAM inputs keep the buffers that their 50 ps hold
 time needs, and the scan chains keep theirs.
 
 Cell count
@@ -223,3 +224,172 @@ arrivals that order the chains were not compared with extracted ones.
 While the first stamps were written, the project's make call found the
 synthesized netlist older than the RTL by date and synthesized it again.
 The new netlist hashed the same as the old, so no stage changed.
+
+Hold trim on the extracted layout
+=================================
+
+Release 1.1's A0 (route run F1) carries 6,624 hold buffers on 80,436 placed
+cells. These runs find where the surplus comes from and take it out of the
+routed layout. RTL, constraints, outline, pins, macros, grid, spare cells
+and placement stay as in F1, and every run starts from F1's placement.
+
+Estimates against extraction
+----------------------------
+
+``scripts/hold_endpoints.tcl`` writes the fast-corner hold slack, data
+arrival and required time of every endpoint with slack under 200 ps, in
+the classes of ``scripts/hold_buffers.tcl``, with ``scan_en`` free as in
+the flow. It was run on F1's global route database twice, with placement
+estimates (the tree stage's parasitics) and with global-route estimates,
+and on F1's final database with its extracted parasitics. The netlists
+differ only by the few cells that the route stage's electrical repair
+changed. ``scripts/hold_correlation.py`` pairs the endpoints and gives the
+extracted slack less the estimated one (positive where the estimate is
+pessimistic), for the ends with less than 60 ps of extracted slack::
+
+    estimate   class    ends  slack p10     p50     p90  arrival p50  required p50
+    placement  sram     1694       -8.6     5.5    17.2         -2.9          -9.4
+    placement  port     1695      -16.1     1.3     7.4         -7.2          -7.9
+    placement  scan    11851       -0.1     0.8     5.3         -5.1          -6.6
+    placement  other    6053       -1.5     1.2     5.8         -5.7          -7.1
+    global     sram     1694      -13.8     3.6    20.5        -42.6         -43.3
+    global     port     1695       -1.8     2.5    18.0        -40.7         -43.7
+    global     scan    11851       -1.4     0.1     1.7        -38.9         -39.0
+    global     other    6053       -4.0     0.1     4.3        -39.1         -39.5
+
+Neither estimate is biased at the endpoints. The global routes put every
+clock and data arrival about 40 ps later than extraction, but both sides of
+each check move together, and the median error of the slack is 0 to 5.5 ps
+in every class. The spread is what differs: a tenth of the SRAM and port
+ends are estimated 9 to 16 ps too well. No fixed shift of the margin
+removes a spread, so the estimates cannot be made to repair exactly, and
+the extracted layout must set the margin itself.
+
+On the same extracted layout ``scripts/hold_buffers.tcl`` (mode ``func``;
+``scan_en`` free gives the same table) finds the slack that each string
+keeps:
+
+======  =======  ======  =======  =======  =============  ==================
+class   buffers  needed  strings  longest  median through  worst through (ps)
+======  =======  ======  =======  =======  =============  ==================
+SRAM    1,528    501     1,124    4        55.0           +16.4
+port    3,689    686     1,538    5        41.6           +11.2
+scan    1,070    170     727      5        33.8           +12.5
+other   337      12      225      4        35.2           +16.0
+======  =======  ======  =======  =======  =============  ==================
+
+A median of 34 to 55 ps against a 10 ps margin is not estimate error. It is
+the repair's own: with a margin of 0 or more, the router's hold repair also
+pads ends that already meet the margin (``tools/route_tools.mk``). In run
+T1 below, a repair of 106 ends under the margin reached the margin after
+524 buffers and then added 1,514 more to ends that met it. In F1 the tree
+stage inserted 2,678 buffers and the global route stage 3,951 more, for
+994 ends that its estimates showed short.
+
+Fixes
+-----
+
+*Hold trim stage* (``flow/hold_trim.tcl``, ``make pnr-hold``). It takes
+the routed database, removes the fillers and extracts both corners. The
+constraints are read only then, so that the port budgets count from the
+register that sign-off also finds nearest the mean clock arrival. Hold
+buffers are grouped into strings. Every path through a buffer of a string
+runs through all of it, so the string's worst hold slack at either corner
+is a budget: its buffers are taken out shortest delay first while their
+fast-corner delays, the margin (10 ps) and a guard of 4 ps fit in it. A
+string whose driver has less than 20 ps of setup slack at the slow corner
+keeps its buffers, since the driver then sees the string's wire. After
+each round the changed nets are routed again in detail and the layout is
+extracted again. Two rounds run, and then up to three rounds of hold repair
+at the margin, with ``-hold_missed_only`` so that it pads no end that
+meets, and of design repair for slew and load. The stage writes
+``5_4_hold.odb``, which the final stage takes as it stands. It runs on 8
+threads, and rebuilding it from the same route database gave the same DEF
+twice.
+
+*Global route margin of -1 ps* (``flow/route.mk``). The global route
+stage repairs only ends that its estimates show failing by more than 1 ps.
+A margin under 0 also stops the padding, and the trim stage sets the real
+margin on the extracted layout.
+
+*Tree stage unchanged.* Run G1 repaired the tree stage without padding as
+well. It saved only 274 buffers there, and the global route stage's setup
+repair then started from other paths and inserted 5,057 buffers against
+F1's 1,859, so G1 ended with 3,200 more cells than G2. The tree stage keeps
+its margin of 10 ps and the repair as in F1.
+
+*Overflow check* (``flow/route_grt.tcl``). G1's first global route stage
+stopped on one track of overflow that the router itself called a marker of
+an earlier route (usage 18 on capacity 19). The stage now drops the old
+markers before its last route and counts the tracks in the markers that
+this route stores, and a whole route follows an incremental one that
+leaves overflow. The count was seen at 1 on a database with one planted
+marker.
+
+Runs
+----
+
+Each run started from F1's placement on 8 threads. T1 and T1b took F1's
+routed database through the trim stage alone. Figures are the flow's final
+report (slow-corner setup, fast-corner hold) and the stage's own count of
+hold buffers.
+
+=====  ==================================================  ============  ======  =====  =====  ========  ======
+run    change                                              hold buffers  setup   hold   cells  area um2  DRC
+=====  ==================================================  ============  ======  =====  =====  ========  ======
+F1     release 1.1                                         6,624         +14.3   +9.0   91,434 12,517.8  0
+T1     F1 and the trim, repair padding                     4,910         +14.1   +12.2  --     --        0
+T1b    F1 and the trim                                     2,964         +14.0   +10.3  87,777 12,291.6  0
+G1     tree and global route without padding, trim         2,845         +12.1   +10.2  90,861 12,447.4  0
+G2     global route at -1 ps, trim                         2,797         +16.1   +10.1  87,610 12,282.5  0
+G3     G2, trim reads the constraints after extraction     2,850         +15.9   +10.1  87,666 12,286.2  0
+=====  ==================================================  ============  ======  =====  =====  ========  ======
+
+G2 was checked by sign-off's ``slack`` and ``electrical`` checks alone:
+setup +25.3 ps and hold +5.4 ps, against the stage's +10.1 ps. Its worst
+hold path ran from ``evict_slot[163]`` through the input buffer alone to
+``u_fill.line_slot_q[163]``. The trim stage had read the constraints that
+the tree stage wrote, in which every port budget counts from the register
+that was nearest the mean arrival on placement estimates. G3 reads the
+constraints once the layout is extracted, as sign-off does. It took 53
+more buffers than G2, and the same two checks gave setup +25.1 ps and hold
++6.1 ps, on the same kind of path (``evict_slot[225]`` to
+``u_fill.line_slot_q[225]``, no hold buffer). The stage and sign-off put
+its data arrival 0.1 ps apart (263.0 and 263.1 ps) but the capturing
+register's clock 4.2 ps apart (243.6 and 247.8 ps), so the stage's
++10.3 ps on that path is sign-off's +6.1 ps. The stage extracts both
+corners from one extraction, and sign-off extracts its own. The gap was
+left as it is: G3 meets the +5 ps that release 1.2 asks of sign-off, and
+a larger stage margin would put buffers back on every port path.
+
+G3 is the A0 of release 1.2. ``scripts/hold_buffers.tcl`` on its extracted
+layout (mode ``func``), against F1 above:
+
+======  =======  ======  =======  =======  =============  ==================
+class   buffers  needed  strings  longest  median through  worst through (ps)
+======  =======  ======  =======  =======  =============  ==================
+SRAM    694      624     681      2        37.3           +16.2
+port    1,640    1,572   1,288    3        20.5           +8.0
+scan    449      338     418      2        22.1           +9.1
+other   67       31      67       1        22.5           +14.1
+======  =======  ======  =======  =======  =============  ==================
+
+The script reads the constraints before the parasitics, so its worst
+slack through a buffer is not the stage's or sign-off's. Of 2,850 buffers,
+2,565 are now needed by its test, against 1,369 of 6,624 in F1. The trim
+takes the shortest delays out first, so most of the HB1xp67 cells went
+(2,781 in F1's port and scan classes, 445 in G3's), and the larger delay
+cells stayed.
+
+What was left unchecked
+-----------------------
+
+The correlation used the estimators on F1's global route netlist, not on
+the tree stage's own netlist, which had 3,946 fewer hold buffers. The trim
+stage's guard (4 ps), setup floor (20 ps) and two rounds were set once and
+not varied. T1, T1b, G1 and G2 were not signed off in full, and only G2
+and G3 went through sign-off's timing checks. The 4 ps by which sign-off
+sees port paths worse than the stage stays, so A0's hold slack in sign-off
+is about 6 ps, not the stage's 10 ps. B0's trial 29 showed that an A0 path
+whose hold rests on a long wire can lose it when the ECO routes that wire
+again (``eco.rst``).

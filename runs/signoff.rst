@@ -793,3 +793,71 @@ CI passed on the landing of 49e30ac in 1,781 s, and ``.ci/run`` passed all
 16 steps in a clean clone of 3e3816c (``runs/README.rst``). ``make signoff`` does not build the hand-off
 views, which were built by ``make views views-b0`` in the same checkout
 after the layouts.
+
+Records of release 1.2's layouts
+--------------------------------
+
+Route run G3 takes out 3,774 of F1's hold buffers (``hold.rst``), which
+moves A0's figures, so A0 and then B0 (trial 30, ``eco.rst``) were run
+whole with ``--record`` in the working build at commit 77a4bb5, before the
+release run. The A0 run gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 395 s
+   PASS  drc          3 of 3 items passed, 851 s
+   PASS  ir           2 of 2 items passed, 883 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=12286 wire_length_um=1.6206e+06 power_mw=179.71 period_ns=0.95238 setup_slack_ns=0.025077 hold_slack_ns=0.006141 ...
+   SIGNOFF PASS uoc2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+A0 before and after, both from sign-off's own runs:
+
+==========================  ====================  ====================
+figure                      F1 (release 1.1)      G3 (release 1.2)
+==========================  ====================  ====================
+routed cells                91,434                87,666
+hold buffers                6,624                 2,850
+cell area                   12,517.8 um2          12,286 um2
+wire length                 1,619,302 um          1,620,600 um
+power at the workload       179.95 mW             179.71 mW
+setup at SS                 +24.8 ps              +25.1 ps
+hold at FF                  +9.6 ps               +6.1 ps
+worst slew at SS            0.2701 ns             0.2598 ns
+port skew, clk and aclk     21.7 and 7.9 ps       22.1 and 6.7 ps
+IR drop, VDD and VSS        2.40% and 1.97%       2.40% and 1.93%
+==========================  ====================  ====================
+
+Cell area fell by 1.8% and power by 0.24 mW (0.1%): the hold buffers are
+small delay cells on data paths, and the workload's power lies mostly in
+the clock tree and the macros. Wire length rose by 0.08%, because the
+removed buffers' nets and the new global route stage were routed anew.
+Hold at FF fell from +9.6 to +6.1 ps, since the trim stage leaves every
+port path near its 10 ps margin and sign-off sees those paths about 4 ps
+worse than the stage (``hold.rst``). The worst hold path is
+``evict_slot[225]`` to ``u_fill.line_slot_q[225]``, an input with no hold
+buffer, and the worst setup path is unchanged in kind
+(``u_queue.u_dec_in.row_stream`` to ``u_queue.u_rowalloc.second[1]``).
+Mutants (29 of 30 and 18 of 20), coverage (99.6% of lines, 99.1% of
+branches) and the bench figures are as in release 1.1, as the RTL and
+bench did not change.
+
+The B0 run on trial 30 also gave SIGNOFF PASS, with its ``frozen`` check
+against G3's DEF:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 338 s
+   PASS  frozen       10 of 10 items passed, 389 s
+   PASS  rtl          7 of 7 items passed, 1395 s
+           note: not a full proof: 8 of 41629 compare points rest on 20000 random cycles (g_bank[0].u_pipe.u_tag1.u_macro/we_in, g_bank[0].u_pipe.u_tag0.u_macro/we_in, g_bank[0].u_line_state.plru[170] and 5 more)
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS uoc2_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures: setup +18.3 ps at SS (``u_lookup_in.head_addr[53]`` to
+``g_bank[1].u_pipe.at_fb``), hold +5.9 ps at FF (the same A0 port path as
+A0's worst), worst slew 0.2736 ns at ``spare_14_7/B2``, port skew 21.6 ps
+on ``clk`` and 6.8 ps on ``aclk``, IR drop 2.40% on VDD and 1.94% on VSS,
+179.8 mW, 1,627,824 um of wire, 99.6% of lines and 99.1% of branches, 29
+of 30 and 18 of 20 mutants, and a rename rate of 6.994. Both runs wrote
+their figures to ``signoff.csv`` in place of release 1.1's.
