@@ -6,8 +6,8 @@ signal pins on its four edges, 20 SRAM macros inside, and supply pins on the
 M9 straps. Signals are routed on M2 to M7 and the power grid takes M8 and
 M9. The behaviour at the ports is given in the *Ridgefield-UOC2 interface*,
 and the block's construction in the *Ridgefield-UOC2 specification*. Every
-figure below comes from the A0 layout of route run F1, which ``make
-signoff`` built from a clean checkout of commit 52bcc9c, and from its whole
+figure below comes from the A0 layout of route run G3, which ``make
+signoff`` built from a clean checkout of release 1.2, and from its whole
 sign-off run, unless another run is named. The SRAM macros have a typical view only, so every
 timing figure that involves them is an estimate.
 
@@ -112,24 +112,24 @@ tree from ``clk`` serves every register, clock gate and SRAM clock pin.
    * - ``clk``
      - 952.38 ps (1.05 GHz)
      - 10 ns
-     - 378.6 mean, 357.3 to 411.2
-     - 236.4 mean, 220.2 to 251.3
+     - 377.8 mean, 356.2 to 407.7
+     - 236.0 mean, 220.1 to 251.5
    * - ``aclk``
      - 1904.76 ps
      - 10 ns
-     - 373.3 mean, 366.8 to 378.7
-     - 229.2 mean, 226.3 to 231.4
+     - 372.0 mean, 365.8 to 376.6
+     - 228.6 mean, 225.8 to 230.3
 
 The insertion figures are the clock report of the flow
-(``make pnr-clock-report`` on run F1, extracted, without derates), from
+(``make pnr-clock-report`` on run G3, extracted, without derates), from
 the ``clk`` pin to the register clock pins. The SRAM clock pins lie within
-15.7 ps of the register mean and every register on a port path within
-20.7 ps. The sign-off run read 21.7 ps of port skew on ``clk`` and 7.9 ps
-on ``aclk`` at SS, and 31.4 ps of clock slew at TT. The Liberty models carry the tree as
+16.1 ps of the register mean and every register on a port path within
+21.5 ps. The sign-off run read 22.1 ps of port skew on ``clk`` and 6.7 ps
+on ``aclk`` at SS, and 30.9 ps of clock slew at TT. The Liberty models carry the tree as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` with the
-5% derates of the constraints, 314.6 to 386.8 ps at SS for a sharp edge
-(244.6 to 294.7 at TT and 203.7 to 241.8 at FF). The SS model's minimum
-period of ``clk`` is 938.1 ps.
+5% derates of the constraints, 314.0 to 383.4 ps at SS for a sharp edge
+(244.2 to 292.4 at TT and 203.5 to 242.0 at FF). The SS model's minimum
+period of ``clk`` is 936.5 ps.
 
 Port timing
 -----------
@@ -167,7 +167,7 @@ the budgets as they stand.
 
 In ``shift`` every port has a budget of 4 ns against a 10 ns clock. The
 sign-off run passed setup and hold of both modes at SS, TT and FF on these
-budgets, with +24.8 ps of setup slack in ``func`` at SS and +9.6 ps of hold
+budgets, with +25.1 ps of setup slack in ``func`` at SS and +6.1 ps of hold
 slack at FF. Paths between ``clk`` and ``aclk`` stay inside
 the block and are single-cycle paths of ``clk``.
 
@@ -192,7 +192,7 @@ Every flip-flop, the spare flip-flops included, is on one of 32 chains from
 ``clk`` runs at 100 MHz and every clock gate, the ``aclk`` gate included, is
 held open. The SRAM macros are not on the chains. The chains hold
 12,521 flops, nine chains of 392 and 23 of 391, traced from the routed
-netlist of run F1 (``scripts/scan_chains.py``). ASAP7's scan flop has only
+netlist of run G3 (``scripts/scan_chains.py``). ASAP7's scan flop has only
 an inverted output, so a chain inverts when it holds an odd number of
 flops. 23 chains invert. The scan shift simulation passed on all 32 chains
 of the routed netlist.
@@ -225,10 +225,10 @@ The *Ridgefield-UOC2 interface* gives the register in section "Registers"
 and the conflict outcome in section "Conflicts and ordering". Every other
 register and transfer rule is unchanged. The XOR of the two GDS files
 (``make xor``) must show differences on routing metal and vias only, and it
-does for the B0 layout of trial 28 on route run F1: M2 to M7 and V1 to V6
+does for the B0 layout of trial 30 on route run G3: M2 to M7 and V1 to V6
 differ, every other layer is equal. B0 uses 177 of A0's 1,536 spare cells
 and moves 15 pins of A0 cells. No instance is added, moved or resized, which
-sign-off's ``frozen`` check confirms against F1.
+sign-off's ``frozen`` check confirms against G3.
 
 Hand-off views
 --------------
@@ -249,28 +249,28 @@ check that reads every view back.
      - B0 size (bytes)
    * - ``uoc2.gds``
      - layout, a copy of the routed GDS
-     - 165,209,014
-     - 166,469,694
+     - 166,873,470
+     - 168,040,124
    * - ``uoc2.lef``
      - abstract, pins and full obstructions on M1 to M9
      - 537,647
      - 537,647
    * - ``uoc2.v``
      - routed netlist, without fill, tap and decap cells
-     - 11,653,630
-     - 11,666,633
+     - 11,348,440
+     - 11,361,443
    * - ``uoc2.spef``
      - parasitics, extracted with the platform's rules
-     - 230,083,783
-     - 231,398,567
+     - 230,054,063
+     - 231,361,064
    * - ``uoc2_ss.lib``, ``uoc2_tt.lib``, ``uoc2_ff.lib``
      - timing model at each corner
-     - 8,931,333, 8,800,289 and 8,725,659
-     - 8,932,246, 8,801,805 and 8,726,364
+     - 8,961,082, 8,848,481 and 8,782,197
+     - 8,958,559, 8,846,865 and 8,782,693
    * - ``uoc2_func.sdc``, ``uoc2_shift.sdc``
      - constraints of each mode, with the port budgets resolved
-     - 1,487,681 and 1,491,134
-     - 1,427,453 and 1,430,906
+     - 1,494,373 and 1,497,826
+     - 1,494,373 and 1,497,826
 
 One SPEF serves all three corners. The platform's extraction rules hold a
 single model, so an extraction at each corner would give the same file.
@@ -286,9 +286,8 @@ need the sign-off command's helper script.
 ``read_lef`` with the technology LEF, each Liberty file by ``read_liberty``
 in ``sta``, and the netlist linked against the SS cell libraries with the
 SPEF read onto it. The views above were written by ``make views
-views-b0`` in the clean build of release 1.1 (commit ede3f41): A0's from
-route run F1, with a check report equal to that of release 1.0's build, and
-B0's from trial 28 on the same F1. The LEF of B0 equals A0's, and
+views-b0`` in the clean build of release 1.2: A0's from route run G3, and
+B0's from trial 30 on the same G3. The LEF of B0 equals A0's, and
 the check read the same figures from both, apart from the drivers without
 parasitics (1,346 in A0, 1,186 in B0).
 
@@ -302,7 +301,7 @@ parasitics (1,346 in A0, 1,186 in B0).
    * - Liberty, SS, TT and FF
      - library ``uoc2_ss``, ``uoc2_tt`` or ``uoc2_ff``, one cell ``uoc2`` with 3,490 pins (bits and buses)
    * - netlist and SPEF
-     - 91,454 instances (91,434 cells and 20 macros) and 3,454 ports, 1,346 drivers without parasitics
+     - 87,686 instances (87,666 cells and 20 macros) and 3,454 ports, 1,346 drivers without parasitics
 
 Not checked
 -----------
@@ -320,6 +319,7 @@ gates (the 192 spare flops are clocked and on the scan chains, so their
 outputs are wired) and the unused carry outputs (``CON``) of two full
 adders; in B0 (trial 28, traced the same way on its views), the outputs of
 the 1,184 spare gates that the plan leaves unused and the same two carry
-outputs. The SDC of each mode was written but not read back by another tool.
+outputs. Release 1.2's views leave the same counts (1,346 and 1,186), which
+were not traced again. The SDC of each mode was written but not read back by another tool.
 The supply pins were not checked against a chip grid, and the IR figures
 assume a feed on every M9 strap.

@@ -151,7 +151,11 @@ shared the machine. On a later, faster machine, a clean clone of commit
 3e3816c (release 1.1 with B0's new record and the README) passed all 16
 steps with an empty ``HOME`` in 1,228 s (function 162 s, B0 testbench
 53 s, bench with checkers 47 s, checkers' fault patches 301 s, routing
-347 s, early sign-off 208 s) on an otherwise idle machine.
+347 s, early sign-off 208 s) on an otherwise idle machine. With the hold
+trim stage in routing, a clean clone of commit 6e86c52 passed all 16 steps
+with an empty ``HOME`` in 1,508 s (function 155 s, checkers' fault patches
+283 s, routing 649 s, early sign-off 205 s) while release 1.2's sign-off
+run shared the machine.
 
 ==============================================  ========
 step                                            time (s)

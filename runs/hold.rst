@@ -392,4 +392,6 @@ and G3 went through sign-off's timing checks. The 4 ps by which sign-off
 sees port paths worse than the stage stays, so A0's hold slack in sign-off
 is about 6 ps, not the stage's 10 ps. B0's trial 29 showed that an A0 path
 whose hold rests on a long wire can lose it when the ECO routes that wire
-again (``eco.rst``).
+again (``eco.rst``). The stage's own stops, on router violations and on
+ends left under the margin after three repair rounds, were not seen to
+fire, since no run reached them.

@@ -861,3 +861,38 @@ on ``clk`` and 6.8 ps on ``aclk``, IR drop 2.40% on VDD and 1.94% on VSS,
 179.8 mW, 1,627,824 um of wire, 99.6% of lines and 99.1% of branches, 29
 of 30 and 18 of 20 mutants, and a rename rate of 6.994. Both runs wrote
 their figures to ``signoff.csv`` in place of release 1.1's.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 6e86c52. In a clean checkout of it, ``make signoff
+SIGNOFF_ARGS=--release`` built A0 (route run G3) and B0 (trial 30) from the
+committed files, ran the project's own checks, and ran ``signoff run
+--release`` on each revision, A0 first and then B0. Both release runs
+compared their figures with the records that the runs of the previous
+section had written, and gave SIGNOFF PASS, and every own check passed
+(``b0-layout``, ``check-floorplan``, ``xcheck``, ``scan-shift``,
+``pnr-clock-report``, ``equiv-final``, ``b0-equiv``, ``b0-scan-shift``,
+``xor`` and ``xor-bad``, each with exit status 0). Excerpts of the A0 run:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 286 s
+           note: survivor 5 (all): rtl/uoc2_tag_compare.sv:56: g_bank[1].u_pipe.u_compare.valid[5] stuck at 1 in 'next1_hot[w][v] & valid[v]', in the logic of g_bank[1].u_pipe.u_compare.valid1
+           note: survivor 108 (control): rtl/uoc2_tag_compare.sv:60: 'valid2[w] | (next2_hot[w][v] & valid[v])' stuck at 1, in the logic of g_bank[0].u_pipe.u_compare.valid2
+           note: survivor 111 (control): rtl/uoc2_pipe.sv:495: g_bank[1].u_pipe.r_valid stuck at 1 as the condition of 'if (r_valid) begin', in the logic of g_bank[1].u_pipe.bpu_tag
+   PASS  slack        36 of 36 items passed, 422 s
+   PASS  sdc          20 of 20 items passed, 4162 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS uoc2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The layouts came out equal to those of the record runs, byte for byte in
+their DEF, so every figure of the A0 release run equals the record's:
+setup +25.1 ps at SS, hold +6.1 ps at FF, worst slew 0.2598 ns, port skew
+22.1 ps on ``clk`` and 6.7 ps on ``aclk``, IR drop 2.40% on VDD and 1.93%
+on VSS, 179.71 mW and 1,620,600 um of wire, with 87,666 routed cells and
+2,850 hold buffers. For later comparison, the MD5 sums of the build: A0's
+``final.def`` e6cd99e4b964308d03bdcda200aa20f9, the synthesized netlist
+afd75b522603e207f76a834f1732f067 (as in release 1.1), B0's ``final.def``
+b33ed34071916ba16d271fef88cf1673.
