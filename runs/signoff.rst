@@ -896,3 +896,29 @@ on VSS, 179.71 mW and 1,620,600 um of wire, with 87,666 routed cells and
 ``final.def`` e6cd99e4b964308d03bdcda200aa20f9, the synthesized netlist
 afd75b522603e207f76a834f1732f067 (as in release 1.1), B0's ``final.def``
 b33ed34071916ba16d271fef88cf1673.
+
+and of the B0 run:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 337 s
+   PASS  frozen       10 of 10 items passed, 366 s
+   PASS  rtl          7 of 7 items passed, 1313 s
+   PASS  sdc          20 of 20 items passed, 4178 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS uoc2_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+B0's figures equal those of its record run: setup +18.3 ps, hold +5.9 ps,
+worst slew 0.2736 ns, 179.77 mW. The layouts took about 13 minutes, the
+A0 release run about 70 minutes and the B0 run about 78, while CI shared
+the machine for the first 25. ``make signoff`` ended with its summary:
+
+.. code-block:: text
+
+   A0       verdict        SIGNOFF PASS (5 n/a, 29 pass)
+   B0       verdict        SIGNOFF PASS (4 n/a, 30 pass)
+   SUMMARY PASS
+
+``make views views-b0`` in the same build wrote and read back the views of
+both revisions (*Ridgefield-UOC2 integration*, section "Hand-off views").
