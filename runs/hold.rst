@@ -301,7 +301,7 @@ string whose driver has less than 20 ps of setup slack at the slow corner
 keeps its buffers, since the driver then sees the string's wire. After
 each round the changed nets are routed again in detail and the layout is
 extracted again. Two rounds run, and then up to three rounds of hold repair
-at the margin, with ``-hold_missed_only`` so that it pads no end that
+at the margin, with the option of ``tools/route_tools.mk`` that pads no end that
 meets, and of design repair for slew and load. The stage writes
 ``5_4_hold.odb``, which the final stage takes as it stands. It runs on 8
 threads, and rebuilding it from the same route database gave the same DEF
