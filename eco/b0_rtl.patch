@@ -1,6 +1,6 @@
 --- a/rtl/uoc2.sv
 +++ b/rtl/uoc2.sv
-@@ -182,6 +182,7 @@
+@@ -183,6 +183,7 @@
    logic [1:0] sn_tag_rd_gnt;
    logic sn_active;
    logic [PAGE_W-1:0] sn_page;
@@ -8,7 +8,7 @@
  
    // tag rows returned to fill and snoop
    logic [1:0][2*256-1:0] tag_row;
-@@ -192,6 +193,7 @@
+@@ -193,6 +194,7 @@
    logic [1:0][1:0] hold_valid;
    logic [1:0][1:0][SET_W-1:0] hold_set;
    logic [1:0][1:0][WAYS-1:0] hold_ways;
@@ -16,7 +16,7 @@
  
    // fill buffer
    logic fb_valid;
-@@ -331,6 +333,7 @@
+@@ -335,6 +337,7 @@
        .hold_valid(hold_valid[b]),
        .hold_set(hold_set[b]),
        .hold_ways(hold_ways[b]),
@@ -24,7 +24,7 @@
        .fb_valid(fb_valid),
        .fb_addr(fb_addr),
        .fb_lines(fb_lines),
-@@ -480,6 +483,10 @@
+@@ -486,6 +489,10 @@
      .ls_s_valid_next(ls_s_valid_next),
      .ls_s_sel(ls_s_sel),
      .ls_s_clr_mask(ls_s_clr_mask),
@@ -35,7 +35,7 @@
      .sn_active(sn_active),
      .sn_page(sn_page)
    );
-@@ -509,6 +516,7 @@
+@@ -516,6 +523,7 @@
      .ev_hit(ev_hit),
      .ev_miss(ev_miss),
      .ev_fill(ev_fill),
@@ -45,7 +45,7 @@
      .cfg_clear(cfg_clear)
 --- a/rtl/uoc2_lookup_in.sv
 +++ b/rtl/uoc2_lookup_in.sv
-@@ -66,6 +66,13 @@
+@@ -71,6 +71,13 @@
    // arbitration, [stream][bank]
    logic [1:0][1:0] want;
    logic [1:0] head_bank;
@@ -59,21 +59,21 @@
  
    // responses, [stream][bank]
    logic [1:0][1:0] resp_sel;
-@@ -80,23 +87,48 @@
-   assign miss_wait = miss_wait_q | resp_miss;
-   assign lkp_ready = ready_q & ~resp_miss & {2{ports_open}};
+@@ -91,23 +98,48 @@
+   // needed, since it is registered before the number is released.
+   assign head_go = head_valid & ~seq_busy;
  
 -  // bank arbitration, stream 0 first
 +  // bank arbitration, the stream of turn wins a conflict
    always_comb begin
      for (int s = 0; s < 2; s++) begin
        head_bank[s] = addr_bank(head_addr[s]);
-       want[s][0] = head_valid[s] & !head_bank[s];
-       want[s][1] = head_valid[s] & head_bank[s];
+       want[s][0] = head_go[s] & !head_bank[s];
+       want[s][1] = head_go[s] & head_bank[s];
      end
-+    conflict = head_valid[0] & head_valid[1] & (head_bank[0] == head_bank[1]);
-+    // turn1_held is turn while stream 1 holds a head, so the bank compare
-+    // alone decides whether stream 0 yields
++    conflict = head_go[0] & head_go[1] & (head_bank[0] == head_bank[1]);
++    // turn1_held is turn while stream 1 has a head that may go, so the bank
++    // compare alone decides whether stream 0 yields
 +    yield0 = turn1_held & (head_bank[0] == head_bank[1]);
      for (int b = 0; b < 2; b++) begin
 -      a_valid[b] = want[0][b] | want[1][b];
@@ -93,8 +93,8 @@
 +      a_seq[b] = take0[b] ? seq[0] : seq[1];
 +      a_drop[b] = take0[b] ? (head_drop[0] | miss_wait[0]) : (head_drop[1] | miss_wait[1]);
 +    end
-+    pop[0] = head_valid[0] & a_ready[head_bank[0]] & !yield0;
-+    pop[1] = head_valid[1] & a_ready[head_bank[1]] & !take0[head_bank[1]];
++    pop[0] = head_go[0] & a_ready[head_bank[0]] & !yield0;
++    pop[1] = head_go[1] & a_ready[head_bank[1]] & !take0[head_bank[1]];
 +    taken = conflict & a_ready[head_bank[0]];
 +    turn_next = turn ^ taken;
 +  end
@@ -102,7 +102,7 @@
 +  // The turn passes on each conflict that the bank takes. A conflict that the
 +  // bank does not take leaves it, so that a stall pattern cannot pick the
 +  // winner. turn1_held is loaded from the next states rather than decoded
-+  // from turn and head_valid[1], because the yield has no time for the
++  // from turn and head_go[1], because the yield has no time for the
 +  // register's late output.
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
@@ -110,24 +110,24 @@
 +      turn1_held <= 1'b0;
 +    end else begin
 +      turn <= turn_next;
-+      turn1_held <= turn_next & head_valid_next[1];
++      turn1_held <= turn_next & head_valid_next[1] & !seq_busy_next[1];
      end
--    pop[0] = head_valid[0] & a_ready[head_bank[0]];
--    pop[1] = head_valid[1] & a_ready[head_bank[1]] & !want[0][head_bank[1]];
+-    pop[0] = head_go[0] & a_ready[head_bank[0]];
+-    pop[1] = head_go[1] & a_ready[head_bank[1]] & !want[0][head_bank[1]];
    end
  
    assign sb_issue = pop;
-@@ -193,4 +225,7 @@
+@@ -208,4 +240,7 @@
    assert property (@(posedge clk) disable iff (rst || !ports_open) !(resp_sel[0][0] & resp_sel[0][1]));
    assert property (@(posedge clk) disable iff (rst || !ports_open) !(resp_sel[1][0] & resp_sel[1][1]));
  
 +  // the yield's register against its decode
-+  assert property (@(posedge clk) disable iff (rst) turn1_held == (turn & head_valid[1]));
++  assert property (@(posedge clk) disable iff (rst) turn1_held == (turn & head_go[1]));
 +
  endmodule
 --- a/rtl/uoc2_pipe.sv
 +++ b/rtl/uoc2_pipe.sv
-@@ -86,6 +86,7 @@
+@@ -87,6 +87,7 @@
    output logic [1:0] hold_valid,
    output logic [1:0][SET_W-1:0] hold_set,
    output logic [1:0][WAYS-1:0] hold_ways,
@@ -135,7 +135,7 @@
  
    // fill buffer
    input  logic fb_valid,
-@@ -511,6 +512,8 @@
+@@ -519,6 +520,8 @@
      hold_valid[1] = d_valid & !d_block.fb;
      hold_set[0] = th_block.set;
      hold_set[1] = d_block.set;
@@ -146,7 +146,7 @@
        if (k < th_block.lines) begin
 --- a/rtl/uoc2_regs.sv
 +++ b/rtl/uoc2_regs.sv
-@@ -29,6 +29,7 @@
+@@ -30,6 +30,7 @@
    input  logic [1:0] ev_hit,
    input  logic [1:0] ev_miss,
    input  logic ev_fill,
@@ -154,7 +154,7 @@
    output logic cfg_enable,
    output logic [1:0][WAYS-1:0] cfg_mask,
    output logic [1:0] cfg_clear
-@@ -38,6 +39,7 @@
+@@ -39,6 +40,7 @@
    localparam logic [9:0] ADDR_CTRL = 10'h000;
    localparam logic [9:0] ADDR_WAYDIS0 = 10'h001;
    localparam logic [9:0] ADDR_WAYDIS1 = 10'h002;
@@ -162,7 +162,7 @@
    localparam logic [9:0] ADDR_HIT0 = 10'h004;
    localparam logic [9:0] ADDR_MISS0 = 10'h005;
    localparam logic [9:0] ADDR_HIT1 = 10'h006;
-@@ -82,6 +84,12 @@
+@@ -83,6 +85,12 @@
    logic [31:0] miss1_count;
    logic [31:0] fill_count;
  
@@ -175,7 +175,7 @@
    assign axi_rst = !s_axi_aresetn;
  
    // write handshakes
-@@ -170,6 +178,7 @@
+@@ -171,6 +179,7 @@
        ADDR_CTRL: read_value = {31'd0, enable_q};
        ADDR_WAYDIS0: read_value = {24'd0, mask_q[0]};
        ADDR_WAYDIS1: read_value = {24'd0, mask_q[1]};
@@ -183,7 +183,7 @@
        ADDR_HIT0: read_value = hit0_count;
        ADDR_MISS0: read_value = miss0_count;
        ADDR_HIT1: read_value = hit1_count;
-@@ -230,6 +239,26 @@
+@@ -231,6 +240,26 @@
      end
    end
  

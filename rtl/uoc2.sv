@@ -115,6 +115,7 @@ module uoc2
   // lookup order, per stream
   logic [1:0] sb_issue;
   logic [1:0][SEQ_W-1:0] sb_issue_seq;
+  logic [1:0][1:0] sb_ahead_busy;
   logic [1:0] miss_wait;
   logic [1:0] dec_last_acc;
 
@@ -238,6 +239,7 @@ module uoc2
   uoc2_lookup_in u_lookup_in (
     .clk(clk),
     .rst(rst),
+    .rst_n(rst_n),
     .ports_open(ports_open),
     .lkp_valid({lkp1_valid, lkp0_valid}),
     .lkp_ready({lkp1_ready, lkp0_ready}),
@@ -255,6 +257,7 @@ module uoc2
     .a_drop(a_drop),
     .sb_issue(sb_issue),
     .sb_issue_seq(sb_issue_seq),
+    .sb_ahead_busy(sb_ahead_busy),
     .t_resp_valid(t_resp_valid),
     .t_resp_stream(t_resp_stream),
     .t_resp_kind(t_resp_kind),
@@ -270,6 +273,7 @@ module uoc2
     uoc2_pipe #(.BANK(b)) u_pipe (
       .clk(clk),
       .rst(rst),
+      .rst_n(rst_n),
       .cfg_enable(cfg_enable),
       .a_ready(a_ready[b]),
       .a_valid(a_valid[b]),
@@ -380,9 +384,11 @@ module uoc2
   uoc2_queue u_queue (
     .clk(clk),
     .rst(rst),
+    .rst_n(rst_n),
     .ports_open(ports_open),
     .sb_issue(sb_issue),
     .sb_issue_seq(sb_issue_seq),
+    .sb_ahead_busy(sb_ahead_busy),
     .t_discard(t_discard),
     .t_discard_stream(t_discard_stream),
     .t_discard_seq(t_discard_seq),
@@ -488,6 +494,7 @@ module uoc2
     .clk(clk),
     .aclk(aclk),
     .rst(rst),
+    .rst_n(rst_n),
     .s_axi_aresetn(s_axi_aresetn),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),

@@ -3,6 +3,7 @@ module uoc2_lookup_in
 (
   input  logic clk,
   input  logic rst,
+  input  logic rst_n,
   input  logic ports_open,
 
   // stream ports, index = stream
@@ -26,6 +27,7 @@ module uoc2_lookup_in
   // order scoreboard, index = stream
   output logic [1:0] sb_issue,
   output logic [1:0][SEQ_W-1:0] sb_issue_seq,
+  input  logic [1:0][1:0] sb_ahead_busy,
 
   // results at T, index = bank
   input  logic [1:0] t_resp_valid,
@@ -53,6 +55,9 @@ module uoc2_lookup_in
   logic [1:0] tail_drop;
   logic [1:0] ready_q;
   logic [1:0][SEQ_W-1:0] seq;
+  logic [1:0] seq_busy;
+  logic [1:0] seq_busy_next;
+  logic [1:0] head_go;
 
   logic [1:0] push;
   logic [1:0] pop;
@@ -80,12 +85,18 @@ module uoc2_lookup_in
   assign miss_wait = miss_wait_q | resp_miss;
   assign lkp_ready = ready_q & ~resp_miss & {2{ports_open}};
 
+  // A head waits while the number after its own is still outstanding, because
+  // misses and drops use numbers too and the allocator orders a stream's
+  // numbers on a ring of eight. seq_busy may hold a head one cycle longer than
+  // needed, since it is registered before the number is released.
+  assign head_go = head_valid & ~seq_busy;
+
   // bank arbitration, stream 0 first
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       head_bank[s] = addr_bank(head_addr[s]);
-      want[s][0] = head_valid[s] & !head_bank[s];
-      want[s][1] = head_valid[s] & head_bank[s];
+      want[s][0] = head_go[s] & !head_bank[s];
+      want[s][1] = head_go[s] & head_bank[s];
     end
     for (int b = 0; b < 2; b++) begin
       a_valid[b] = want[0][b] | want[1][b];
@@ -95,8 +106,8 @@ module uoc2_lookup_in
       a_seq[b] = want[0][b] ? seq[0] : seq[1];
       a_drop[b] = want[0][b] ? (head_drop[0] | miss_wait[0]) : (head_drop[1] | miss_wait[1]);
     end
-    pop[0] = head_valid[0] & a_ready[head_bank[0]];
-    pop[1] = head_valid[1] & a_ready[head_bank[1]] & !want[0][head_bank[1]];
+    pop[0] = head_go[0] & a_ready[head_bank[0]];
+    pop[1] = head_go[1] & a_ready[head_bank[1]] & !want[0][head_bank[1]];
   end
 
   assign sb_issue = pop;
@@ -110,6 +121,7 @@ module uoc2_lookup_in
       head_valid_next[s] = (head_valid[s] & !pop[s]) | tail_valid[s] | push[s];
       tail_valid_next[s] = pop[s] ? (tail_valid[s] & push[s]) : (tail_valid[s] | (head_valid[s] & push[s]));
       miss_wait_next[s] = miss_wait[s] & !dec_last_acc[s];
+      seq_busy_next[s] = pop[s] ? sb_ahead_busy[s][1] : sb_ahead_busy[s][0];
     end
   end
 
@@ -120,11 +132,13 @@ module uoc2_lookup_in
       ready_q <= '0;
       miss_wait_q <= '0;
       seq <= '0;
+      seq_busy <= '0;
     end else begin
       head_valid <= head_valid_next;
       tail_valid <= tail_valid_next;
       ready_q <= ~tail_valid_next & ~miss_wait_next;
       miss_wait_q <= miss_wait_next;
+      seq_busy <= seq_busy_next;
       for (int s = 0; s < 2; s++) begin
         if (pop[s]) begin
           seq[s] <= seq[s] + 1'b1;
@@ -165,8 +179,9 @@ module uoc2_lookup_in
     end
   end
 
+  // cleared from the first edge that samples rst_n low
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || !rst_n) begin
       lkp_resp_valid <= '0;
     end else begin
       lkp_resp_valid <= resp_any;

@@ -5,6 +5,7 @@ module uoc2_pipe
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic rst_n,
   input  logic cfg_enable,
 
   // A: lookup issue
@@ -484,9 +485,16 @@ module uoc2_pipe
   always_ff @(posedge clk) begin
     if (rst) begin
       w_valid <= 1'b0;
-      bpu_valid <= 1'b0;
     end else begin
       w_valid <= r_valid;
+    end
+  end
+
+  // cleared from the first edge that samples rst_n low
+  always_ff @(posedge clk) begin
+    if (rst || !rst_n) begin
+      bpu_valid <= 1'b0;
+    end else begin
       bpu_valid <= r_valid;
     end
   end

@@ -3,11 +3,13 @@ module uoc2_queue
 (
   input  logic clk,
   input  logic rst,
+  input  logic rst_n,
   input  logic ports_open,
 
   // lookup order, index = stream
   input  logic [1:0] sb_issue,
   input  logic [1:0][SEQ_W-1:0] sb_issue_seq,
+  output logic [1:0][1:0] sb_ahead_busy,
 
   // lookups that end at T, index = bank
   input  logic [1:0] t_discard,
@@ -105,6 +107,7 @@ module uoc2_queue
     .ports_open(ports_open),
     .sb_issue(sb_issue),
     .sb_issue_seq(sb_issue_seq),
+    .sb_ahead_busy(sb_ahead_busy),
     .t_discard(t_discard),
     .t_discard_stream(t_discard_stream),
     .t_discard_seq(t_discard_seq),
@@ -177,6 +180,7 @@ module uoc2_queue
   uoc2_rename_out u_rename_out (
     .clk(clk),
     .rst(rst),
+    .rst_n(rst_n),
     .ports_open(ports_open),
     .row_uop(row_uop),
     .row_count(row_count),

@@ -4,6 +4,7 @@ module uoc2_regs
   input  logic clk,
   input  logic aclk,
   input  logic rst,
+  input  logic rst_n,
 
   // AXI4-Lite slave on aclk
   input  logic s_axi_aresetn,
@@ -103,8 +104,8 @@ module uoc2_regs
       aw_full <= aw_full_next;
       w_full <= w_full_next;
       s_axi_bvalid <= bvalid_next;
-      s_axi_awready <= !rst && !aw_full_next && !bvalid_next;
-      s_axi_wready <= !rst && !w_full_next && !bvalid_next;
+      s_axi_awready <= rst_n && !rst && !aw_full_next && !bvalid_next;
+      s_axi_wready <= rst_n && !rst && !w_full_next && !bvalid_next;
     end
   end
 
@@ -154,7 +155,7 @@ module uoc2_regs
     end else begin
       ar_full <= ar_full_next;
       s_axi_rvalid <= rvalid_next;
-      s_axi_arready <= !rst && !ar_full_next && !rvalid_next;
+      s_axi_arready <= rst_n && !rst && !ar_full_next && !rvalid_next;
     end
   end
 

@@ -3,6 +3,7 @@ module uoc2_rename_out
 (
   input  logic clk,
   input  logic rst,
+  input  logic rst_n,
   input  logic ports_open,
 
   // queue rows
@@ -176,10 +177,17 @@ module uoc2_rename_out
     if (rst) begin
       head <= QUEUE_ROWS'(1);
       offset <= '0;
-      ren_valid <= '0;
     end else begin
       head <= ren_ready ? head_next : head_stall;
       offset <= ren_ready ? offset_next : offset_stall;
+    end
+  end
+
+  // cleared from the first edge that samples rst_n low
+  always_ff @(posedge clk) begin
+    if (rst || !rst_n) begin
+      ren_valid <= '0;
+    end else begin
       ren_valid <= ren_ready ? lane_valid : valid_stall;
     end
   end

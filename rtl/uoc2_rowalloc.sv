@@ -8,6 +8,7 @@ module uoc2_rowalloc
   // lookup order, index = stream
   input  logic [1:0] sb_issue,
   input  logic [1:0][SEQ_W-1:0] sb_issue_seq,
+  output logic [1:0][1:0] sb_ahead_busy,
 
   // lookups that end at T, index = bank
   input  logic [1:0] t_discard,
@@ -402,6 +403,14 @@ module uoc2_rowalloc
           end
         end
       end
+    end
+  end
+
+  // numbers one and two after the next to issue
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      sb_ahead_busy[s][0] = outstanding[s][issue_next[s] + SEQ_W'(1)];
+      sb_ahead_busy[s][1] = outstanding[s][issue_next[s] + SEQ_W'(2)];
     end
   end
 
