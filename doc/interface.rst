@@ -584,18 +584,24 @@ lines (the new block's ways in increasing order, after any lookup mark of the
 same cycle).
 
 A commit of n lines that does not reuse its own earlier copy picks n ways,
-one at a time, from the candidates: enabled ways that no lookup holds and
+one at a time, line i of the block going to the i-th picked way, from the
+candidates: enabled ways that no lookup holds and
 that are not yet picked. If a candidate is invalid, or belongs to an earlier
 copy of the same block, the lowest such way is picked. Otherwise the tree is
 walked from the root, and at each bit the side it names is taken if it holds
 a candidate, else the other side. After each pick the working copy of the
 tree is marked at the picked way, so the next pick avoids it. The set's tree
-itself changes only by the marks above.
+itself changes only by the marks above. The picks are made one per cycle in
+consecutive cycles, and a pick that finds no candidate is made again in the
+next cycle. Each pick sees the holds of the cycle before it, and the working
+copy starts from the set's tree as it stood in the cycle before the first
+pick.
 
 After a miss on stream N, every lookup of stream N accepted after the missed
 one, up to the edge at which ``lkpN_ready`` falls, is answered dropped and
-delivers nothing. ``lkpN_ready`` stays low until a decoder row of stream N
-with ``dec_last`` has been accepted, and rises at the earliest in the second
+delivers nothing. ``lkpN_ready`` is low from the cycle in which the miss
+response is presented until a decoder row of stream N with ``dec_last`` has
+been accepted, and rises at the earliest in the second
 cycle after that row's handshake. The front end then resends from the first
 dropped lookup. A disabled store answers every lookup with a miss.
 
@@ -609,23 +615,28 @@ with ``evict_last`` on its final line and the same ``evict_addr`` and
 discarded and no lookup that matched it in the fill buffer remains.
 
 The lines of a discarded block are accepted as usual. A block is discarded
-through its ``evict_last`` line, never hits and is not counted when:
+through its ``evict_last`` line, is never stored and is not counted when:
 
 * ``CTRL.ENABLE`` is 0 when any of its lines is accepted,
-* ``CTRL.ENABLE`` or its bank's ``WAYDIS`` register changes between the
-  acceptance of its first line and the end of its commit,
+* the clear of a change to ``CTRL.ENABLE`` or to its bank's ``WAYDIS``
+  register falls at or after the edge that accepts its first line and no
+  later than the edge that ends its commit,
 * it has more lines than its bank has enabled ways,
 * its ``evict_pos`` values are not 0, 1, 2 in order, or a fourth line comes
   without ``evict_last`` (a sender that resumes in the middle of a block
   after a core reset falls under this rule),
 * a snoop matches it (see "Conflicts and ordering").
 
+Such a block never hits, apart from the fill-buffer hits that "Conflicts and
+ordering" allows during a snoop walk and before a configuration clear.
+
 Snoops
 ~~~~~~
 
 A snoop names one page. After its handshake ``snp_ready`` stays low until the
-walk has ended, within 140 cycles. From then on no block whose head lies in
-the page, or in the page before it with ``evict_cross`` set, is valid, unless
+walk has ended, and is high again at most 140 cycles after the handshake.
+From then on no block whose head lies in the page, or in the page before it
+with ``evict_cross`` set (the page before page 0 is page 2^36-1), is valid, unless
 it was first offered in or after the first cycle in which ``snp_ready`` is
 high again.
 
@@ -665,8 +676,8 @@ write data are accepted independently, in any order, and the write is
 performed when both have been accepted. While ``s_axi_bvalid`` is high,
 ``s_axi_awready`` and ``s_axi_wready`` are low, and while ``s_axi_rvalid`` is
 high, ``s_axi_arready`` is low. Every response is OKAY. A new
-configuration value takes effect, with its clear, at a core edge after both
-write handshakes and no later than the edge at which ``s_axi_bvalid`` rises.
+configuration value takes effect at the edge at which ``s_axi_bvalid`` rises,
+and the clear that a change makes at the second core edge after that one.
 A read of an address outside the map returns 0, and a write to it or to a
 read-only register is ignored.
 
@@ -736,7 +747,8 @@ with ``evict_ready`` high.
 
 In B0, ``SNOOP_IN_USE`` is set when a snoop walk clears a line of a block that
 a hit lookup still holds, which is a block in the T hold or D register of its
-pipe (*Ridgefield-UOC2 specification*, section "Pipeline"). Such a lookup
+pipe (a hit from the fill buffer holds no stored line). These registers are
+described in *Ridgefield-UOC2 specification*, section "Pipeline". Such a lookup
 still delivers the old micro-ops. The bit is set at the end of the second
 core cycle after the one in which the walk compares the row of that set, and
 it stays set until it is cleared. While no lookup or fill takes the tag
@@ -767,8 +779,11 @@ free and whose rows are granted at once, with the queue empty and
    * - first micro-op on ``ren_valid``
      - 7
 
-Every cycle that the lookup waits at A (a bank conflict, a full pipe, a
-forced fill or a forced snoop read) delays all three events by one cycle.
+Every cycle that the lookup waits at A delays all three events by one cycle.
+A lookup waits at A for a bank conflict, a full pipe, a forced fill or a
+forced snoop read, and while the lookup of its stream that passed A seven
+lookups before it (misses and dropped lookups included) has neither been
+granted queue rows nor received its response, and for one cycle after that.
 A wait for queue rows delays the records and micro-ops but not the response.
 ``icb_out`` in cycle k + 2 equals ``icb_in`` in cycle k. AXI4-Lite latencies
 are not fixed.
@@ -811,7 +826,9 @@ Conflicts and ordering
      - The lookup hits and delivers the buffered block. The buffer keeps the
        block, and ``evict_ready`` stays low, until the lookup has passed R.
    * - A victim way is held by a lookup.
-     - The way is not chosen. The lookup delivers its block unchanged. A
+     - The way is not chosen by a pick made after the cycle in which the
+       block entered the T hold or D register. The lookup delivers its block
+       unchanged. A
        commit with too few free ways waits until the holds end.
    * - A block already stored is evicted again while a lookup still has to
        read its lines.
@@ -829,7 +846,9 @@ Conflicts and ordering
        stored if its page matches and any of its lines is in the buffer or
        offered (``evict_valid`` high) before ``snp_ready`` rises again, even
        when the line is accepted after the walk. A lookup that matched it in
-       the buffer before still delivers it.
+       the buffer before still delivers it. A lookup accepted before
+       ``snp_ready`` rises again may still hit such a block in the buffer,
+       and one accepted later misses it.
    * - A second snoop during a walk.
      - It waits at the port and its walk follows the first.
    * - In B0, a write that clears ``STATUS`` in the core cycle in which a
@@ -839,22 +858,22 @@ Conflicts and ordering
        before the clear is lost, and one in the core cycle after it sets the
        bit again.
    * - An AXI write of ``CTRL`` or a ``WAYDIS`` register during traffic.
-     - The change takes effect at one core edge between the write
-       handshakes and the rise of ``s_axi_bvalid``, and a lookup answered in
-       that window may see either configuration. The change clears the
-       banks concerned (both for ``CTRL``) and discards every block of
-       those banks that is being received, buffered or committed at that
-       edge, so a block that completes within the window may be kept or
-       discarded. Lookups accepted after ``s_axi_bvalid`` rises see the new
+     - The new value takes effect at the edge at which ``s_axi_bvalid``
+       rises. At the second core edge after it the change clears the banks
+       concerned (both for ``CTRL``) and discards every block of those banks
+       that is being received, buffered or committed, a first line accepted
+       at that edge included. Until then a lookup compared with the fill
+       buffer at A, or with the stored rows at T, may still hit a block that
+       the clear removes. Lookups accepted at that edge or later see the new
        configuration and miss until blocks are evicted again. Lookups
        already answered hit still deliver.
    * - A counter event and an AXI read of that counter in one cycle.
      - The read returns the count of events from core cycles that ended
        before the ``aclk`` edge that loads the read data. An event in the
        cycle ending at that edge appears in the next read. A hit or miss
-       event lies in the cycle before its response is presented, so the
-       read counts exactly the responses presented before the first cycle of
-       ``s_axi_rvalid``.
+       event lies in the cycle in which its response is presented, so the
+       read counts exactly the responses presented at least two core cycles
+       before the first cycle of ``s_axi_rvalid``.
    * - An AXI read and write of one register at the same time.
      - The order is free. The read returns the old or the new value.
    * - A miss on stream N and a ``dec_last`` row of stream N at about the
@@ -873,14 +892,16 @@ Conflicts and ordering
        ``STATUS``, which stays 0 until the reset ends. The other AXI
        registers keep their values. The AXI readies are low while either reset is
        asserted. ``icb_out`` is unaffected.
-   * - An AXI request at the first ``aclk`` edge after ``rst_n`` falls.
-     - It is accepted and completes with the value from before the reset.
+   * - An AXI request accepted at or before the first ``aclk`` edge after
+       ``rst_n`` falls.
+     - It completes, a read with the value from before the reset.
    * - AXI reset alone during traffic.
      - From the first ``aclk`` edge that samples ``s_axi_aresetn`` low, the
        AXI readies, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low and
        requests accepted at that edge or outstanding get no response. The
        registers return to their defaults (enable 1, masks 0), and the valid
-       bits of every bank whose configuration changed are cleared. The core
+       bits of every bank whose configuration changed are cleared at the
+       second core edge after that ``aclk`` edge, as for a write. The core
        ports keep running, the counters keep counting, and in B0 ``STATUS``
        keeps its value.
    * - Both resets together.

@@ -228,7 +228,14 @@ keeps the bank. B0 alternates between the streams (see "B-step").
 
 At A each lookup takes the next 3-bit sequence number of its stream. A
 scoreboard per stream keeps each issued number until the lookup ends at T or
-its reservation is granted. A pipe's reservation is eligible only for the
+its reservation is granted. Misses and dropped lookups use numbers too, so
+the head of a stream waits at A while the number after its own is still
+outstanding. The allocator finds the oldest number on a ring that starts
+after the next number to issue, and the wait keeps every outstanding number
+of the stream within the seven places behind it. The wait is decided on a
+register loaded from the scoreboard at the edge before, so it can last one
+cycle longer than the number stays outstanding. Hits alone never reach it,
+since at most six of them are outstanding per stream. A pipe's reservation is eligible only for the
 oldest outstanding number of its stream, and a decoder row only when its
 stream has none outstanding. A stream's rows are therefore reserved in its
 lookup order, although its blocks may be read in both pipes at once.
@@ -430,12 +437,16 @@ Resets
 Each clock domain has its own synchronous, active-low reset. Registers use
 synchronous resets because no ASAP7 scan flop has an asynchronous one.
 
-The core reset ``rst_n`` is registered once into the internal reset. It
-clears the valid bits and the pseudo-LRU trees (to zero), the lookup
-registers, the pipes, the scoreboards and miss waits, the queue, the rename
-register, the fill buffer, any snoop walk and the counters. The port readies
-open two cycles after the internal reset ends. The AXI4-Lite registers keep
-their values, and the pass-through bus has no reset.
+The core reset ``rst_n`` is registered once into the internal reset. The
+lookup responses, the branch records and the rename register's valid bits are
+also cleared at every edge that samples ``rst_n`` low, and the AXI4-Lite
+readies are loaded low at every ``aclk`` edge that samples it low. The valids
+are therefore low from the first edge of a reset, and the readies from its
+first ``aclk`` edge. The internal reset clears the valid bits and the pseudo-
+LRU trees (to zero), the lookup registers, the pipes, the scoreboards and miss
+waits, the queue, the rename register, the fill buffer, any snoop walk and the
+counters. The port readies open two cycles after the internal reset ends. The
+AXI4-Lite registers keep their values, and the pass-through bus has no reset.
 
 The AXI4-Lite reset ``s_axi_aresetn``, sampled on ``aclk``, returns the enable
 and masks to their defaults and drops outstanding AXI responses. The core
@@ -522,11 +533,11 @@ inputs.
 Power and IR drop
 -----------------
 
-The grid runs power straps on M8 and M9, fed from above, with rails and vias
-down to M1. Static IR drop must stay within 3% of the supply on each rail. The
-block is implemented flat, so it takes the whole budget. The analysis uses
-these macro powers at full rate, with the cell power taken from the activity
-of the workload run.
+The grid runs rails on M1 and M2, straps on M5, M6 and M7, and power straps on
+M8 and M9, fed from above, all at a pitch of 10.8 um. Static IR drop must stay
+within 3% of the supply on each rail. The block is implemented flat, so it
+takes the whole budget. The analysis uses these macro powers at full rate,
+with the cell power taken from the activity of the workload run.
 
 .. list-table::
    :header-rows: 1
@@ -699,7 +710,10 @@ the returned row and the clear overlap that drain. The line writes need D to
 be idle, so the commit ends at most 16 + 9 + 3 + 2 + 1 = 31 cycles after it
 begins (refused cycles, drain, three line writes, a tag write that a snoop
 read can delay by one, and the valid-bit set), provided that queue rows are
-granted without waiting. While rename stalls, D cannot drain and the bound
+granted without waiting. The commit begins in the cycle after the
+``evict_last`` handshake, and ``evict_ready`` is high again from the second
+cycle after the commit ends, once no lookup that matched the buffer remains.
+While rename stalls, D cannot drain and the bound
 does not hold. An uncontended commit of
 n lines uses its bank's macros for n + 2 cycles (tag read, n line writes, tag
 write).
@@ -741,7 +755,9 @@ Capacities
      - the rule for issuing at A
    * - sequence numbers
      - 3 bits per stream
-     - at most six issued and not yet reserved per stream (three per pipe)
+     - at most seven outstanding per stream, hits, misses and dropped
+       lookups together, because a head waits at A while the number after
+       its own is outstanding. Hits alone hold at most six (three per pipe).
 
 B-step
 ------
@@ -754,8 +770,9 @@ A0. B0 makes two changes, and everything else behaves as in A0.
 Alternating conflict priority
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A conflict is a cycle in which both lookup registers hold a head and both
-heads want the same bank. A0 offers the bank the head of stream 0. B0 adds a
+A conflict is a cycle in which both lookup registers hold a head that may go
+(one not held by the sequence-number wait of "Lookup order and misses") and
+both heads want the same bank. A0 offers the bank the head of stream 0. B0 adds a
 priority bit to the lookup input, ``turn``, which names the stream that the
 bank is offered in a conflict (0 for stream 0), and the other head waits.
 Outside a conflict each head is offered to its own bank as in A0. The
@@ -770,17 +787,18 @@ the winner. Cycles without a conflict leave it as well, even when one stream
 issues alone. Successive conflicts that the bank takes therefore go to
 alternate streams.
 
-Stream 0 yields when ``turn`` is 1, stream 1 holds a head and the heads want
-one bank. The yield feeds the selects of the tag address, which in route run
+Stream 0 yields when ``turn`` is 1, stream 1 holds a head that may go and the
+heads want one bank. The yield feeds the selects of the tag address, which in route run
 F1 had 136.5 ps of slack at the slow corner (at ``at_fb`` of pipe 1). B0
 adds two spare gates there, the bank compare and the gated valid of stream 0,
 with the wire to and from their spare groups. A decode of ``turn`` and
 ``head_valid[1]`` would add a third gate and the late output of
 ``head_valid[1]``, whose register drives 52 um of wire. B0 therefore keeps a second register,
-``turn1_held``, loaded in every cycle with the next value of ``turn`` and the
-next value of ``head_valid[1]`` together, and stream 0 yields on
-``turn1_held`` and the bank compare alone. ``turn1_held`` equals
-``turn & head_valid[1]`` in every cycle outside the core reset, which an
+``turn1_held``, loaded in every cycle with the next values of ``turn``,
+``head_valid[1]`` and the sequence-number wait of stream 1 together, and
+stream 0 yields on ``turn1_held`` and the bank compare alone.
+``turn1_held`` equals ``turn & head_go[1]`` in every cycle outside the core
+reset, which an
 assertion in the lookup input checks. The gates of the toggle and of
 ``turn1_held`` lie on the paths into the two registers, which end later in
 the cycle than the yield.
