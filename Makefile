@@ -80,9 +80,11 @@ signoff: route
 	python3 scripts/signoff_summary.py --run A0=$(BUILD)/signoff/uoc2/report.json \
 	  --run B0=$(BUILD)/signoff/uoc2_b0/report.json --checks own=$(BUILD)/signoff/own.txt
 
+# the router's report of the last stage that routed, the hold trim's where it rerouted
 ci-gate: $(PNR_DIR)/3_place.timing $(PNR_DIR)/final.def
 	python3 scripts/ci_gate.py --pending signoff/pending --timing $(PNR_DIR)/3_place.timing \
-	  --final $(PNR_DIR)/reports/asap7/uoc2/base/6_final_timing.rpt --drc $(PNR_DIR)/reports/asap7/uoc2/base/5_route_drc.rpt
+	  --final $(PNR_DIR)/reports/asap7/uoc2/base/6_final_timing.rpt \
+	  --drc $(firstword $(wildcard $(PNR_DIR)/reports/asap7/uoc2/base/5_4_hold_drc.rpt) $(PNR_DIR)/reports/asap7/uoc2/base/5_route_drc.rpt)
 
 model:
 	$(MAKE) -C model

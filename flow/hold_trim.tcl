@@ -310,3 +310,4 @@ write_db $::env(RESULTS_DIR)/5_4_hold.odb
 if {$markers > 0} {
   error "hold trim: $markers router violations"
 }
+source $::env(UOC2_FLOW_DIR)/check_routed.tcl

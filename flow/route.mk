@@ -21,7 +21,7 @@ ROUTE_REPORTS = $(PNR_DIR)/reports/asap7/uoc2/base
 CTS_HOLD_MARGIN = 10
 GRT_HOLD_MARGIN = -1
 
-.PHONY: pnr-cts pnr-grt pnr-route pnr-hold pnr-final
+.PHONY: pnr-cts pnr-grt pnr-route pnr-hold pnr-final route-open-bad
 
 pnr-cts: $(PNR_DIR)/4_cts.def
 pnr-grt: $(PNR_DIR)/5_1_grt.def
@@ -35,7 +35,7 @@ $(eval $(call pnr-stamp,cts,$(ROUTE_CONFIG) $(PNR_CONFIG) $(PNR_SDC) \
   $(addprefix $(UOC2_ROOT)/flow/,cts.tcl post_cts.tcl scan_order.tcl route_report.tcl),$(ROUTE_SETTINGS)))
 $(eval $(call pnr-stamp,grt,$(addprefix $(UOC2_ROOT)/flow/,route_grt_pre.tcl route_layers.tcl route_grt.tcl),$(GRT_HOLD_MARGIN)))
 $(eval $(call pnr-stamp,route,$(addprefix $(UOC2_ROOT)/flow/,route_drt.tcl route_repair.tcl)))
-$(eval $(call pnr-stamp,hold,$(UOC2_ROOT)/flow/hold_trim.tcl,$(HOLD_TRIM_SETTINGS)))
+$(eval $(call pnr-stamp,hold,$(addprefix $(UOC2_ROOT)/flow/,hold_trim.tcl check_routed.tcl),$(HOLD_TRIM_SETTINGS)))
 $(eval $(call pnr-stamp,final,$(addprefix $(UOC2_ROOT)/flow/,final.tcl final_report.tcl)))
 
 $(PNR_DIR)/4_cts.def: $(PNR_DIR)/3_place.def $(PNR_STAMPS)/cts
@@ -108,3 +108,9 @@ pnr-clock-report:
 # two registers clocked 90 ps late, on a port path, must fail the limit
 pnr-clock-report-bad:
 	$(call clock-report,$(UOC2_ROOT)/tests/cases/clock_skewed.def,slow,$(PNR_SLOW_LIBS),,$(PNR_DIR)/clock_bad/clock_skewed.rpt,$(UOC2_ROOT)/tests/cases/clock_skewed.sdc,3)
+
+# the routed-net check that ends the hold trim must fail on a net left open
+route-open-bad: $(PNR_DIR)/final.def
+	! $(ROUTE_MAKE) run RUN_SCRIPT=$(UOC2_ROOT)/tests/route/open_net.tcl RUN_LOG_NAME_STEM=route_open_bad \
+	  > $(PNR_DIR)/route_open_bad.out 2>&1
+	grep "routed-net check failed as it must" $(PNR_DIR)/route_open_bad.out

@@ -36,6 +36,7 @@ step four-state make xcheck
 step four-state-catches-bad-input make xcheck-bad
 step scan-shift make scan-shift
 step scan-shift-catches-broken-chain make scan-shift-bad
+step routed-check-catches-open-net make route-open-bad
 step gate make ci-gate
 step gate-catches-bad-input make ci-gate-bad
 
