@@ -328,13 +328,13 @@ fault that led to the change.
        patch without the clear fails in ``make b0-bench-bad``; the
        equivalence proof of B0
    * - P3
-     - A spare flip-flop on a gated clock leaf, or a ``head_valid[1]`` whose D
+     - A spare flip-flop on a gated clock leaf, or a ``head_go[1]`` whose D
        net carries only the load value of a clock-gated register, would make
        ``turn1_held`` miss its next value, and stream 1 would wait as in A0.
      - low
      - Every spare flip-flop hangs on an ungated leaf of the core clock
-       tree, and the valid bits of the lookup register have no clock gate,
-       so the D net of ``head_valid[1]`` is its next value in every cycle.
+       tree, and the ``head_go`` registers have no clock gate, so the D net
+       of ``head_go[1]`` is its next value in every cycle.
      - the equivalence proof of B0's routed netlist, which treats a clock
        gate as an enable
    * - P4

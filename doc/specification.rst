@@ -788,27 +788,29 @@ issues alone. Successive conflicts that the bank takes therefore go to
 alternate streams.
 
 Stream 0 yields when ``turn`` is 1, stream 1 holds a head that may go and the
-heads want one bank. The yield feeds the selects of the tag address, which in route run
-F1 had 136.5 ps of slack at the slow corner (at ``at_fb`` of pipe 1). B0
-adds two spare gates there, the bank compare and the gated valid of stream 0,
+heads want one bank. The arbitration reads ``head_go``, a register per stream
+loaded with the next value of ``head_valid`` without the sequence-number
+wait, and only the arbitration and the pop terms read it. B0 gates
+``head_go[0]`` with the yield at the root of its repeater tree, so a deferred
+head stays in its register through the A0 occupancy logic, which reads
+``head_valid`` and the pops. The yield feeds the selects of the tag address.
+B0 adds two spare gates there, the bank compare and the gated ``head_go[0]``,
 with the wire to and from their spare groups. A decode of ``turn`` and
-``head_valid[1]`` would add a third gate and the late output of
-``head_valid[1]``, whose register drives 52 um of wire. B0 therefore keeps a second register,
-``turn1_held``, loaded in every cycle with the next values of ``turn``,
-``head_valid[1]`` and the sequence-number wait of stream 1 together, and
-stream 0 yields on ``turn1_held`` and the bank compare alone.
-``turn1_held`` equals ``turn & head_go[1]`` in every cycle outside the core
-reset, which an
-assertion in the lookup input checks. The gates of the toggle and of
-``turn1_held`` lie on the paths into the two registers, which end later in
-the cycle than the yield.
+``head_go[1]`` would add a third gate and the late output of a register that
+lies far from the arbitration. B0 therefore keeps a second register,
+``turn1_held``, loaded in every cycle with the next values of ``turn`` and
+``head_go[1]`` together, and stream 0 yields on ``turn1_held`` and the bank
+compare alone. ``turn1_held`` equals ``turn & head_go[1]`` in every cycle
+outside the core reset, which an assertion in the lookup input checks. The
+gates of the toggle and of ``turn1_held`` lie on the paths into the two
+registers, which end later in the cycle than the yield.
 
 Both registers are spare flip-flops, which have no reset pin and hang on
 ungated leaves of the core clock tree like every spare flip-flop. The core
 reset clears them synchronously, through a gate on D, as it clears the other
 registers of the lookup input, so the first conflict after a reset goes to
-stream 0. The valid bits of the lookup register have no clock gate, so the
-D input of ``head_valid[1]`` carries its next value in every cycle.
+stream 0. The registers of ``head_go`` have no clock gate, so the D input of
+``head_go[1]`` carries its next value in every cycle.
 
 The change lies on the tag-address path of the A-stage arbitration: the
 selects of ``a_stream``, ``a_addr``, ``a_ltag``, ``a_seq`` and ``a_drop``

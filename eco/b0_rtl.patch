@@ -45,7 +45,7 @@
      .cfg_clear(cfg_clear)
 --- a/rtl/uoc2_lookup_in.sv
 +++ b/rtl/uoc2_lookup_in.sv
-@@ -71,6 +71,13 @@
+@@ -74,6 +74,13 @@
    // arbitration, [stream][bank]
    logic [1:0][1:0] want;
    logic [1:0] head_bank;
@@ -59,9 +59,9 @@
  
    // responses, [stream][bank]
    logic [1:0][1:0] resp_sel;
-@@ -91,23 +98,48 @@
-   // needed, since it is registered before the number is released.
-   assign head_go = head_valid & ~seq_busy;
+@@ -88,23 +95,48 @@
+   assign miss_wait = miss_wait_q | resp_miss;
+   assign lkp_ready = ready_q & ~resp_miss & {2{ports_open}};
  
 -  // bank arbitration, stream 0 first
 +  // bank arbitration, the stream of turn wins a conflict
@@ -110,16 +110,16 @@
 +      turn1_held <= 1'b0;
 +    end else begin
 +      turn <= turn_next;
-+      turn1_held <= turn_next & head_valid_next[1] & !seq_busy_next[1];
++      turn1_held <= turn_next & head_go_next[1];
      end
 -    pop[0] = head_go[0] & a_ready[head_bank[0]];
 -    pop[1] = head_go[1] & a_ready[head_bank[1]] & !want[0][head_bank[1]];
    end
  
    assign sb_issue = pop;
-@@ -208,4 +240,7 @@
-   assert property (@(posedge clk) disable iff (rst || !ports_open) !(resp_sel[0][0] & resp_sel[0][1]));
-   assert property (@(posedge clk) disable iff (rst || !ports_open) !(resp_sel[1][0] & resp_sel[1][1]));
+@@ -213,4 +245,7 @@
+   // a head that may go is a head
+   assert property (@(posedge clk) disable iff (rst) (head_go & ~head_valid) == '0);
  
 +  // the yield's register against its decode
 +  assert property (@(posedge clk) disable iff (rst) turn1_held == (turn & head_go[1]));

@@ -55,9 +55,12 @@ module uoc2_lookup_in
   logic [1:0] tail_drop;
   logic [1:0] ready_q;
   logic [1:0][SEQ_W-1:0] seq;
-  logic [1:0] seq_busy;
   logic [1:0] seq_busy_next;
+
+  // head_valid without the heads that wait for their sequence number, a
+  // register of its own so that the arbitration starts from a flop
   logic [1:0] head_go;
+  logic [1:0] head_go_next;
 
   logic [1:0] push;
   logic [1:0] pop;
@@ -84,12 +87,6 @@ module uoc2_lookup_in
   assign resp_miss[1] = lkp_resp_valid[1] && lkp_resp_kind[1] == RESP_MISS;
   assign miss_wait = miss_wait_q | resp_miss;
   assign lkp_ready = ready_q & ~resp_miss & {2{ports_open}};
-
-  // A head waits while the number after its own is still outstanding, because
-  // misses and drops use numbers too and the allocator orders a stream's
-  // numbers on a ring of eight. seq_busy may hold a head one cycle longer than
-  // needed, since it is registered before the number is released.
-  assign head_go = head_valid & ~seq_busy;
 
   // bank arbitration, stream 0 first
   always_comb begin
@@ -121,7 +118,12 @@ module uoc2_lookup_in
       head_valid_next[s] = (head_valid[s] & !pop[s]) | tail_valid[s] | push[s];
       tail_valid_next[s] = pop[s] ? (tail_valid[s] & push[s]) : (tail_valid[s] | (head_valid[s] & push[s]));
       miss_wait_next[s] = miss_wait[s] & !dec_last_acc[s];
+      // A head waits while the number after its own is still outstanding,
+      // because misses and drops use numbers too and the allocator orders a
+      // stream's numbers on a ring of eight. The wait is registered before
+      // the number is released, so it may last one cycle longer than needed.
       seq_busy_next[s] = pop[s] ? sb_ahead_busy[s][1] : sb_ahead_busy[s][0];
+      head_go_next[s] = head_valid_next[s] & !seq_busy_next[s];
     end
   end
 
@@ -132,13 +134,13 @@ module uoc2_lookup_in
       ready_q <= '0;
       miss_wait_q <= '0;
       seq <= '0;
-      seq_busy <= '0;
+      head_go <= '0;
     end else begin
       head_valid <= head_valid_next;
       tail_valid <= tail_valid_next;
       ready_q <= ~tail_valid_next & ~miss_wait_next;
       miss_wait_q <= miss_wait_next;
-      seq_busy <= seq_busy_next;
+      head_go <= head_go_next;
       for (int s = 0; s < 2; s++) begin
         if (pop[s]) begin
           seq[s] <= seq[s] + 1'b1;
@@ -207,5 +209,8 @@ module uoc2_lookup_in
   // one response per stream and cycle
   assert property (@(posedge clk) disable iff (rst || !ports_open) !(resp_sel[0][0] & resp_sel[0][1]));
   assert property (@(posedge clk) disable iff (rst || !ports_open) !(resp_sel[1][0] & resp_sel[1][1]));
+
+  // a head that may go is a head
+  assert property (@(posedge clk) disable iff (rst) (head_go & ~head_valid) == '0);
 
 endmodule
