@@ -21,7 +21,7 @@
    // clock and design ports
    logic clk;
    logic rst_n;
-@@ -427,6 +441,23 @@
+@@ -430,6 +444,23 @@
    logic [543:0] icb_hist [3];
    int icb_seen;
  
@@ -45,7 +45,7 @@
    function automatic void fail(input string msg);
      $display("BENCH FAIL cycle %0d phase %0d: %s", cycle, phase, msg);
      errors++;
-@@ -816,6 +847,10 @@
+@@ -863,6 +894,10 @@
        fail($sformatf("lkp%0d: response to block %0d %0d cycles after its acceptance, expected %0d", s,
                       if_blk[s][h], cycle - if_acc[s][h], RESP_CYCLES));
      end
@@ -56,7 +56,7 @@
      if (tag !== if_tag[s][h]) begin
        fail($sformatf("lkp%0d: response tag %0d, expected %0d (block %0d)", s, tag, if_tag[s][h], if_blk[s][h]));
      end
-@@ -873,6 +908,91 @@
+@@ -920,6 +955,91 @@
      endcase
    endfunction
  
@@ -148,7 +148,7 @@
    function automatic void take_accept(input int s);
      int t;
      if (if_count[s] >= IFQ) begin
-@@ -912,6 +1032,15 @@
+@@ -959,6 +1079,15 @@
  
    // reset of the bench's own view
    function automatic void flush_all();
@@ -164,7 +164,7 @@
      held_valid = 1'b0;
      for (int s = 0; s < 2; s++) begin
        if_count[s] = 0;
-@@ -1153,6 +1282,20 @@
+@@ -1200,6 +1329,20 @@
          pc[CH_SN]++;
          continue;
        end
@@ -185,7 +185,7 @@
        if (cmd_op[CH_SN][pc[CH_SN]] == OP_CHK) begin
          // back-to-back snoops: the walk takes 64 to 140 cycles, plus the registered ready
          delta = snp_acc_last - snp_acc_prev;
-@@ -1214,6 +1357,11 @@
+@@ -1263,6 +1406,11 @@
      while (pc[CH_CT] < cmd_count[CH_CT] && guard < 4) begin
        guard++;
        if (cmd_op[CH_CT][pc[CH_CT]] == OP_SYNC) break;
@@ -196,8 +196,8 @@
 +      end
        if (cmd_op[CH_CT][pc[CH_CT]] == OP_RST) begin
          if (!rst_seen) begin
-           start_reset(int'(cmd_arg[CH_CT][pc[CH_CT]][0]));
-@@ -1254,6 +1402,7 @@
+           // E falls on an aclk edge for align 1 and between two for align 2,
+@@ -1306,6 +1454,7 @@
        2: return own_misses[0];
        3: return own_hits[1];
        4: return own_misses[1];
@@ -205,7 +205,7 @@
        default: return 0;
      endcase
    endfunction
-@@ -1292,6 +1441,9 @@
+@@ -1344,6 +1493,9 @@
            ax_w_done = 1'b1;
          end
          if (ax_aw_done && ax_w_done) begin
@@ -215,7 +215,7 @@
            ax_state = 2;
            ax_left = int'(cmd_arg[CH_AX][pc[CH_AX]][3]);
            ax_resp_seen = 1'b0;
-@@ -1490,6 +1642,8 @@
+@@ -1546,6 +1698,8 @@
      $display("INFO responses stream 0: %0d hit %0d miss %0d dropped; stream 1: %0d hit %0d miss %0d dropped",
               n_hit[0], n_miss[0], n_drop[0], n_hit[1], n_miss[1], n_drop[1]);
      $display("INFO lookups whose outcome was open: %0d hit, %0d missed", n_either_hit, n_either_miss);
@@ -224,7 +224,7 @@
      if (burst_first >= 0 && test_name != "workload") begin
        $display("INFO lines per cycle in the measured burst: %0d lines over %0d cycles", burst_lines,
                 burst_last - burst_first + 1);
-@@ -1650,6 +1804,21 @@
+@@ -1708,6 +1862,21 @@
      icb_hist[0] = '0;
      icb_hist[1] = '0;
      icb_hist[2] = '0;
@@ -246,7 +246,7 @@
  
      d_rst_n = 1'b0;
      d_aclk_en = 1'b0;
-@@ -1798,6 +1967,9 @@
+@@ -1869,6 +2038,9 @@
  
      // handshakes and outputs of the cycle
      if (rcnt == 0 && reset_done) begin
@@ -256,7 +256,7 @@
        if (lkp0_valid && lkp0_ready === 1'b1) take_accept(0);
        if (lkp1_valid && lkp1_ready === 1'b1) take_accept(1);
        if (lkp0_resp_valid === 1'b1) take_response(0, lkp0_resp_kind, lkp0_resp_tag);
-@@ -1840,6 +2012,7 @@
+@@ -1911,6 +2083,7 @@
          snp_acc_prev = snp_acc_last;
          snp_acc_last = cycle;
          snp_rise = -1;
@@ -726,7 +726,7 @@
  def case_stall():
      case = Case("stall", 10)
      blocks = spread(case, 24, ([6], [6, 6], [5, 4, 6], [4]), sets=range(0, 24))
-@@ -1167,10 +1403,22 @@
+@@ -1262,10 +1498,22 @@
  
  
  def main():
@@ -736,7 +736,7 @@
 +    STEPPING = parser.parse_args().stepping
      cases = [case_workload(), case_mixed(), case_miss(), case_fillbuf(), case_evict(),
               case_snoop(), case_waydis(), case_reset(), case_regs(), case_stall(),
-              case_random(1), case_random(2)]
+              case_random(1), case_random(2), case_stall_order(), case_reset_edge()]
      decoder_between(next(case for case in cases if case.name == "miss"))
 +    if STEPPING == "B0":
 +        named = {case.name: case for case in cases}

@@ -272,6 +272,7 @@ module uoc2_tb;
 
   // run state
   string test_name;
+  string next_path;
   int seed;
   real period_ns;
   int cycle;
@@ -286,7 +287,9 @@ module uoc2_tb;
   int lines_done;
   int ax_writes;
   int rst_left;
+  int rst_align;
   int rcnt;
+  int rcnt_last;
   logic reset_done;
   int aclk_since_fall;
   int arst_cnt;
@@ -565,6 +568,50 @@ module uoc2_tb;
       end
     end
     $fclose(fd);
+  endtask
+
+  // case that a run plays after its own
+  function automatic string follow_case(input string name);
+    case (name)
+      "stall": return "stall_order";
+      "reset": return "reset_edge";
+      default: return "";
+    endcase
+  endfunction
+
+  function automatic string case_dir(input string path);
+    for (int i = path.len() - 1; i >= 0; i--) begin
+      if (path[i] == "/") return path.substr(0, i);
+    end
+    return "";
+  endfunction
+
+  // The next case starts from both resets, as the first does, because its
+  // expectations begin with an empty store and the registers at reset.
+  task automatic next_case();
+    string path;
+    path = next_path;
+    next_path = "";
+    for (int ch = 0; ch < NCH; ch++) begin
+      pc[ch] = 0;
+      gap_left[ch] = -1;
+      cmd_count[ch] = 0;
+    end
+    phase = 0;
+    quiet_count = 0;
+    rst_seen = 1'b0;
+    snp_seen = 1'b0;
+    fills_done = 0;
+    lines_done = 0;
+    ax_writes = 0;
+    snp_acc_last = -1;
+    snp_acc_prev = -1;
+    snp_rise = -1;
+    rst_left = 12;
+    reset_done = 1'b0;
+    load_case(path);
+    $display("INFO case %s from cycle %0d, %0d commands on stream 0, %0d on stream 1", path, cycle,
+             cmd_count[CH_L0], cmd_count[CH_L1]);
   endtask
 
   function automatic int blk_total(input int blk, input int v);
@@ -1199,8 +1246,9 @@ module uoc2_tb;
   endfunction
 
   // control agent
-  function automatic void start_reset(input int cycles);
+  function automatic void start_reset(input int cycles, input int align);
     rst_left = cycles;
+    rst_align = align;
     rst_seen = 1'b1;
     for (int s = 0; s < 2; s++) begin
       snap_hits[s] = own_hits[s];
@@ -1210,13 +1258,17 @@ module uoc2_tb;
 
   function automatic void run_control();
     int guard;
+    int align;
     guard = 0;
     while (pc[CH_CT] < cmd_count[CH_CT] && guard < 4) begin
       guard++;
       if (cmd_op[CH_CT][pc[CH_CT]] == OP_SYNC) break;
       if (cmd_op[CH_CT][pc[CH_CT]] == OP_RST) begin
         if (!rst_seen) begin
-          start_reset(int'(cmd_arg[CH_CT][pc[CH_CT]][0]));
+          // E falls on an aclk edge for align 1 and between two for align 2,
+          // and E comes two edges after this one
+          align = int'(cmd_arg[CH_CT][pc[CH_CT]][1]);
+          if (align == 0 || aclk_en == (align == 1)) start_reset(int'(cmd_arg[CH_CT][pc[CH_CT]][0]), align);
           break;
         end
         if (rst_left == 0 && rcnt == 0) begin
@@ -1379,7 +1431,7 @@ module uoc2_tb;
           ax_hi = cmd_arg[CH_AX][pc[CH_AX]][4][31:0];
           ax_mask = cmd_arg[CH_AX][pc[CH_AX]][5][31:0];
           ax_first_edge = 1'b1;
-          start_reset(int'(cmd_arg[CH_AX][pc[CH_AX]][1]));
+          start_reset(int'(cmd_arg[CH_AX][pc[CH_AX]][1]), 0);
         end
         ax_state = 3;
         break;
@@ -1435,18 +1487,18 @@ module uoc2_tb;
     end
   endfunction
 
+  // outputs driven from an edge that sampled rst_n low, the first of them E
   function automatic void check_in_reset();
-    if (rcnt >= 2) begin
+    if (rcnt_last > 0) begin
       if (lkp0_ready !== 1'b0 || lkp1_ready !== 1'b0 || evict_ready !== 1'b0 || dec_ready !== 1'b0
           || snp_ready !== 1'b0) begin
-        fail($sformatf("ready high %0d cycles into the core reset: lkp %b%b evict %b dec %b snp %b",
-                       rcnt, lkp0_ready, lkp1_ready, evict_ready, dec_ready, snp_ready));
+        fail($sformatf("ready high in the cycle driven from edge %0d of the core reset: lkp %b%b evict %b dec %b snp %b",
+                       rcnt_last, lkp0_ready, lkp1_ready, evict_ready, dec_ready, snp_ready));
       end
-    end
-    if (rcnt >= 3) begin
       if (lkp0_resp_valid !== 1'b0 || lkp1_resp_valid !== 1'b0 || bpu0_valid !== 1'b0 || bpu1_valid !== 1'b0
           || ren_valid !== '0) begin
-        fail("lookup response, branch record or rename output valid during the core reset");
+        fail($sformatf("valid in the cycle driven from edge %0d of the core reset: lkp_resp %b%b bpu %b%b ren %b, ren_ready %b",
+                       rcnt_last, lkp0_resp_valid, lkp1_resp_valid, bpu0_valid, bpu1_valid, ren_valid, ren_ready));
       end
     end
   endfunction
@@ -1456,6 +1508,10 @@ module uoc2_tb;
       if ((s_axi_arvalid && s_axi_arready === 1'b1) || (s_axi_awvalid && s_axi_awready === 1'b1)
           || (s_axi_wvalid && s_axi_wready === 1'b1)) begin
         fail("AXI request accepted during the core reset, after the first aclk edge");
+      end
+      if (s_axi_arready !== 1'b0 || s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0) begin
+        fail($sformatf("AXI ready high at aclk edge %0d of the core reset: ar %b aw %b w %b", aclk_since_fall,
+                       s_axi_arready, s_axi_awready, s_axi_wready));
       end
     end
     if (arst_low >= 2) begin
@@ -1551,7 +1607,9 @@ module uoc2_tb;
     snp_seen = 1'b0;
     fills_done = 0;
     rst_left = 12;
+    rst_align = 0;
     rcnt = 0;
+    rcnt_last = 0;
     reset_done = 1'b0;
     aclk_since_fall = 0;
     arst_cnt = 0;
@@ -1728,6 +1786,8 @@ module uoc2_tb;
     load_case(path);
     $display("INFO test %s seed %0d, %0d commands on stream 0, %0d on stream 1", test_name, seed,
              cmd_count[CH_L0], cmd_count[CH_L1]);
+    next_path = follow_case(test_name);
+    if (next_path != "") next_path = {case_dir(path), next_path, ".txt"};
   end
 
   // drive
@@ -1777,9 +1837,20 @@ module uoc2_tb;
     aclk_edge = aclk_en;
 
     // reset bookkeeping
+    rcnt_last = rcnt;
     if (!rst_n) begin
       rcnt++;
-      if (rcnt == 1) aclk_since_fall = 0;
+      if (rcnt == 1) begin
+        aclk_since_fall = 0;
+        if (reset_done) begin
+          $display("INFO core reset from cycle %0d, %0s an aclk edge", cycle, aclk_edge ? "on" : "not on");
+        end
+        if (rst_align != 0 && aclk_edge != (rst_align == 1)) begin
+          fail($sformatf("core reset asked for E %0s an aclk edge, the case did not arise",
+                         rst_align == 1 ? "on" : "off"));
+        end
+        rst_align = 0;
+      end
     end else begin
       if (rcnt > 0 && !reset_done) begin
         reset_done = 1'b1;
@@ -1791,7 +1862,7 @@ module uoc2_tb;
     in_window = (rcnt == 1 || rcnt == 2);
     if (reset_done && rcnt == 0) check_known();
     if (reset_done || rcnt >= 3) check_in_reset();
-    if (rcnt == 2) flush_all();
+    if (rcnt_last == 1) flush_all();
 
     // pass-through bus
     check_icb();
@@ -1893,15 +1964,19 @@ module uoc2_tb;
       if (pc[CH_L0] >= cmd_count[CH_L0] && pc[CH_L1] >= cmd_count[CH_L1] && pc[CH_EV] >= cmd_count[CH_EV]
           && pc[CH_SN] >= cmd_count[CH_SN] && pc[CH_AX] >= cmd_count[CH_AX] && pc[CH_RN] >= cmd_count[CH_RN]
           && pc[CH_CT] >= cmd_count[CH_CT]) begin
-        report();
         if (cmd_count[CH_L0] + cmd_count[CH_L1] + cmd_count[CH_EV] == 0) fail("empty case");
-        if (errors == 0) begin
-          $display("BENCH PASS");
+        if (next_path != "") begin
+          next_case();
         end else begin
-          $display("BENCH FAIL %0d errors", errors);
-          $error("uoc2_tb: %0d errors", errors);
+          report();
+          if (errors == 0) begin
+            $display("BENCH PASS");
+          end else begin
+            $display("BENCH FAIL %0d errors", errors);
+            $error("uoc2_tb: %0d errors", errors);
+          end
+          $finish;
         end
-        $finish;
       end
     end
 

@@ -1166,10 +1166,105 @@ def case_random(seed):
     return case
 
 
+# Lookups of one stream while rename is stopped: "h" a stored block and "m"
+# one that is not, in bank 0, and "H" and "M" the same in bank 1.
+ORDER_PATTERNS = ("Hhmmmm", "hHmmmm", "HhHmmmmm", "hHhMMMMM", "HmmmhHhHm")
+ORDER_STALL = 60
+ORDER_BOUND = ORDER_STALL + ROW_WAIT_BOUND
+
+
+def order_round(case, stream, pattern, hits, misses, queue, note):
+    """The other stream's hits fill the rename register and every queue row,
+    then this stream's hits wait in D for rows while its misses and the
+    lookups dropped behind them go on. The first hit must reach rename
+    within a bound, and every block in the order of the lookups."""
+    p = case.phase(note)
+    p.add("rn", "rdy", 0, ORDER_STALL)
+    lookups(p, "l%d" % (1 - stream), queue)
+    channel = "l%d" % stream
+    p.add(channel, "gap", 12)
+    pools = {kind: iter(pool) for kind, pool in zip("hHmM", hits + misses)}
+    first = min(pattern.find(kind) for kind in "hH" if kind in pattern)
+    for k, kind in enumerate(pattern):
+        blk = next(pools[kind])
+        if k == first:
+            p.add(channel, "lk", blk.ident, MEAS_BOUND, ORDER_BOUND)
+        else:
+            p.add(channel, "lk", blk.ident)
+
+
+def case_stall_order():
+    case = Case("stall_order", 11)
+    queues = [[case.block(bank, 8 + k, [6], plain=True) for k in range(QUEUE_ROWS + 1)] for bank in (0, 1)]
+    hits = [[case.block(bank, 16 + k, [case.rng.randint(1, 6)]) for k in range(4)] for bank in (0, 1)]
+    misses = [[case.block(bank, 32 + k, [case.rng.randint(1, 6)]) for k in range(6)] for bank in (0, 1)]
+    for blk in misses[0] + misses[1]:
+        blk.dec_rows = blk.dec_rows[:1]
+    stored = hits[0] + hits[1]
+
+    # A core reset restarts the stream's sequence numbers, so that each round
+    # is played from every number.
+    for stream in (0, 1):
+        for pattern in ORDER_PATTERNS:
+            for number in range(8):
+                p = case.phase("core reset, sequence numbers from 0")
+                p.add("ct", "rst", 6)
+                p = case.phase("fill for the round")
+                fill_all(p, queues[1 - stream] + stored)
+                if number:
+                    p = case.phase("stream %d takes numbers 0 to %d" % (stream, number - 1))
+                    lookups(p, "l%d" % stream, stored[:number])
+                order_round(case, stream, pattern, hits, misses, queues[1 - stream],
+                            "stream %d, %s from number %d under a rename stall" % (stream, pattern, number))
+    return case
+
+
+def case_reset_edge():
+    case = Case("reset_edge", 12)
+    rng = case.rng
+    banks = [[case.block(bank, k, [rng.randint(1, 4)]) for k in range(8)] for bank in (0, 1)]
+    stored = banks[0] + banks[1]
+
+    # Both streams hit in every cycle with rename ready, and each takes the
+    # other bank, so that both pipes present records. The reset starts at a
+    # random cycle, and a few lookups are left to miss after it.
+    for k in range(40):
+        cycles = 1 + k % 4
+        p = case.phase("refill before reset %d" % k)
+        fill_all(p, stored)
+        p = case.phase("core reset %d of %d cycles during hits" % (k, cycles))
+        gap = rng.randint(4, 24)
+        lookups(p, "l0", alternate(banks[0], banks[1], gap + 8))
+        lookups(p, "l1", alternate(banks[1], banks[0], gap + 8))
+        p.add("ct", "gap", gap)
+        p.add("ct", "rst", cycles)
+
+    # eight-cycle resets with the AXI port idle, E on an aclk edge (1) and
+    # between two (2)
+    for k in range(12):
+        align = 1 + k % 2
+        p = case.phase("refill before the eight-cycle reset %d" % k)
+        fill_all(p, stored)
+        p = case.phase("core reset of eight cycles, align %d" % align)
+        gap = rng.randint(4, 24)
+        if k % 4 < 2:
+            lookups(p, "l0", alternate(banks[0], banks[1], gap + 8))
+            lookups(p, "l1", alternate(banks[1], banks[0], gap + 8))
+        p.add("ct", "gap", gap)
+        p.add("ct", "rst", 8, align)
+
+    p = case.phase("refill after the last reset")
+    fill_all(p, stored)
+    p = case.phase("hits after the last reset")
+    lookups(p, "l0", alternate(banks[0], banks[1], 16))
+    lookups(p, "l1", alternate(banks[1], banks[0], 16))
+    return case
+
+
 def main():
     cases = [case_workload(), case_mixed(), case_miss(), case_fillbuf(), case_evict(),
              case_snoop(), case_waydis(), case_reset(), case_regs(), case_stall(),
-             case_random(1), case_random(2)]
+             case_random(1), case_random(2), case_stall_order(), case_reset_edge()]
     decoder_between(next(case for case in cases if case.name == "miss"))
     for case in cases:
         case.write()
