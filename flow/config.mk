@@ -49,6 +49,7 @@ export IO_PLACER_V = M5 M7
 # placement
 export PLACE_DENSITY = 0.68
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(UOC2_FLOW_DIR)/place_skip_io.tcl
+export POST_GLOBAL_PLACE_TCL = $(UOC2_FLOW_DIR)/place_ports.tcl
 export POST_RESIZE_TCL = $(UOC2_FLOW_DIR)/repair_place.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -50,7 +50,7 @@ endef
 $(eval $(call pnr-stamp,outline,$(PNR_NETLIST) $(UOC2_ROOT)/flow/outline.py))
 $(eval $(call pnr-stamp,synth,$(PNR_NETLIST) $(PNR_SDC)))
 $(eval $(call pnr-stamp,floorplan,$(addprefix $(UOC2_ROOT)/flow/,config.mk floorplan.tcl pdn.tcl scan_swap.tcl)))
-$(eval $(call pnr-stamp,place,$(addprefix $(UOC2_ROOT)/flow/,pins.tcl place_skip_io.tcl spares.tcl scan_stitch.tcl)))
+$(eval $(call pnr-stamp,place,$(addprefix $(UOC2_ROOT)/flow/,pins.tcl place_skip_io.tcl place_ports.tcl spares.tcl scan_stitch.tcl)))
 $(eval $(call pnr-stamp,repair,$(UOC2_ROOT)/flow/repair_place.tcl))
 $(eval $(call pnr-stamp,timing,$(PNR_SDC) $(UOC2_ROOT)/flow/report_timing.tcl))
 $(eval $(call pnr-stamp,picture,$(UOC2_ROOT)/flow/picture.tcl))

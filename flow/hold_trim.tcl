@@ -145,6 +145,11 @@ proc removable {strings} {
     if {$driver_net eq "NULL"} {
       continue
     }
+    # A string on an input port keeps its first buffer, which is then the
+    # port's own buffer, because every port must meet a buffer.
+    if {[llength [$driver_net getBTerms]] > 0} {
+      set string [lrange $string 1 end]
+    }
     set driver_setup 1e30
     foreach iterm [$driver_net getITerms] {
       if {[$iterm isOutputSignal]} {
