@@ -53,7 +53,7 @@ equiv-final: $(PNR_DIR)/final.def
 
 # sign-off
 signoff-ci:
-	signoff run signoff/uoc2.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run signoff/uoc2.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 
 early: $(PNR_DIR)/3_place.def
 	signoff run signoff/uoc2.toml --early $(PNR_DIR)/3_place.def --out $(BUILD)/signoff/early
