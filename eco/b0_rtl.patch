@@ -45,7 +45,7 @@
      .cfg_clear(cfg_clear)
 --- a/rtl/uoc2_lookup_in.sv
 +++ b/rtl/uoc2_lookup_in.sv
-@@ -74,6 +74,13 @@
+@@ -74,6 +74,16 @@
    // arbitration, [stream][bank]
    logic [1:0][1:0] want;
    logic [1:0] head_bank;
@@ -56,10 +56,13 @@
 +  logic turn;
 +  logic turn_next;
 +  logic turn1_held;
++  logic [1:0] bank_next;
++  logic same_bank;
++  logic same_bank_next;
  
    // responses, [stream][bank]
    logic [1:0][1:0] resp_sel;
-@@ -88,23 +95,48 @@
+@@ -88,23 +98,61 @@
    assign miss_wait = miss_wait_q | resp_miss;
    assign lkp_ready = ready_q & ~resp_miss & {2{ports_open}};
  
@@ -71,10 +74,10 @@
        want[s][0] = head_go[s] & !head_bank[s];
        want[s][1] = head_go[s] & head_bank[s];
      end
-+    conflict = head_go[0] & head_go[1] & (head_bank[0] == head_bank[1]);
-+    // turn1_held is turn while stream 1 has a head that may go, so the bank
-+    // compare alone decides whether stream 0 yields
-+    yield0 = turn1_held & (head_bank[0] == head_bank[1]);
++    conflict = head_go[0] & head_go[1] & same_bank;
++    // turn1_held is turn while stream 1 has a head that may go, so the
++    // registered bank compare alone decides whether stream 0 yields
++    yield0 = turn1_held & same_bank;
      for (int b = 0; b < 2; b++) begin
 -      a_valid[b] = want[0][b] | want[1][b];
 -      a_stream[b] = !want[0][b];
@@ -99,6 +102,19 @@
 +    turn_next = turn ^ taken;
 +  end
 +
++  // The heads' bank compare is registered from their next banks, because the
++  // bank bit of stream 1's head lies far from the arbitration.
++  always_comb begin
++    for (int s = 0; s < 2; s++) begin
++      bank_next[s] = head_load[s] ? addr_bank(tail_valid[s] ? tail_addr[s] : lkp_addr[s]) : head_bank[s];
++    end
++    same_bank_next = bank_next[0] == bank_next[1];
++  end
++
++  always_ff @(posedge clk) begin
++    same_bank <= same_bank_next;
++  end
++
 +  // The turn passes on each conflict that the bank takes. A conflict that the
 +  // bank does not take leaves it, so that a stall pattern cannot pick the
 +  // winner. turn1_held is loaded from the next states rather than decoded
@@ -117,12 +133,13 @@
    end
  
    assign sb_issue = pop;
-@@ -213,4 +245,7 @@
+@@ -213,4 +261,8 @@
    // a head that may go is a head
    assert property (@(posedge clk) disable iff (rst) (head_go & ~head_valid) == '0);
  
-+  // the yield's register against its decode
++  // the yield's registers against their decodes
 +  assert property (@(posedge clk) disable iff (rst) turn1_held == (turn & head_go[1]));
++  assert property (@(posedge clk) disable iff (rst || !ports_open) same_bank == (head_bank[0] == head_bank[1]));
 +
  endmodule
 --- a/rtl/uoc2_pipe.sv

@@ -31,33 +31,32 @@ def flop_name(base, index):
 
 
 # bank conflicts alternate
-# Every gate that reads head_valid[0] reads the arbitrated valid instead,
-# which is 0 while stream 0 yields to a head of stream 1 whose turn it is.
-# The arbitration and the pops are then those of B0. The occupancy of stream 0 must keep its head
-# while deferred, so the next state of the registers that read the head's
-# presence is corrected for that case, outside reset for those that have one.
+# Every gate that reads head_go[0] reads the arbitrated one instead, which is
+# 0 while stream 0 yields to a head of stream 1 whose turn it is. head_go is
+# read only by the arbitration and the pops, and the occupancy registers read
+# head_valid and the pops, so a deferred head stays in place with no change
+# to them.
 if args.only != "status":
-    valid0_name = plan.register(flop_name("u_lookup_in.head_valid", 0))
+    go0_name = plan.register(flop_name("u_lookup_in.head_go", 0))
     reset = reg(re.escape("u_reset.rst") + r"\$\w+")
 
     # The gated valid enters the register's repeater tree at its root, so that
     # the tree's own buffers drive the readers. Scan inputs in the tree keep
     # the register's value, so that the chains still shift.
-    valid0_qn = plan.netlist.pins[valid0_name]["QN"]
-    roots, direct = plan.tree_roots(valid0_qn)
-    scan = plan.scan_loads(valid0_qn)
-    valid0_raw_n = plan.exact(valid0_qn)
-    valid1_raw_n = plan.exact(plan.netlist.pins[plan.register(flop_name("u_lookup_in.head_valid", 1))]["QN"])
-    bank0_raw_n = plan.exact(plan.netlist.pins[plan.register(flop_name("u_lookup_in.head_addr", 5))]["QN"])
-    bank1_raw_n = plan.exact(plan.netlist.pins[plan.register(flop_name("u_lookup_in.head_addr", 53))]["QN"])
+    go0_qn = plan.netlist.pins[go0_name]["QN"]
+    roots, direct = plan.tree_roots(go0_qn)
+    scan = plan.scan_loads(go0_qn)
+    go0_raw_n = plan.exact(go0_qn)
+    go1_raw_n = plan.exact(plan.netlist.pins[plan.register(flop_name("u_lookup_in.head_go", 1))]["QN"])
 
     # The flop's QN is the complement of turn1_held, so its D takes the next
-    # value itself. Stream 0 yields while turn1_held is set and the banks agree.
+    # value itself. The bank compare is a flop whose QN is the complement of
+    # same_bank. Stream 0 yields while turn1_held is set and the banks agree.
     waiting_n, waiting_flop = plan.flop("turn1_held_n", "u_lookup_in.turn1_held")
-    differ = plan.gate("XOR2x1", "bank_differ", A=bank0_raw_n, B=bank1_raw_n)
-    differ_copy = plan.gate("XOR2x1", "bank_differ_copy", A=~bank0_raw_n, B=~bank1_raw_n)
-    valid0_raw = plan.gate("INVx2", "valid0_register", A=valid0_raw_n)
-    arbitrated_n = plan.gate("OAI21x1", "valid0_arbitrated_n", A1=waiting_n, A2=differ, B=valid0_raw)
+    differ, same_flop = plan.flop("bank_differ", "u_lookup_in.same_bank")
+    differ_copy = plan.gate("BUFx4f", "bank_differ_copy", A=differ)
+    go0_raw = plan.gate("INVx2", "go0_register", A=go0_raw_n)
+    arbitrated_n = plan.gate("OAI21x1", "go0_arbitrated_n", A1=waiting_n, A2=differ, B=go0_raw)
     for name, pin in roots:
         plan.move(name, pin, arbitrated_n)
     for name, pin in direct:
@@ -65,73 +64,18 @@ if args.only != "status":
             plan.move(name, pin, arbitrated_n)
 
     # the register drives one inverter, and the other readers a copy
-    valid0_copy_n = plan.gate("INVx2", "valid0_copy_n", A=valid0_raw)
+    go0_copy_n = plan.gate("INVx2", "go0_copy_n", A=go0_raw)
 
     # The scan inputs in the tree read the register through a buffer of
     # their own, so that their long wires stay off the arbitration.
     scan_copies = {}
-    plan.scan_only |= {"valid0_scan_n", "valid0_scan"}
+    plan.scan_only |= {"go0_scan_n", "go0_scan"}
     for name, pin, inverted in scan:
         if False not in scan_copies:
-            scan_copies[False] = plan.gate("BUFx4f", "valid0_scan_n", A=valid0_copy_n)
+            scan_copies[False] = plan.gate("BUFx4f", "go0_scan_n", A=go0_copy_n)
         if inverted and True not in scan_copies:
-            scan_copies[True] = plan.gate("INVx2", "valid0_scan", A=scan_copies[False])
+            scan_copies[True] = plan.gate("INVx2", "go0_scan", A=scan_copies[False])
         plan.move(name, pin, scan_copies[inverted])
-    deferred = plan.gate("NOR3x1", "deferred0", A=valid0_copy_n, B=waiting_n, C=differ_copy)
-    live_n = plan.gate("NAND2x1", "deferred0_live_n", A=deferred, B=~reset)
-    live = plan.gate("INVx2", "deferred0_live", A=live_n)
-
-    # head_valid[0] stays set
-    head_next = plan.register_in(flop_name("u_lookup_in.head_valid", 0))
-    head_next_n = plan.gate("INVx2", "head_valid0_next_n", A=head_next)
-    plan.move(valid0_name, "D", plan.gate("NAND2x1", "head_valid0_kept", A=head_next_n, B=live_n))
-
-    # a lookup taken while deferred goes to the tail register
-    tail_gate = plan.clock_gate_of(plan.register(flop_name("u_lookup_in.tail_addr", 0)))
-    push0 = Signal(plan.netlist.pins[tail_gate]["ENA"])
-    tail_name = plan.register(flop_name("u_lookup_in.tail_valid", 0))
-    tail_next = plan.register_in(flop_name("u_lookup_in.tail_valid", 0))
-    tail_kept_n = plan.gate("AOI21x1", "tail_valid0_kept_n", A1=live, A2=push0, B=tail_next)
-    plan.move(tail_name, "D", plan.gate("INVx2", "tail_valid0_kept", A=tail_kept_n))
-
-    # the head registers hold while deferred
-    head_gate = plan.clock_gate_of(plan.register(flop_name("u_lookup_in.head_addr", 0)))
-    load = Signal(plan.netlist.pins[head_gate]["ENA"])
-    # The enable arrives late, so the correction reads the net ahead of its
-    # last inverter where there is one, and a spare buffer drives the gates.
-    load_n = None if plan.planned("head0_load_n") else plan.inverted_source(load.net)
-    if load_n is None:
-        load_n = plan.gate("INVx2", "head0_load_n", A=load)
-    held_load = plan.gate("NOR2x1", "head0_load_kept", A=load_n, B=deferred)
-    held_drive = plan.gate("BUFx4f", "head0_load_kept_buffer", A=held_load)
-    for gate in plan.clock_gates_reading(load.net):
-        plan.move(gate, "ENA", held_drive)
-
-    # ready_q[0] is low while a lookup goes to the tail
-    # Its next state is the NOR of several terms in A0, so the correction
-    # joins the term of a single input that does not wait for the head
-    # registers' load enable, and the late terms pass no new gate.
-    ready_next = plan.before_hold_buffer(plan.register_in(flop_name("u_lookup_in.ready_q", 0)))
-    ready_gate, _ = plan.netlist.driver[ready_next.net]
-    term_pins = {"AOI211x1": ("B", "C"), "NOR3x1": ("A", "B", "C"), "NOR2x1": ("A", "B"), "AOI21x1": ("B",)}
-    master = plan.netlist.cells[ready_gate].split("_ASAP7")[0]
-    early_terms = [pin for pin in term_pins.get(master, ())
-                   if not plan.reaches(plan.netlist.pins[ready_gate][pin], load_n.net)]
-    if not early_terms:
-        raise SystemExit(f"eco: no early term at {ready_gate} ({master}) for the ready correction")
-    term = Signal(plan.netlist.pins[ready_gate][early_terms[-1]])
-    pushed_n = plan.gate("NAND2x1", "ready0_pushed_n", A=live, B=push0)
-    plan.move(ready_gate, early_terms[-1], plan.gate("NAND2x1", "ready0_term", A=~term, B=pushed_n))
-
-    drop_name = plan.register(flop_name("u_lookup_in.head_drop", 0))
-    drop_next = plan.register_in(flop_name("u_lookup_in.head_drop", 0))
-    resp_valid = reg(flop_name("u_lookup_in.lkp_resp_valid", 0))
-    kind0 = reg(flop_name("u_lookup_in.lkp_resp_kind", 0))
-    kind1 = reg(flop_name("u_lookup_in.lkp_resp_kind", 1))
-    missed_n = plan.gate("NAND3x1", "resp_miss0_n", A=resp_valid, B=kind0, C=~kind1)
-    drop_kept = plan.gate("NAND2x1", "head_drop0_kept", A=~reg(flop_name("u_lookup_in.head_drop", 0)), B=missed_n)
-    drop_n = plan.gate("AOI22x1", "head_drop0_next_n", A1=deferred, A2=drop_kept, B1=~deferred, B2=drop_next)
-    plan.move(drop_name, "D", plan.gate("INVx2", "head_drop0_next", A=drop_n))
 
     # turn toggles on a conflict that the bank takes
     # The winner's head register loads in that cycle, so the taken conflict
@@ -139,16 +83,23 @@ if args.only != "status":
     # turn in a conflict. Both polarities come from both polarities of the
     # enables in one gate each, so that each flop's next state is one
     # multiplexer after them.
+    head_gate = plan.clock_gate_of(plan.register(flop_name("u_lookup_in.head_addr", 0)))
+    load = Signal(plan.netlist.pins[head_gate]["ENA"])
+    # The enable arrives late, so the taken conflict reads the net ahead of
+    # its last inverter where there is one.
+    load_n = None if plan.planned("head0_load_n") else plan.inverted_source(load.net)
+    if load_n is None:
+        load_n = plan.gate("INVx2", "head0_load_n", A=load)
     head1_gate = plan.clock_gate_of(plan.register(flop_name("u_lookup_in.head_addr", 48)))
     load1 = Signal(plan.netlist.pins[head1_gate]["ENA"])
     # the register's weak QN drives only the yield, and a copy the rest
     waiting_copy_n = plan.gate("BUFx4f", "turn1_held_copy_n", A=waiting_n)
     waiting = plan.gate("INVx2", "turn1_held", A=waiting_copy_n)
-    conflict = plan.gate("NOR3x1", "conflict", A=valid0_copy_n, B=valid1_raw_n, C=differ_copy)
+    conflict = plan.gate("NOR3x1", "conflict", A=go0_copy_n, B=go1_raw_n, C=differ_copy)
     conflict1_n = plan.gate("NAND2x1", "conflict_turn1_n", A=conflict, B=waiting)
     conflict0_n = plan.gate("NAND2x1", "conflict_turn0_n", A=conflict, B=waiting_copy_n)
-    # Stream 1's enable lies some 90 um away, so one wire brings it and a
-    # NAND2 with joined inputs beside the conflict gates gives its complement.
+    # Stream 1's enable lies far away, so one wire brings it and a NAND2 with
+    # joined inputs beside the conflict gates gives its complement.
     load1_n = plan.gate("NAND2x1", "conflict_load1_n", A=load1, B=load1)
     taken = plan.gate("OAI22x1", "conflict_taken", A1=conflict1_n, A2=load1_n, B1=conflict0_n, B2=load_n)
     taken_n = plan.gate("AOI22x1", "conflict_taken_n", A1=~conflict1_n, A2=load1, B1=~conflict0_n, B2=load)
@@ -161,30 +112,44 @@ if args.only != "status":
     plan.connect_input(turn_flop, "D", plan.mux("OAI22x1", "turn_next", A1=toggle_n, A2=taken_n,
                                                 B1=stay_n, B2=taken))
 
-    # the D net of head_valid[1] already holds the reset
-    valid1_next = plan.before_hold_buffer(plan.register_in(flop_name("u_lookup_in.head_valid", 1)))
-    held_toggle_n = plan.gate("NAND2x1", "turn1_held_toggles_n", A=valid1_next, B=turn_n)
-    held_stay_n = plan.gate("NAND2x1", "turn1_held_stays_n", A=valid1_next, B=turn)
+    # Each head's next bank is its load value while its head registers load,
+    # else the bank it holds. The head registers are clock gated, so the
+    # load value is their D net and the load their gate's enable.
+    bank0_load = plan.register_in(flop_name("u_lookup_in.head_addr", 5))
+    bank1_load = plan.register_in(flop_name("u_lookup_in.head_addr", 53))
+    bank0_held = reg(flop_name("u_lookup_in.head_addr", 5))
+    bank1_held = reg(flop_name("u_lookup_in.head_addr", 53))
+    # stream 1's multiplexer takes complements, which are early, so that the
+    # compare needs no inverter after the late enables
+    bank0_next_n = plan.mux("AOI22x1", "bank0_next_n", A1=bank0_load, A2=load, B1=bank0_held, B2=load_n)
+    # the complement of stream 1's enable, ahead of its last inverter
+    bank1_load_n = None if plan.planned("bank1_load_n") else plan.inverted_source(load1.net)
+    if bank1_load_n is None:
+        bank1_load_n = plan.gate("INVx2", "bank1_load_n", A=load1)
+    bank1_next = plan.mux("AOI22x1", "bank1_next", A1=~bank1_load, A2=load1, B1=~bank1_held, B2=bank1_load_n)
+    plan.connect_input(same_flop, "D", plan.gate("XOR2x1", "same_bank_next", A=bank0_next_n, B=bank1_next))
+
+    # the D net of head_go[1] already holds the reset
+    go1_next = plan.before_hold_buffer(plan.register_in(flop_name("u_lookup_in.head_go", 1)))
+    held_toggle_n = plan.gate("NAND2x1", "turn1_held_toggles_n", A=go1_next, B=turn_n)
+    held_stay_n = plan.gate("NAND2x1", "turn1_held_stays_n", A=go1_next, B=turn)
     plan.connect_input(waiting_flop, "D", plan.mux("OAI22x1", "turn1_held_next", A1=held_toggle_n, A2=taken_n,
                                                    B1=held_stay_n, B2=taken))
 
-    # the gated valid and the corrections after the late enables
-    plan.weights[r"valid0_register"] = 16.0
-    plan.weights[r"valid0_arbitrated_n|bank_differ.*|deferred0"] = 8.0
-    plan.weights[r"head0_load_kept"] = 16.0
-    plan.weights[r"head0_load_n|head_valid0.*|head_drop0.*"] = 4.0
-    plan.weights[r"tail_valid0.*"] = 16.0
-    plan.weights[r"ready0.*"] = 4.0
+    # the gated valid and the toggle's gates lie near their registers
+    plan.weights[r"go0_register"] = 16.0
+    plan.weights[r"go0_arbitrated_n|bank_differ.*"] = 8.0
+    plan.weights[r"bank0_next_n|bank1_next|same_bank_next"] = 4.0
+    # The load value of stream 1's bank bit comes from a hold buffer at the
+    # head register, so the inverter that it drives lies beside that buffer.
+    plan.heavy[r"bank1_next_a1_n"] = {"A": 8.0}
+    # the multiplexers follow their late selects and the compare
+    plan.early[r"bank1_next|bank0_next_n"] = {"A1", "B1"}
     plan.weights[r"turn1_held_n|conflict_taken(_n)?|conflict_load1_n|turn_next|turn1_held_next|turn1_held_(toggles|stays)_n"] = 16.0
     plan.native_only |= {r"conflict_taken(_n)?|turn_next|turn1_held_next|turn1_held_(toggles|stays)_n"}
-    plan.weights[r"head_drop0_next(_n)?"] = 8.0
     # turn's QN is read early, so its flop follows its D, not its scan successor
     plan.heavy[r"turn_n"] = {"D": 4.0}
     plan.early.update({
-        r"tail_valid0_kept_n": {"A1", "A2"},
-        r"head_drop0_next_n": {"A1", "A2", "B1"},
-        r"head_valid0_kept": {"B"},
-        r"head0_load_kept": {"B"},
         r"conflict_taken(_n)?": {"A1", "B1"},
         r"turn_next": {"A1", "B1"},
         r"turn|turn_(stays|toggles)_n": {"A", "B"},
@@ -217,12 +182,13 @@ if args.only != "priority":
 
             same = []
             for bit in range(6):
-                hold_set = reg(flop_name(f"{pipe}.{stage}_block", block_fields["set"] + bit))
-                same.append(plan.gate("XOR2x1", f"set_same_{bank}{stage}{bit}", A=~hold_set, B=clear_set[bit]))
+                hold_set_n = plan.exact(plan.netlist.pins[plan.register(
+                    flop_name(f"{pipe}.{stage}_block", block_fields["set"] + bit))]["QN"])
+                same.append(plan.gate("XOR2x1", f"set_same_{bank}{stage}{bit}", A=hold_set_n, B=clear_set[bit]))
             low_n = plan.gate("NAND3x1", f"set_differs_low_{bank}{stage}", A=same[0], B=same[1], C=same[2])
             high_n = plan.gate("NAND3x1", f"set_differs_high_{bank}{stage}", A=same[3], B=same[4], C=same[5])
-            # the set compare lies near the row's set, the rest near the pipe,
-            # so only the match crosses between them
+            # the set compare lies by the pipe's registers, away from the
+            # snoop unit's crowded mask logic, and the copies' wires cross
             match = plan.gate("NOR2x1", f"held_same_set_{bank}{stage}", A=low_n, B=high_n)
 
             # registered clear mask at the head way, from the registers' QN
@@ -243,6 +209,15 @@ if args.only != "priority":
     # A copy loads the weak QN of its row-set register, which also starts the
     # snoop unit's mask paths, so each copy lies by its register.
     plan.heavy[r"clear_set_\d+"] = {"D": 4.0}
+    # The cleared head way is the last input of a held block's term, so the
+    # term lies by it, and the event register by the terms.
+    plan.early[r"in_use_n_\d\w+"] = {"A", "C"}
+    plan.weights[r"in_use_bank[01]|snoop_cleared_n"] = 4.0
+    plan.heavy[r"snoop_in_use_event"] = {"D": 4.0}
+    # Each set compare lies by its pipe's register, so that the copies' six
+    # wires per bank cross to the pipes in place of the holders' 24.
+    plan.heavy[r"set_same_\d\w+"] = {"A": 16.0}
+    plan.weights[r"set_differs_(low|high)_\d\w+|held_same_set_\d\w+"] = 2.0
 
     # the register stores the complement, so its QN is the event
     some_low = plan.gate("NAND2x1", "in_use_bank0", A=unused[0], B=unused[1])
@@ -277,6 +252,9 @@ if args.only != "priority":
     plan.connect_input(seen_flop, "D", hit)
     clear_n = plan.gate("NAND2x1", "status_clear_n", A=hit, B=seen)
 
+    # the event register lies by the compare, so its output is the early
+    # input of the status bit's next state
+    plan.early[r"status_kept_n"] = {"B"}
     status_n, status_flop = plan.flop("snoop_in_use", "u_regs.snoop_in_use")
     status = plan.gate("INVx2", "status_bit", A=status_n)
     kept_n = plan.gate("AOI21x1", "status_kept_n", A1=status, A2=clear_n, B=in_use)
