@@ -179,8 +179,9 @@ ground VSS. Both are pins on the M9 straps, 1.6 um wide at a pitch of
 10.8 um, across the whole core height. Straps on M8, M7, M6 and M5 at the
 same pitch, and their vias, take the supply down to the rails on M2 and M1. The block's static IR drop was analysed with the feed
 on every M9 strap, on the assumption that the chip's grid lands on every
-strap. The sign-off run read 1.97% on VSS and 2.40% on VDD against a limit
-of 3% per rail, with 179.9 mW at the workload, most of it in the macros. The drop inside the top's grid comes on top of this and
+strap. The release run of route run G3 read 1.93% on VSS and 2.40% on VDD
+against a limit of 3% per rail, with 179.7 mW at the workload, most of it
+in the macros. The drop inside the top's grid comes on top of this and
 is not covered by the block's budget. A top that feeds the block from a few
 bump points will see a larger drop in the block.
 

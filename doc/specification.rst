@@ -566,8 +566,8 @@ with the cell power taken from the activity of the workload run.
 The drop is analysed with the block fed over its supply pins, the M9 straps
 across the whole core, because the chip's grid lands on every strap and its
 bump map is not part of this block. A feed from a few bump points would give
-a larger drop. The first whole sign-off run read 2.98% on VSS and 2.69% on
-VDD, so the margin to the limit is 0.02 points on VSS.
+a larger drop. The release run of release 1.2 (route run G3) read 1.93% on
+VSS and 2.40% on VDD, so the margin to the limit is 0.60 points on VDD.
 
 Throughput and latency figures
 ------------------------------

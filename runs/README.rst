@@ -4,7 +4,7 @@ Runs
 This folder holds the records of the layout and sign-off runs of uoc2. Each
 run that decided something has a short record of its cause, fix and figures
 in ``synthesis.rst``, ``placement.rst``, ``route.rst``, ``hold.rst``,
-``power.rst``, ``eco.rst`` or ``signoff.rst``,
+``power.rst``, ``eco.rst``, ``bench.rst`` or ``signoff.rst``,
 and every placement and route run so far is listed in the table below. The
 figures of the last whole sign-off run are in ``signoff.csv``.
 
@@ -99,6 +99,13 @@ G2       6_final     +16.1     0          +10.1     0         0    12,283      8
 B0-T29   6_final     +6.8      0          -9.2      --        0    12,283      87,610
 G3       6_final     +15.9     0          +10.1     0         0    12,286      87,666
 B0-T30   6_final     +5.5      0          +10.1     --        0    12,286      87,666
+M1       6_final     +10.3     0          +10.2     0         0    12,434      90,106
+B0-T31   6_final     -223.6    --         +5.0      --        0    12,434      90,106
+M2       6_final     +17.9     0          +10.1     0         0    12,301      88,883
+B0-T35   6_final     -13.0     --         +10.1     --        0    12,301      88,883
+M3       6_final     +15.9     0          +10.2     0         0    12,306      88,127
+B0-T40   6_final     -57.1     --         +3.6      --        0    12,306      88,127
+M4       6_final     +19.5     0          +7.0      0         0    12,415      89,993
 =======  ==========  ========  =========  ========  ========  ===  ==========  ======
 
 A-grt1 stopped in pin access, and the timing of A-grt2 was unusable (see
@@ -122,6 +129,12 @@ overflow of G1-grt was a marker that an earlier route had left in the
 router's report, and the overflow check now reads only the last route's
 markers. G3 is the A0 layout that ``make`` now builds, and B0-T29 and
 B0-T30 are the B0 edits on G2 and G3 (``eco.rst``).
+
+M1 to M4 lay out the RTL mended for the sequence-number wait and the reset
+edges (``route.rst``). M3 is the A0 layout that ``make`` now builds, and M4
+was a trial in a build folder of its own. B0-T31 to B0-T40 plan B0 again on
+them (``eco.rst``), and only the trials named in the table are listed here.
+No B0 trial on them met setup. TNS of the B0 rows was not read.
 
 Continuous integration
 ----------------------

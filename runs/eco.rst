@@ -440,3 +440,65 @@ signed A0 off, not from a fresh ``make signoff``. The release runs since
 then build B0 by make from a clean checkout end to end (``signoff.rst``).
 Trials 29 and 30 were built by ``make b0`` in the working build, on A0
 layouts that ``make`` had built from the committed scripts.
+
+B0 on the mended A0, trials 31 to 40
+------------------------------------
+
+The mended RTL changes the lookup input, so B0's patch and its ECO were
+planned again on each new A0 layout (``route.rst``, runs M1 to M4). The B0
+patch follows the A0 mend: its conflict and yield use the heads that may go
+(``head_go``), and ``turn1_held`` loads ``head_go_next[1]``. From trial 33
+on, the patch also registers the heads' bank compare (``same_bank``, loaded
+from the heads' next bank bits), because the bank bit of stream 1's head
+lies about 100 um west of the arbitration in these layouts and its wire
+alone cost over 100 ps in front of the yield. Every trial routed with 0
+router violations and met hold at FF in the flow's report (+3.6 to
++10.1 ps). None met setup.
+
+=====  ======  ====================================================  =========
+trial  A0      change                                                setup WNS
+=====  ======  ====================================================  =========
+31     M1      the G3 plan, gating ``head_valid[0]`` with the        -223.6 ps
+               occupancy corrections
+32     M2      gating ``head_go[0]``, the corrections dropped        -150.8 ps
+33     M2      registered bank compare                               -71.2 ps
+34     M2      local complement of stream 1's load, event register   -153.7 ps
+               by the snoop compare
+35     M2      status term placed by the status register, set        -13.0 ps
+               compares by the pipes
+36     M2      set compares on the pipe registers' QN, multiplexers  -63.1 ps
+               by their selects
+37     M3      as 36                                                 -57.1 ps
+38     M3      one NOR2 per inverter of ``head_go[0]`` in place of   -81.9 ps
+               the inverter and OAI21
+39     M4      as 38                                                 -107.6 ps
+40     M3      as 37, the committed script (repeats it exactly)      -57.1 ps
+=====  ======  ====================================================  =========
+
+The paths that limit them:
+
+* Trial 31: ``head_addr[53]`` (x = 31 um) through the bank compare, the
+  deferred-head corrections and their x1 spare gates to ``ready_q[0]``
+  (-223.6 ps) and ``tail_valid[0]`` (-79.3 ps), and the gated valid in front
+  of the fill-buffer compare at A (``at_fb``, -159.1 ps).
+* Trial 32: ``head_addr[53]`` (x = 15 um) through a tap buffer, 100 um of
+  wire and the bank XOR to ``at_fb`` of pipe 1 (-150.8 ps).
+* Trials 33 to 36: the D input of ``same_bank`` from ``lkp1_addr[5]`` or
+  ``lkp0_addr[5]``, whose load value passes a hold buffer before it reaches
+  the head register (up to -71.2 ps), the snoop status event register
+  (-44.9 ps in trial 33), and the A0 path into ``u_snoop.ls_s_clr_mask[4]``
+  (+17.9 ps in A0) lengthened by the ECO's wires around it (-16.3 ps in
+  trial 34, -13.0 ps in trial 35).
+* Trials 37 to 39: ``head_go[0]`` through the spare gates to ``at_fb``.
+  The A0 slack of that path is about +45 ps in M3 (+107.4 ps in M2), and
+  the spare gates and their wire add 100 ps or more. In trial 38 the QN of
+  the x1 register, loaded by the new gates, took 134 ps.
+
+The B0 change needs about 100 ps on the paths from ``head_go[0]`` through
+the arbitration to the fill-buffer compare and the tag address, and A0 as
+now laid out leaves 45 to 107 ps there, depending on the run. G3 left more,
+which let trial 30 meet setup by 5.5 ps. Making room in A0 for it (a
+stronger ``head_go`` register that the tree builder accepts, or a repair
+margin on those paths) is the next work. B0 is not signed off, and none of
+its later checks (``make b0-equiv``, scan shift, XOR, views, sign-off) was
+run on trials 31 to 40.

@@ -453,3 +453,52 @@ slew violations             8            0
 router violations           0            0
 placed cells                91,428       91,434
 ==========================  ===========  ===========
+
+Layouts of the mended RTL (M1 to M4)
+------------------------------------
+
+The RTL was changed for three faults (the sequence-number wait at A, the
+valids and the AXI readies at the first edges of a core reset), so A0 was
+laid out again from synthesis. Each run below is ``make route`` on 8
+threads, from the committed scripts of the commit named.
+
+M1 (RTL of a0a2a3b, the wait as ``head_valid & ~seq_busy``) met timing in
+the flow's report (setup +10.3 ps, hold +10.2 ps, 90,106 cells), but the
+first B0 plan on it missed setup by 224 ps, because the wait put two AND
+gates between the head's valid register and the arbitration, in series
+with B0's gating (``eco.rst``). M2 (bc98f0b) makes the heads that may go a
+register of their own, ``head_go``, loaded from the next states, and gave
++17.9 ps and +10.1 ps with 88,883 cells and 2,433 hold buffers.
+
+The whole sign-off of M2 (started on the layout of M2, stopped after it)
+failed ``electrical.port_buffers`` on five inputs that drove logic with no
+buffer (``lkp0_tag[1]``, ``lkp0_tag[3]``, ``lkp1_addr[46]``,
+``lkp1_tag[0]``, ``lkp1_tag[1]``). buffer_ports had buffered all 1,855
+inputs, and timing-driven global placement, which keeps the netlist
+changes of its repair passes, had already taken five of those buffers out
+(3_3_place_gp.odb). ``flow/place_ports.tcl`` now runs after global
+placement and buffers again every input whose net does not end on exactly
+one buffer (467 in M3). The hold trim also keeps the first buffer of a
+string on a port. M3 (24b4656) is the A0 layout that ``make`` now builds.
+
+M4 was a trial only, in a build folder of its own, and is not committed.
+It added derates to the repairs on the paths that B0 lengthens
+(``set_timing_derate -late -cell_delay 2.2`` on ``head_go[0]``,
+``-cell_check 4.0`` on ``head_go[1]`` and the heads' bank bits), which
+took the A0 slack from ``head_go[0]`` to ``at_fb`` of pipe 0 from about
++45 ps to +81.8 ps, but B0 on it missed by 107.6 ps, because the x1
+register then drove the spare gates' wire at 279 ps clock-to-output. A
+variant that also made both ``head_go`` registers x4 flops with
+dont_touch stopped in the tree stage (ODB-0370: the tree builder could not
+disconnect the scan input of a dont_touch flop).
+
+=========================  ========  ========  ========  ========
+figure (flow's report)     M1        M2        M3        M4
+=========================  ========  ========  ========  ========
+setup WNS at SS            +10.3 ps  +17.9 ps  +15.9 ps  +19.5 ps
+hold WNS at FF             +10.2 ps  +10.1 ps  +10.2 ps  +7.0 ps
+router violations          0         0         0         0
+cells after routing        90,106    88,883    88,127    89,993
+cell area (um2)            12,434.2  12,301.2  12,305.7  12,415.2
+hold buffers               3,088     2,433     2,777     2,512
+=========================  ========  ========  ========  ========

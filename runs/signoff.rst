@@ -922,3 +922,34 @@ the machine for the first 25. ``make signoff`` ended with its summary:
 
 ``make views views-b0`` in the same build wrote and read back the views of
 both revisions (*Ridgefield-UOC2 integration*, section "Hand-off views").
+
+Whole run of route run M3 (mended RTL)
+--------------------------------------
+
+``signoff run signoff/uoc2.toml --record`` ran on route run M3 in a clean
+worktree of commit 81f7db4 (the committed RTL, bench and flow, with the
+layout of the working build), 4,102 s. It renewed the A0 rows of
+``signoff.csv``. The B0 rows still hold trial 30's figures, since no B0 of
+the mended RTL met setup (``eco.rst``).
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 87 s
+   PASS  coverage     3 of 3 items passed, 152 s
+   PASS  mutants      2 of 2 items passed, 342 s
+   PASS  electrical   13 of 13 items passed, 442 s
+   PASS  slack        36 of 36 items passed, 446 s
+   PASS  gatesim      24 of 24 items passed, 599 s
+   PASS  ir           2 of 2 items passed, 972 s
+   FAIL  clocks       14 of 16 items passed, 4099 s
+           fail slew/func/TT: 65.761 ps (at most 60), g_bank[0].u_pipe.d_block[48]$_DFFE_PP_/CLK; 1 of 12523 pins over
+           fail slew/shift/TT: 65.761 ps (at most 60), g_bank[0].u_pipe.d_block[48]$_DFFE_PP_/CLK; 1 of 12523 pins over
+   SIGNOFF FAIL uoc2 (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures: setup +28.5 ps, hold +5.6 ps, 12,306 um2 of cells, 1,608,280
+um of wire, 180.5 mW, 66,581 synthesized cells. One clock pin, the leaf of
+``g_bank[0].u_pipe.d_block[48]``, has a clock slew of 65.8 ps at TT against
+the limit of 60 ps. The flow's own clock report does not look at TT, and
+no ECO on the routed database has mended it yet, so A0 of the mended RTL is
+not signed off. An earlier whole run, on M2, failed
+``electrical.port_buffers`` on five inputs (``route.rst``), which M3 mends.
