@@ -190,7 +190,7 @@ proc buffer_nets {insts} {
   return [lsort -unique $nets]
 }
 
-proc route_changed {names} {
+proc destroy_wires {names} {
   set block [ord::get_db_block]
   foreach name $names {
     set net [$block findNet $name]
@@ -202,9 +202,86 @@ proc route_changed {names} {
       odb::dbWire_destroy $wire
     }
   }
+}
+
+proc route_changed {names} {
+  set drc_report $::env(REPORTS_DIR)/5_4_hold_drc.rpt
+  destroy_wires $names
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_hold_drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  # A violation that the router leaves between a changed net and an old one
+  # (route run M6: an end-of-line spacing on M6) stays through further calls
+  # on the same wires and through routing its own nets again, so the nets of
+  # every cell within a few microns of it are routed again as well.
+  for {set call 1} {1} {incr call} {
+    detailed_route -output_drc $drc_report \
+      -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    set nets [marker_nets $drc_report [expr {2.0 * $call}]]
+    if {[llength $nets] == 0 || $call == 3} {
+      break
+    }
+    puts $::report "router violations, [llength $nets] nets around them routed again"
+    global_route -start_incremental
+    destroy_wires $nets
+    global_route -end_incremental
+  }
+}
+
+# nets of each violation, and of the cells within the window (um) of it
+proc marker_nets {path window} {
+  set block [ord::get_db_block]
+  set microns [$block getDbUnitsPerMicron]
+  set margin [expr {round($window * $microns)}]
+  set nets {}
+  set boxes {}
+  set drc [open $path]
+  foreach line [split [read $drc] "\n"] {
+    set line [string trim $line]
+    if {[string match "srcs:*" $line]} {
+      foreach source [lrange $line 1 end] {
+        if {[string match "net:*" $source]} {
+          lappend nets [string range $source 4 end]
+        }
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list [expr {round($x0 * $microns) - $margin}] [expr {round($y0 * $microns) - $margin}] \
+        [expr {round($x1 * $microns) + $margin}] [expr {round($y1 * $microns) + $margin}]]
+    }
+  }
+  close $drc
+  if {[llength $boxes] == 0} {
+    return [lsort -unique $nets]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach window_box $boxes {
+      lassign $window_box x0 y0 x1 y1
+      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend nets [$net getName]
+        }
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+proc drc_markers {path} {
+  set markers 0
+  set drc [open $path]
+  foreach line [split [read $drc] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $drc
+  return $markers
 }
 
 # cells that repair adds, resizes or moves, and the nets of their pins
@@ -243,6 +320,7 @@ set ::clock_tree_built 1
 read_sdc $::env(UOC2_ROUTE_SDC)
 unset_case_analysis [get_ports scan_en]
 stage_figures "routed"
+source $::env(UOC2_FLOW_DIR)/clock_slew.tcl
 
 # removal rounds
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -297,18 +375,11 @@ if {$short > 0 || $electrical > 0} {
 filler_placement $::env(FILL_CELLS)
 check_placement
 # a stage that routed nothing keeps the route stage's report
-set markers 0
 set drc_report $::env(REPORTS_DIR)/5_4_hold_drc.rpt
 if {![file exists $drc_report]} {
   set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
 }
-set drc [open $drc_report]
-foreach line [split [read $drc] "\n"] {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr markers
-  }
-}
-close $drc
+set markers [drc_markers $drc_report]
 puts $report "router violations $markers"
 close $report
 write_db $::env(RESULTS_DIR)/5_4_hold.odb

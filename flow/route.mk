@@ -35,7 +35,7 @@ $(eval $(call pnr-stamp,cts,$(ROUTE_CONFIG) $(PNR_CONFIG) $(PNR_SDC) \
   $(addprefix $(UOC2_ROOT)/flow/,cts.tcl post_cts.tcl scan_order.tcl route_report.tcl),$(ROUTE_SETTINGS)))
 $(eval $(call pnr-stamp,grt,$(addprefix $(UOC2_ROOT)/flow/,route_grt_pre.tcl route_layers.tcl route_grt.tcl),$(GRT_HOLD_MARGIN)))
 $(eval $(call pnr-stamp,route,$(addprefix $(UOC2_ROOT)/flow/,route_drt.tcl route_repair.tcl)))
-$(eval $(call pnr-stamp,hold,$(addprefix $(UOC2_ROOT)/flow/,hold_trim.tcl check_routed.tcl),$(HOLD_TRIM_SETTINGS)))
+$(eval $(call pnr-stamp,hold,$(addprefix $(UOC2_ROOT)/flow/,hold_trim.tcl clock_slew.tcl check_routed.tcl),$(HOLD_TRIM_SETTINGS)))
 $(eval $(call pnr-stamp,final,$(addprefix $(UOC2_ROOT)/flow/,final.tcl final_report.tcl)))
 
 $(PNR_DIR)/4_cts.def: $(PNR_DIR)/3_place.def $(PNR_STAMPS)/cts
@@ -61,13 +61,20 @@ $(PNR_DIR)/5_route.def: $(PNR_DIR)/5_1_grt.def $(PNR_STAMPS)/route
 HOLD_TRIM_GUARD = 4
 HOLD_TRIM_SETUP_FLOOR = 20
 HOLD_TRIM_ROUNDS = 2
-HOLD_TRIM_SETTINGS = $(HOLD_TRIM_GUARD) $(HOLD_TRIM_SETUP_FLOOR) $(HOLD_TRIM_ROUNDS) $(PNR_HOLD_REPAIR_ARGS)
+
+# Before the trim, clock pins whose slew at the slow corner exceeds the
+# bound (ps) get a buffer of their own.
+CLOCK_SLEW_BOUND = 60
+CLOCK_SLEW_BUFFER = BUFx4f_ASAP7_75t_L
+HOLD_TRIM_SETTINGS = $(HOLD_TRIM_GUARD) $(HOLD_TRIM_SETUP_FLOOR) $(HOLD_TRIM_ROUNDS) $(PNR_HOLD_REPAIR_ARGS) \
+  $(CLOCK_SLEW_BOUND) $(CLOCK_SLEW_BUFFER)
 
 $(PNR_DIR)/5_4_hold.def: $(PNR_DIR)/5_route.def $(PNR_STAMPS)/hold
 	rm -f $(ROUTE_REPORTS)/5_4_hold_drc.rpt
 	$(ROUTE_MAKE) run RUN_SCRIPT=$(UOC2_ROOT)/flow/hold_trim.tcl RUN_LOG_NAME_STEM=5_4_hold \
 	  HOLD_TRIM_GUARD=$(HOLD_TRIM_GUARD) HOLD_TRIM_SETUP_FLOOR=$(HOLD_TRIM_SETUP_FLOOR) \
-	  HOLD_TRIM_ROUNDS=$(HOLD_TRIM_ROUNDS) > /dev/null
+	  HOLD_TRIM_ROUNDS=$(HOLD_TRIM_ROUNDS) CLOCK_SLEW_BOUND=$(CLOCK_SLEW_BOUND) \
+	  CLOCK_SLEW_BUFFER=$(CLOCK_SLEW_BUFFER) > /dev/null
 	$(call pnr-def,5_4_hold,5_4_hold)
 
 # The final stage takes the hold stage's database as it stands, which is
