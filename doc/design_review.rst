@@ -356,6 +356,66 @@ fault that led to the change.
      - B0 trial 28: +16.8 ps of setup slack at ``at_fb`` of pipe 1 in its
        sign-off run, passed
 
+Review of the sequence-number wait and the reset mends
+-------------------------------------------------------
+
+The wait at A while a stream's next sequence number is outstanding, the
+valids cleared at every edge that samples ``rst_n`` low and the AXI readies
+that read ``rst_n`` were reviewed against the requirements, the
+specification and the interface alone. The report on the wait ended before
+its list of cases worked without a fault, so its coverage of deadlock, the
+throughput figures and B0's conflict terms is not known. Every finding
+below was a fault of the documents. The RTL already behaved as the fixed
+text states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - With the queue full, stream 1's hit H waits for rows, its next lookup
+       misses and the decoder row of the miss is accepted and waits. The
+       front end resends, and the resent lookup hits. The text made a
+       decoder row eligible only when its stream has no number outstanding,
+       so the resent hit would be reserved ahead of the decoder row.
+     - low
+     - The specification states that numbers issued while a decoder row
+       waits in its input register are reserved after the row.
+     - test=miss, round of a decoder row between older and younger hits,
+       passed in route run M3's sign-off bench
+   * - W2
+     - The specification cleared the counters with the internal reset in one
+       place and two core cycles after it in another, and left the read
+       latency open, so a read accepted at the first ``aclk`` edge after
+       ``rst_n`` falls could return 0 when that edge is not E.
+     - low
+     - The counters clear two core cycles after the internal reset rises,
+       stated once, and such a read loads its data at the next ``aclk``
+       edge, before the clear.
+     - test=reset, AXI read at the first ``aclk`` edge after ``rst_n``
+       falls (R17), passed
+   * - W3
+     - "The AXI readies are low while either reset is asserted" contradicted
+       the next row, under which a request at the first ``aclk`` edge after
+       ``rst_n`` falls is accepted.
+     - low
+     - The row gives the edges: loaded low at every ``aclk`` edge that
+       samples ``rst_n`` low, so only that request can be accepted.
+     - test=reset, case file ``reset_edge.txt`` (AXI readies at every
+       ``aclk`` edge of a core reset), passed
+   * - W4
+     - Transfers accepted at E are discarded, while the lookup section
+       promised every accepted lookup exactly one response.
+     - low
+     - The core reset row says that such transfers get no response although
+       they were accepted.
+     - test=reset, passed
+
 Checks after the RTL freeze
 ---------------------------
 

@@ -882,7 +882,8 @@ Conflicts and ordering
        presented, or later, ends the wait. One accepted earlier does not.
    * - Core reset alone during traffic.
      - Let E be the first edge that samples ``rst_n`` low. All work in flight
-       is discarded, including transfers accepted at E. No response, record
+       is discarded, including transfers accepted at E, which get no
+       response although they were accepted. No response, record
        or micro-op follows for it. ``lkpN_ready``, ``evict_ready``,
        ``snp_ready`` and ``dec_ready`` are low from E and stay low for at
        least the two cycles that follow the first edge that samples
@@ -890,8 +891,10 @@ Conflicts and ordering
        ``bpuN_valid`` and ``ren_valid`` are low from E. The store, queue,
        fill buffer, snoop walk and counters are cleared, and in B0 also
        ``STATUS``, which stays 0 until the reset ends. The other AXI
-       registers keep their values. The AXI readies are low while either reset is
-       asserted. ``icb_out`` is unaffected.
+       registers keep their values. The AXI readies are loaded low at every
+       ``aclk`` edge that samples ``rst_n`` low and stay low until the reset
+       ends, so only a request at the first ``aclk`` edge after ``rst_n``
+       falls can be accepted (next row). ``icb_out`` is unaffected.
    * - An AXI request accepted at or before the first ``aclk`` edge after
        ``rst_n`` falls.
      - It completes, a read with the value from before the reset.

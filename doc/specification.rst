@@ -237,7 +237,8 @@ register loaded from the scoreboard at the edge before, so it can last one
 cycle longer than the number stays outstanding. Hits alone never reach it,
 since at most six of them are outstanding per stream. A pipe's reservation is eligible only for the
 oldest outstanding number of its stream, and a decoder row only when its
-stream has none outstanding. A stream's rows are therefore reserved in its
+stream has none outstanding that was issued before the row entered the
+decoder input register. Numbers issued after that wait behind the row. A stream's rows are therefore reserved in its
 lookup order, although its blocks may be read in both pipes at once.
 
 A lookup hits when the store is enabled and either its address equals that
@@ -444,8 +445,12 @@ readies are loaded low at every ``aclk`` edge that samples it low. The valids
 are therefore low from the first edge of a reset, and the readies from its
 first ``aclk`` edge. The internal reset clears the valid bits and the pseudo-
 LRU trees (to zero), the lookup registers, the pipes, the scoreboards and miss
-waits, the queue, the rename register, the fill buffer, any snoop walk and the
-counters. The port readies open two cycles after the internal reset ends. The
+waits, the queue, the rename register, the fill buffer and any snoop walk.
+The counters are cleared two core cycles after the internal reset rises. A
+read accepted at the first ``aclk`` edge after ``rst_n`` falls loads its data
+at the next ``aclk`` edge, which is no later than that clear, so it returns
+the count from before the reset. The port readies open two cycles after the
+internal reset ends. The
 AXI4-Lite registers keep their values, and the pass-through bus has no reset.
 
 The AXI4-Lite reset ``s_axi_aresetn``, sampled on ``aclk``, returns the enable
