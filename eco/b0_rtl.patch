@@ -62,7 +62,7 @@
  
    // responses, [stream][bank]
    logic [1:0][1:0] resp_sel;
-@@ -88,23 +98,61 @@
+@@ -88,23 +98,63 @@
    assign miss_wait = miss_wait_q | resp_miss;
    assign lkp_ready = ready_q & ~resp_miss & {2{ports_open}};
  
@@ -98,7 +98,9 @@
 +    end
 +    pop[0] = head_go[0] & a_ready[head_bank[0]] & !yield0;
 +    pop[1] = head_go[1] & a_ready[head_bank[1]] & !take0[head_bank[1]];
-+    taken = conflict & a_ready[head_bank[0]];
++    // The offered head's register loads exactly when the bank takes it,
++    // and the spare gates of the change read that load enable.
++    taken = conflict & (turn1_held ? head_load[1] : head_load[0]);
 +    turn_next = turn ^ taken;
 +  end
 +
@@ -133,7 +135,7 @@
    end
  
    assign sb_issue = pop;
-@@ -213,4 +261,8 @@
+@@ -213,4 +263,8 @@
    // a head that may go is a head
    assert property (@(posedge clk) disable iff (rst) (head_go & ~head_valid) == '0);
  
