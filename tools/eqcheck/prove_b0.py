@@ -248,6 +248,18 @@ def main():
     # ladder with the spare flops in place of the synthesized ones
     shutil.copytree(work / "patched" / "hints", inputs / "hints")
     rows = dict(like_rows)
+
+    # A register that the patched synthesis built in another form (the head
+    # address registers lose their enable into the data once the patch reads
+    # their load) has a flop name that the routed netlist lacks. The routed
+    # netlist keeps every A0 flop, so such a register takes its A0 row.
+    routed_cells = Netlist(str(args.netlist.resolve())).cells
+    renamed = 0
+    for register, row in a0_rows.items():
+        if register in rows and rows[register][2] not in routed_cells and row[2] in routed_cells:
+            rows[register] = row
+            renamed += 1
+    print(f"prove_b0.py: {renamed} registers take the flop of the A0 ladder")
     for spare, register in names.items():
         pin, polarity = polarities[spare]
         rows[register] = [register, "kept", spare, pin, polarity, "-"]
