@@ -11,6 +11,14 @@ signoff`` built from a clean checkout of release 1.2, and from its whole
 sign-off run, unless another run is named. The SRAM macros have a typical view only, so every
 timing figure that involves them is an estimate.
 
+The mended RTL after release 1.2 is laid out as route run M6, whose whole
+sign-off run at commit b92934f read +28.0 ps of setup at SS, +5.8 ps of hold
+at FF, 19.5 ps of port skew on ``clk`` and 9.0 ps on ``aclk`` at SS, 39.9 ps
+of clock slew at TT, 2.43% of IR drop on VDD and 2.49% on VSS, and
+180.5 mW at the workload. Its pins, outline and grid are those below. The
+other figures of this document (clock insertion, views, chains) were not
+measured again on M6.
+
 Pins
 ----
 

@@ -106,6 +106,10 @@ B0-T35   6_final     -13.0     --         +10.1     --        0    12,301      8
 M3       6_final     +15.9     0          +10.2     0         0    12,306      88,127
 B0-T40   6_final     -57.1     --         +3.6      --        0    12,306      88,127
 M4       6_final     +19.5     0          +7.0      0         0    12,415      89,993
+M5       6_final     +17.2     0          +9.9      0         0    12,281      87,829
+B0-T41   6_final     -236.1    -991.3     +5.4      --        0    12,281      87,829
+M6       6_final     +15.5     0          +10.1     0         0    12,306      88,128
+B0-T42   6_final     -58.7     -86.1      +3.7      --        0    12,306      88,128
 =======  ==========  ========  =========  ========  ========  ===  ==========  ======
 
 A-grt1 stopped in pin access, and the timing of A-grt2 was unusable (see
@@ -130,11 +134,13 @@ router's report, and the overflow check now reads only the last route's
 markers. G3 is the A0 layout that ``make`` now builds, and B0-T29 and
 B0-T30 are the B0 edits on G2 and G3 (``eco.rst``).
 
-M1 to M4 lay out the RTL mended for the sequence-number wait and the reset
-edges (``route.rst``). M3 is the A0 layout that ``make`` now builds, and M4
-was a trial in a build folder of its own. B0-T31 to B0-T40 plan B0 again on
-them (``eco.rst``), and only the trials named in the table are listed here.
-No B0 trial on them met setup. TNS of the B0 rows was not read.
+M1 to M6 lay out the RTL mended for the sequence-number wait and the reset
+edges (``route.rst``). M4 was a trial in a build folder of its own and M5 a
+trial of room for B0. M6, M3 with a buffer for the one clock pin over the
+slew bound, is the A0 layout that ``make`` now builds. B0-T31 to B0-T42 plan
+B0 again on them (``eco.rst``), and only the trials named in the table are
+listed here. No B0 trial on them met setup. TNS of B0-T31 to B0-T40 was not
+read.
 
 Continuous integration
 ----------------------

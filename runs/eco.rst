@@ -502,3 +502,81 @@ stronger ``head_go`` register that the tree builder accepts, or a repair
 margin on those paths) is the next work. B0 is not signed off, and none of
 its later checks (``make b0-equiv``, scan shift, XOR, views, sign-off) was
 run on trials 31 to 40.
+
+B0 trials 41 and 42
+-------------------
+
+Trial 41 gave A0 room for B0 in the layout itself (route run M5,
+``route.rst``). Every repair from placement on saw the paths that B0
+lengthens as longer, through ``set_timing_derate -late -cell_delay 2.5``
+on ``head_go[0]`` and ``-cell_check 4.0`` on ``head_go[1]`` and the heads'
+bank bits, and both ``head_go`` registers were set to x4 after placement,
+without the dont_touch that had stopped the tree stage in M4. The derated
+delay of the x4 register's QN was beyond what the repairs could meet, so
+they left the path, and the tree put ``head_go[0]`` on a leaf 52 ps later
+than ``at_fb`` of pipe 1. The A0 slack of that path came to +49.5 ps, as
+in M3. The committed B0 script on M5 missed by 236.1 ps, because the new
+placement moved stream 1's bank bit and the load value of ``same_bank``
+now crossed 70 um from a NAND2x1 (176 ps, 334 ps of slew), and five more
+groups of paths failed.
+
+Trial 42 is the committed B0 script on route run M6, the A0 that ``make``
+now builds. It routed with 0 router violations and met hold at FF
+(+3.7 ps), and missed setup at SS by 58.7 ps on the path that limits every
+trial since 37:
+
+.. code-block:: text
+
+   u_lookup_in.head_go[0]$_SDFF_PP0_/QN (SDFHx1)      83.0   456.8
+   spare_20_11/Y (NOR2x1)                             57.3   514.0
+   spare_20_21/Y (OAI21x1)                            37.2   551.3
+   rebuffer12641/Y (INVx1), A0's tree from here on     27.3   578.5
+   ...
+   g_bank[1].u_pipe.at_fb$_DFFE_PP_/D                        1286.6
+   slack (VIOLATED)                                          -58.7
+
+The other misses of trial 42 are the D inputs of the spare flops of
+``same_bank`` and ``turn1_held`` (-8.3 and -6.8 ps) and four bits of
+``u_snoop.ls_s_clr_mask`` (-5.6 to -0.4 ps). The flow's report also counts
+seven slew violations. Its figures against trial 40:
+
+=========================  ==========  ==========  ==========
+figure (flow's report)     trial 40    trial 41    trial 42
+=========================  ==========  ==========  ==========
+A0 run                     M3          M5          M6
+setup WNS at SS            -57.1 ps    -236.1 ps   -58.7 ps
+setup TNS at SS            -74.1 ps    -991.3 ps   -86.1 ps
+hold WNS at FF             +3.6 ps     +5.4 ps     +3.7 ps
+router violations          0           0           0
+=========================  ==========  ==========  ==========
+
+Trials 31 to 42 tried four different ways to fit the change: gating the
+heads' valids with the occupancy corrections (31), gating ``head_go[0]``
+at the root of its tree with a registered bank compare (32 to 37, 40, 42),
+one gate per inverter of that tree (38, 39), and room in A0 through derates
+and a stronger register (41). None met setup. The limit is the same in
+each: B0 puts two x1 spare gates and their wire, about 100 ps, in front of
+A0's repeater tree of ``head_go[0]``, and the A0 layouts of the mended RTL
+leave 45 to 107 ps on that path. B0 stays listed in ``signoff/pending``,
+and trial 42 is the B0 layout that ``make b0`` builds.
+
+The later B0 checks ran on trial 42 for the first time since release 1.2.
+``make b0-scan-shift``, ``make xor``, ``make xor-bad`` and ``make views-b0``
+passed. ``make b0-equiv`` failed twice before it passed:
+
+* The polarities of the spare flops of ``turn``, ``turn1_held`` and
+  ``same_bank`` could not be settled. Sampling their next states against
+  the patched RTL left ``turn`` 4 and ``turn1_held`` 1 of 256 samples off
+  under the best assignment, because the spare gates read a taken conflict
+  from the load enable of the head register that ``turn1_held`` names, and
+  the patch read ``a_ready`` of the bank, which agrees only in reachable
+  states. The patch now reads the load enable (commit 3a62c2a). The B0 bench
+  passes with it, and the rebased fault patches of the priority bit still
+  fail it (``make b0-bench-bad``).
+* The proof then ended inconclusive, with about 1,400 registers unpaired.
+  Synthesis of the patched RTL folds the enable of the 96 head address
+  registers into their data and names them ``$_DFF_P_``, which the routed
+  netlist lacks, so the ladder paired none of them. Naming the reset did
+  not help (inconclusive after 1,510 s). Such registers now take their row
+  from A0's ladder (commit c309b97), and the checker gave EQUIVALENT
+  (exit 0) on trial 42.

@@ -502,3 +502,53 @@ cells after routing        90,106    88,883    88,127    89,993
 cell area (um2)            12,434.2  12,301.2  12,305.7  12,415.2
 hold buffers               3,088     2,433     2,777     2,512
 =========================  ========  ========  ========  ========
+
+Clock slew at one register and route runs M5 and M6
+----------------------------------------------------
+
+The whole sign-off of M3 failed ``clocks`` on one pin: the clock of
+``g_bank[0].u_pipe.d_block[48]`` had 65.8 ps of slew at TT against the
+limit of 60 ps. The pin hangs on the leaf of a clock gate with six other
+registers at x = 97 to 108 um, while the register itself was placed at
+x = 28 um, so 47 um of the net's 180 um of wire lie between the leaf buffer
+and that one pin. The flow loads only the slow and fast corners, and its
+slew repair saw nothing wrong, because the pin is under the Liberty limit.
+
+The hold trim stage (``flow/hold_trim.tcl``) now starts on the extracted
+layout by giving every register clock pin whose slew at the slow corner
+exceeds 60 ps a BUFx4f of its own beside it (``flow/clock_slew.tcl``).
+Slews at SS run about a tenth above those at TT here (71.7 against
+65.8 ps on that pin), so the bound keeps about 5 ps from the limit. The
+hold repair that follows in the same stage sees the later clock.
+
+M5 was a trial for room for B0 (``eco.rst``, trial 41): derates on the
+paths that B0 lengthens in every repair from placement on, and both
+``head_go`` registers set to x4 after placement without dont_touch. It met
+timing (setup +17.2 ps, hold +9.9 ps, 87,829 cells, 12,280.9 um2), but the
+A0 slack from ``head_go[0]`` to ``at_fb`` of pipe 1 stayed at +49.5 ps,
+because the repairs gave up on a path whose derated delay they could not
+meet and a later clock leaf of ``head_go[0]`` cost 52 ps. Its derates and
+sizing were taken out again.
+
+M6 (commit b92934f) is M3's flow with the new step. Placement, the tree
+and routing repeated M3 exactly, and the step buffered the one pin. The
+first hold repair round then left one end-of-line spacing violation on M6
+between ``_038965_`` (branch write data to four macros) and a local net.
+Three more router calls on the same wires kept it, and so did routing its
+two nets again. The stage now routes again the nets of every cell within
+2 um of a violation that a call leaves (80 nets here), which closed it.
+
+=========================  ========  ========  ========
+figure (flow's report)     M3        M5        M6
+=========================  ========  ========  ========
+setup WNS at SS            +15.9 ps  +17.2 ps  +15.5 ps
+hold WNS at FF             +10.2 ps  +9.9 ps   +10.1 ps
+router violations          0         0         0
+cells after routing        88,127    87,829    88,128
+cell area (um2)            12,305.7  12,280.9  12,305.8
+hold buffers               2,777     2,825     2,777
+worst clock pin slew, SS   71.7 ps   --        53.1 ps
+=========================  ========  ========  ========
+
+M6 is the A0 layout that ``make`` now builds. Its whole sign-off is in
+``signoff.rst``.

@@ -953,3 +953,41 @@ the limit of 60 ps. The flow's own clock report does not look at TT, and
 no ECO on the routed database has mended it yet, so A0 of the mended RTL is
 not signed off. An earlier whole run, on M2, failed
 ``electrical.port_buffers`` on five inputs (``route.rst``), which M3 mends.
+
+Whole runs of route run M6
+--------------------------
+
+Route run M6 buffers the one clock pin that failed M3's run (``route.rst``).
+``signoff run signoff/uoc2.toml --record`` ran on it in the working build
+at commit b92934f (the documents of e6cab3f aside), 4,180 s, and renewed
+the A0 rows of ``signoff.csv``. Every item passed but one: the pending row
+``uoc2:clocks`` no longer had a miss under it, which the command reports as
+a failure of its own.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 472 s
+   PASS  slack        36 of 36 items passed, 479 s
+   PASS  ir           2 of 2 items passed, 1240 s
+   FAIL  clocks       16 of 17 items passed, 4178 s
+           fail pending/*: nothing fails under the pending row uoc2:clocks: remove the row
+   PASS  sdc          20 of 20 items passed, 4180 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL uoc2 (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=========================  ===========  ===========
+figure (sign-off)          M3           M6
+=========================  ===========  ===========
+setup at SS                +28.5 ps     +28.0 ps
+hold at FF                 +5.6 ps      +5.8 ps
+worst clock slew, TT       65.8 ps      39.9 ps
+cell area                  12,305.7     12,305.8 um2
+wire length                1,608,280    1,608,317 um
+power at the workload      180.53 mW    180.53 mW
+port skew, clk and aclk    --           19.5 and 9.0 ps
+IR drop, VDD and VSS       --           2.43% and 2.49%
+=========================  ===========  ===========
+
+The row was taken out of ``signoff/pending`` (commit 5bce5c9) and the
+whole run was made again without ``--record``, so that its ``record``
+check compares the figures with those just written.
