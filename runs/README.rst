@@ -174,7 +174,12 @@ steps with an empty ``HOME`` in 1,228 s (function 162 s, B0 testbench
 trim stage in routing, a clean clone of commit 6e86c52 passed all 16 steps
 with an empty ``HOME`` in 1,508 s (function 155 s, checkers' fault patches
 283 s, routing 649 s, early sign-off 205 s) while release 1.2's sign-off
-run shared the machine.
+run shared the machine. A clean clone of commit 3e6fae9, with the clock
+slew step and route run M6, passed all 17 steps with an empty ``HOME`` in
+1,452 s (function 179 s, checkers' fault patches 371 s, routing 384 s,
+early sign-off 264 s) while the whole sign-off run of M6 shared the
+machine, and its routed DEF equals that of the working build of M6 byte
+for byte.
 
 ==============================================  ========
 step                                            time (s)
