@@ -228,18 +228,19 @@ keeps the bank. B0 alternates between the streams (see "B-step").
 
 At A each lookup takes the next 3-bit sequence number of its stream. A
 scoreboard per stream keeps each issued number until the lookup ends at T or
-its reservation is granted. Misses and dropped lookups use numbers too, so
-the head of a stream waits at A while the number after its own is still
-outstanding. The allocator finds the oldest number on a ring that starts
-after the next number to issue, and the wait keeps every outstanding number
-of the stream within the seven places behind it. The wait is decided on a
-register loaded from the scoreboard at the edge before, so it can last one
-cycle longer than the number stays outstanding. Hits alone never reach it,
-since at most six of them are outstanding per stream. A pipe's reservation is eligible only for the
-oldest outstanding number of its stream, and a decoder row only when its
-stream has none outstanding that was issued before the row entered the
-decoder input register. Numbers issued after that wait behind the row. A stream's rows are therefore reserved in its
-lookup order, although its blocks may be read in both pipes at once.
+its reservation is granted. Misses and dropped lookups use numbers too, so the
+head of a stream waits at A while the number after its own is still
+outstanding. The allocator finds the oldest number on a ring that starts after
+the next number to issue, and the wait keeps every outstanding number of the
+stream within the seven places behind it. The wait is decided on a register
+loaded from the scoreboard at the edge before, so it can last one cycle longer
+than the number stays outstanding. Hits alone never reach it, since at most
+six of them are outstanding per stream. A pipe's reservation is eligible only
+for the oldest outstanding number of its stream, and a decoder row only when
+its stream has none outstanding that was issued before the row entered the
+decoder input register. Numbers issued after that wait behind the row. A
+stream's rows are therefore reserved in its lookup order, although its blocks
+may be read in both pipes at once.
 
 A lookup hits when the store is enabled and either its address equals that
 of the complete block in the fill buffer, which wins, or a valid head in its
