@@ -736,7 +736,7 @@
 +    STEPPING = parser.parse_args().stepping
      cases = [case_workload(), case_mixed(), case_miss(), case_fillbuf(), case_evict(),
               case_snoop(), case_waydis(), case_reset(), case_regs(), case_stall(),
-              case_random(1), case_random(2), case_stall_order(), case_reset_edge()]
+              case_random(1), case_random(2), case_stall_order(), case_reset_edge(), case_chain_ways()]
      decoder_between(next(case for case in cases if case.name == "miss"))
 +    if STEPPING == "B0":
 +        named = {case.name: case for case in cases}

@@ -144,3 +144,28 @@ patterns that span eight numbers. Of the patterns tried, the hit and miss
 sequence h, m, m, m, h, h, h, h, m on one stream did not fail the unmended
 RTL in this bench's timing, and the hang needed three waiting hits followed
 by misses in the free bank. The pattern is kept in the case.
+
+Mutant survivor 29: the third-line select of the tag compare
+------------------------------------------------------------
+
+The sign-off runs of route run M6 left a survivor that release 1.2's draw
+did not hold: bit 3 of one OR in the chain that builds ``next2_hot`` (the
+way of each head's third line) of pipe 1's tag compare, inverted on its
+first input. Depending on the head way and the step of the chain, the
+mutant either adds way 3 to the third line's select, so that its slot
+kinds are OR-ed with those of way 3, or drops way 3 from it.
+
+The mutant class was emulated in a scratch copy of the RTL, with the head
+way and the step chosen at run time, in pipe 1 alone. The twelve runs of
+the bench caught 40 of the 56 variants on steps 1 to 7 (step 0 was not
+tried before the new case). Heads at ways 1, 5 and 7 were never
+three-line blocks beside a way 3 of other slot kinds. A follow-on case of
+``mixed``, ``chain_ways.txt``, now fills 48 emptied sets of each bank with
+one-line blocks of mixed slot kinds, lookups that move the victims, a
+three-line block of plain slots and a second one over the least recent
+lines, and looks every block up. With it the bench catches all 64 variants
+(``mixed`` 56, ``waydis`` the eight with the head at way 2), and both the
+A0 and the B0 bench pass on their RTL. The existing case files are
+byte-equal after the generator runs. The sign-off command's mutants check
+has not run again with the new case, so survivor 29 itself is not yet seen
+killed there.

@@ -575,6 +575,7 @@ module uoc2_tb;
     case (name)
       "stall": return "stall_order";
       "reset": return "reset_edge";
+      "mixed": return "chain_ways";
       default: return "";
     endcase
   endfunction

@@ -1261,10 +1261,52 @@ def case_reset_edge():
     return case
 
 
+# Three-line blocks of plain slots, each with its head at another way of an
+# emptied set, among one-line blocks of mixed slot kinds, so that every way
+# of each set is the first, second or third line of some lookup or holds
+# slot kinds that a wrong third-line select would take.
+def case_chain_ways():
+    case = Case("chain_ways", 13)
+    rng = case.rng
+    p = case.phase("core reset, every set empty")
+    p.add("ct", "rst", 6)
+    stored = []
+    for bank in (0, 1):
+        for set_index in range(16, 64):
+            before = set_index % 8
+            fillers = [case.block(bank, set_index, [rng.randint(2, 4)]) for _ in range(before)]
+            chain = case.block(bank, set_index, [6, 6, 6], plain=True)
+            after = [case.block(bank, set_index, [rng.randint(2, 4)]) for _ in range(rng.randint(0, 2))]
+            p = case.phase("bank %d set %d, %d one-line blocks" % (bank, set_index, before))
+            fill_all(p, fillers)
+            # lookups of some of them move the victims of the next fill
+            shape = rng.sample(fillers, rng.randint(0, before))
+            if shape:
+                p = case.phase("bank %d set %d, lookups that move the victims" % (bank, set_index))
+                lookups(p, "l%d" % bank, shape)
+            p = case.phase("bank %d set %d, a three-line block and the rest" % (bank, set_index))
+            fill_all(p, [chain] + after)
+            held = fillers + [chain] + after
+            # a second three-line block over the least recent of them
+            p = case.phase("bank %d set %d, lookups before the second three-line block" % (bank, set_index))
+            lookups(p, "l%d" % (1 - bank), rng.sample(held, rng.randint(1, len(held))))
+            second = case.block(bank, set_index, [6, 6, 6], plain=True)
+            p = case.phase("bank %d set %d, the second three-line block" % (bank, set_index))
+            fill_all(p, [second])
+            stored += held + [second]
+    p = case.phase("lookups of every stored block")
+    lookups(p, "l0", stored[0::2])
+    lookups(p, "l1", stored[1::2])
+    p = case.phase("lookups again in the other order")
+    lookups(p, "l0", stored[::-1][0::2])
+    lookups(p, "l1", stored[::-1][1::2])
+    return case
+
+
 def main():
     cases = [case_workload(), case_mixed(), case_miss(), case_fillbuf(), case_evict(),
              case_snoop(), case_waydis(), case_reset(), case_regs(), case_stall(),
-             case_random(1), case_random(2), case_stall_order(), case_reset_edge()]
+             case_random(1), case_random(2), case_stall_order(), case_reset_edge(), case_chain_ways()]
     decoder_between(next(case for case in cases if case.name == "miss"))
     for case in cases:
         case.write()
