@@ -23,17 +23,17 @@ uoc2_b0,bench_lookup_to_rename_cycles,8
 uoc2_b0,bench_mixed_lines_per_cycle,2
 uoc2_b0,bench_queue_rows,5
 uoc2_b0,bench_rename_upc,6.9942
-uoc2_b0,cell_area_um2,12286.2
+uoc2_b0,cell_area_um2,12305.8
 uoc2_b0,core_area_um2,58632.7
 uoc2_b0,core_aspect_ratio,1.6
 uoc2_b0,die_area_um2,60801.5
 uoc2_b0,excepted_endpoints,0
 uoc2_b0,exceptions,2
-uoc2_b0,hold_slack_ns,0.005922
+uoc2_b0,hold_slack_ns,0.00099
 uoc2_b0,period_ns,0.95238
-uoc2_b0,power_mw,179.768
+uoc2_b0,power_mw,180.6
 uoc2_b0,rename_rate_ratio,2.09826
-uoc2_b0,setup_slack_ns,0.01831
-uoc2_b0,synth_cells,66678
-uoc2_b0,timed_endpoints,61326
-uoc2_b0,wire_length_um,1.62782e+06
+uoc2_b0,setup_slack_ns,-0.03383
+uoc2_b0,synth_cells,66728
+uoc2_b0,timed_endpoints,61336
+uoc2_b0,wire_length_um,1.61642e+06
