@@ -782,8 +782,9 @@ free and whose rows are granted at once, with the queue empty and
 Every cycle that the lookup waits at A delays all three events by one cycle.
 A lookup waits at A for a bank conflict, a full pipe, a forced fill or a
 forced snoop read, and while the lookup of its stream that passed A seven
-lookups before it (misses and dropped lookups included) has neither been
-granted queue rows nor received its response, and for one cycle after that.
+lookups before it (misses and dropped lookups included) still holds its
+sequence number, a hit until its queue rows are granted and a miss or dropped
+lookup until its response is presented, and for one cycle after that.
 A wait for queue rows delays the records and micro-ops but not the response.
 ``icb_out`` in cycle k + 2 equals ``icb_in`` in cycle k. AXI4-Lite latencies
 are not fixed.
