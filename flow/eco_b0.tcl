@@ -86,23 +86,27 @@ proc violation_nets {report} {
 }
 
 set drc_report $::env(ECO_OUT_DIR)/eco_route_drc.rpt
-for {set pass 0} {$pass < 4} {incr pass} {
-  detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 \
-    -droute_end_iter 24 -verbose 1
-  set names [violation_nets $drc_report]
-  puts "eco: pass $pass ends with violations on [llength $names] nets"
-  if {[llength $names] == 0} {
-    break
-  }
-  global_route -start_incremental
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+proc route_clean {drc_report} {
+  set block [ord::get_db_block]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 \
+      -droute_end_iter 24 -verbose 1
+    set names [violation_nets $drc_report]
+    puts "eco: pass $pass ends with violations on [llength $names] nets"
+    if {[llength $names] == 0 || $pass == 3} {
+      return
     }
+    global_route -start_incremental
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
   }
-  global_route -end_incremental
 }
+route_clean $drc_report
 
 # The router moves untouched nets aside to make room for the new wires, and
 # a few come out far longer than in A0 (one fill data net went from 8 fF to
@@ -141,9 +145,16 @@ for {set round 0} {$round < 3} {incr round} {
     odb::dbWire_destroy [$net getWire]
   }
   global_route -end_incremental
-  detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 \
-    -droute_end_iter 24 -verbose 1
-  puts "eco: round $round ends with violations on [llength [violation_nets $drc_report]] nets"
+  route_clean $drc_report
+}
+
+# the edit lands only with every net routed and no violation left
+set left [llength [violation_nets $drc_report]]
+if {$left > 0} {
+  error "eco: $left nets keep router violations"
+}
+if {![design_is_routed -verbose]} {
+  error "eco: unrouted nets after the edit"
 }
 
 write_db $::env(ECO_OUT)

@@ -5,7 +5,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco_plan import EcoPlan, Signal, free_spares  # noqa: E402
+from eco_plan import INVERTERS, EcoPlan, Signal, free_spares  # noqa: E402
 
 parser = argparse.ArgumentParser(description="plan the B0 changes on the spare cells of the routed A0 netlist")
 parser.add_argument("--netlist", required=True)
@@ -43,22 +43,50 @@ if args.only != "status":
     # The gated valid enters the register's repeater tree at its root, so that
     # the tree's own buffers drive the readers. Scan inputs in the tree keep
     # the register's value, so that the chains still shift.
+    # Each inverter at the root is bypassed by an AOI21 of the register's QN
+    # and the two yield terms, which gives the inverter's value gated in one
+    # gate, because the path through the root to the fill-buffer compare has
+    # no room for two spare gates. Other readers of QN take the gated
+    # complement, and the first bypassed inverter, which then drives no
+    # reader of the arbitration, gives the register's true value.
     go0_qn = plan.netlist.pins[go0_name]["QN"]
     roots, direct = plan.tree_roots(go0_qn)
     scan = plan.scan_loads(go0_qn)
     go0_raw_n = plan.exact(go0_qn)
     go1_raw_n = plan.exact(plan.netlist.pins[plan.register(flop_name("u_lookup_in.head_go", 1))]["QN"])
 
-    # The flop's QN is the complement of turn1_held, so its D takes the next
-    # value itself. The bank compare is a flop whose QN is the complement of
-    # same_bank. Stream 0 yields while turn1_held is set and the banks agree.
-    waiting_n, waiting_flop = plan.flop("turn1_held_n", "u_lookup_in.turn1_held")
-    differ, same_flop = plan.flop("bank_differ", "u_lookup_in.same_bank")
-    differ_copy = plan.gate("BUFx4f", "bank_differ_copy", A=differ)
-    go0_raw = plan.gate("INVx2", "go0_register", A=go0_raw_n)
+    # Stream 0 yields while turn1_held is set and the banks agree. Both
+    # registers take the complement of their next value, so that their QN
+    # gives the yield's terms to the gates at the root with no inverter, and
+    # inverting copies serve the rest.
+    waiting, waiting_flop = plan.flop("turn1_held_bit", "u_lookup_in.turn1_held")
+    same, same_flop = plan.flop("same_bank_bit", "u_lookup_in.same_bank")
+    waiting_n = plan.gate("INVx2", "turn1_held_copy_n", A=waiting)
+    differ = plan.gate("INVx2", "bank_differ_copy", A=same)
+    inverters = []
+    for name, pin in roots:
+        if plan.netlist.cells[name].startswith(INVERTERS):
+            inverters.append(name)
+    if inverters:
+        go0_raw = plan.exact(plan.netlist.pins[inverters[0]]["Y"])
+    else:
+        go0_raw = plan.gate("INVx2", "go0_register", A=go0_raw_n)
     arbitrated_n = plan.gate("OAI21x1", "go0_arbitrated_n", A1=waiting_n, A2=differ, B=go0_raw)
     for name, pin in roots:
-        plan.move(name, pin, arbitrated_n)
+        if name not in inverters:
+            plan.move(name, pin, arbitrated_n)
+    # The synthesized netlist that the golden is made on has its own roots,
+    # so it gets the routed plan's gates and uses as many as it has roots.
+    count = len(inverters)
+    while plan.planned(f"go0_arbitrated_{count}"):
+        count += 1
+    for index in range(count):
+        arbitrated = plan.gate("AOI21x1", f"go0_arbitrated_{index}", A1=waiting, A2=same, B=go0_raw_n)
+        if index >= len(inverters):
+            continue
+        for load, load_pin in plan.netlist.loads.get(plan.netlist.pins[inverters[index]]["Y"], []):
+            if load_pin != "SI":
+                plan.move(load, load_pin, arbitrated)
     for name, pin in direct:
         if pin != "SI":
             plan.move(name, pin, arbitrated_n)
@@ -92,12 +120,11 @@ if args.only != "status":
         load_n = plan.gate("INVx2", "head0_load_n", A=load)
     head1_gate = plan.clock_gate_of(plan.register(flop_name("u_lookup_in.head_addr", 48)))
     load1 = Signal(plan.netlist.pins[head1_gate]["ENA"])
-    # the register's weak QN drives only the yield, and a copy the rest
-    waiting_copy_n = plan.gate("BUFx4f", "turn1_held_copy_n", A=waiting_n)
-    waiting = plan.gate("INVx2", "turn1_held", A=waiting_copy_n)
-    conflict = plan.gate("NOR3x1", "conflict", A=go0_copy_n, B=go1_raw_n, C=differ_copy)
-    conflict1_n = plan.gate("NAND2x1", "conflict_turn1_n", A=conflict, B=waiting)
-    conflict0_n = plan.gate("NAND2x1", "conflict_turn0_n", A=conflict, B=waiting_copy_n)
+    # the register's weak QN drives only the yield, and copies the rest
+    waiting_copy = plan.gate("INVx2", "turn1_held", A=waiting_n)
+    conflict = plan.gate("NOR3x1", "conflict", A=go0_copy_n, B=go1_raw_n, C=differ)
+    conflict1_n = plan.gate("NAND2x1", "conflict_turn1_n", A=conflict, B=waiting_copy)
+    conflict0_n = plan.gate("NAND2x1", "conflict_turn0_n", A=conflict, B=waiting_n)
     # Stream 1's enable lies far away, so one wire brings it and a NAND2 with
     # joined inputs beside the conflict gates gives its complement.
     load1_n = plan.gate("NAND2x1", "conflict_load1_n", A=load1, B=load1)
@@ -120,40 +147,58 @@ if args.only != "status":
     bank0_held = reg(flop_name("u_lookup_in.head_addr", 5))
     bank1_held = reg(flop_name("u_lookup_in.head_addr", 53))
     # stream 1's multiplexer takes complements, which are early, so that the
-    # compare needs no inverter after the late enables
-    bank0_next_n = plan.mux("AOI22x1", "bank0_next_n", A1=bank0_load, A2=load, B1=bank0_held, B2=load_n)
+    # compare needs no inverter after the late enables, and stream 0's too,
+    # so that the compare gives the complement of same_bank
+    bank0_next = plan.mux("AOI22x1", "bank0_next", A1=~bank0_load, A2=load, B1=~bank0_held, B2=load_n)
     # the complement of stream 1's enable, ahead of its last inverter
     bank1_load_n = None if plan.planned("bank1_load_n") else plan.inverted_source(load1.net)
     if bank1_load_n is None:
         bank1_load_n = plan.gate("INVx2", "bank1_load_n", A=load1)
     bank1_next = plan.mux("AOI22x1", "bank1_next", A1=~bank1_load, A2=load1, B1=~bank1_held, B2=bank1_load_n)
-    plan.connect_input(same_flop, "D", plan.gate("XOR2x1", "same_bank_next", A=bank0_next_n, B=bank1_next))
+    plan.connect_input(same_flop, "D", plan.gate("XOR2x1", "bank_differ_next", A=bank0_next, B=bank1_next))
 
     # the D net of head_go[1] already holds the reset
+    # and its complement is the input of the inverter that drives it
     go1_next = plan.before_hold_buffer(plan.register_in(flop_name("u_lookup_in.head_go", 1)))
-    held_toggle_n = plan.gate("NAND2x1", "turn1_held_toggles_n", A=go1_next, B=turn_n)
-    held_stay_n = plan.gate("NAND2x1", "turn1_held_stays_n", A=go1_next, B=turn)
-    plan.connect_input(waiting_flop, "D", plan.mux("OAI22x1", "turn1_held_next", A1=held_toggle_n, A2=taken_n,
-                                                   B1=held_stay_n, B2=taken))
+    go1_next_n = None if plan.planned("go1_next_n") else plan.inverted_source(go1_next.net)
+    if go1_next_n is None:
+        go1_next_n = plan.gate("INVx2", "go1_next_n", A=go1_next)
+    held_toggle = plan.gate("NOR2x1", "turn1_held_toggles", A=go1_next_n, B=turn)
+    held_stay = plan.gate("NOR2x1", "turn1_held_stays", A=go1_next_n, B=turn_n)
+    plan.connect_input(waiting_flop, "D", plan.mux("AOI22x1", "turn1_held_next_n", A1=held_toggle, A2=taken,
+                                                   B1=held_stay, B2=taken_n))
 
     # the gated valid and the toggle's gates lie near their registers
-    plan.weights[r"go0_register"] = 16.0
-    plan.weights[r"go0_arbitrated_n|bank_differ.*"] = 8.0
-    plan.weights[r"bank0_next_n|bank1_next|same_bank_next"] = 4.0
+    plan.weights[r"go0_register|go0_arbitrated_\d+|same_bank_bit"] = 16.0
+    plan.native_only |= {r"go0_arbitrated_\d+"}
+    plan.weights[r"go0_arbitrated_n|bank_differ_copy"] = 8.0
+    # the yield's registers and gates lie by the register at the root, not
+    # by their D logic
+    plan.held_near[r"same_bank_bit|turn1_held_bit|go0_arbitrated_\d+"] = (go0_name, 64.0)
+    # their copies for the conflict logic lie by them too, so that the long
+    # wires hang on the copies
+    # The bank compare's QN is the later, so its copy takes the place by the
+    # register first.
+    plan.held_near[r"bank_differ_copy"] = (go0_name, 128.0)
+    plan.held_near[r"turn1_held_copy_n"] = (go0_name, 32.0)
+    # the copy of head_go[0] for the conflict is read early, so it lies by
+    # the conflict gate and leaves the group at the root to the yield
+    plan.early[r"go0_copy_n"] = {"A"}
+    plan.weights[r"bank0_next|bank1_next|bank_differ_next"] = 4.0
     # The load value of stream 1's bank bit comes from a hold buffer at the
     # head register, so the inverter that it drives lies beside that buffer.
     plan.heavy[r"bank1_next_a1_n"] = {"A": 8.0}
     # the multiplexers follow their late selects and the compare
-    plan.early[r"bank1_next|bank0_next_n"] = {"A1", "B1"}
-    plan.weights[r"turn1_held_n|conflict_taken(_n)?|conflict_load1_n|turn_next|turn1_held_next|turn1_held_(toggles|stays)_n"] = 16.0
-    plan.native_only |= {r"conflict_taken(_n)?|turn_next|turn1_held_next|turn1_held_(toggles|stays)_n"}
+    plan.early[r"bank1_next|bank0_next"] = {"A1", "B1"}
+    plan.weights[r"turn1_held_bit|conflict_taken(_n)?|conflict_load1_n|turn_next|turn1_held_next_n|turn1_held_(toggles|stays)"] = 16.0
+    plan.native_only |= {r"conflict_taken(_n)?|turn_next|turn1_held_next_n|turn1_held_(toggles|stays)"}
     # turn's QN is read early, so its flop follows its D, not its scan successor
     plan.heavy[r"turn_n"] = {"D": 4.0}
     plan.early.update({
         r"conflict_taken(_n)?": {"A1", "B1"},
         r"turn_next": {"A1", "B1"},
         r"turn|turn_(stays|toggles)_n": {"A", "B"},
-        r"turn1_held_(toggles|stays)_n": {"B"},
+        r"turn1_held_(toggles|stays)": {"B"},
     })
 
 # snoop clears a held block

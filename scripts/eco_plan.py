@@ -13,6 +13,7 @@ STAND_INS = {
     "INVx2": [("NAND2x1", {"A": "A", "B": "A"}), ("NOR2x1", {"A": "A", "B": "A"})],
     "AOI21x1": [("AOI22x1", {"A1": "A1", "A2": "A2", "B1": "B", "B2": "B"})],
     "OAI21x1": [("OAI22x1", {"A1": "A1", "A2": "A2", "B1": "B", "B2": "B"})],
+    "BUFx4f": [("XOR2x1", {"A": "A", "B": None})],
 }
 # a stand-in is taken only when it lies this much nearer than the kind itself
 STAND_IN_GAIN_UM = 10.0
@@ -27,6 +28,18 @@ LONG_XOR_NET_UM = 25.0
 LONG_TAP_UM = 30.0
 TAP_BUFFER_UM = 25.0
 DRIVE_BUFFER_UM = 25.0
+# Where no spare buffer is free, a copy is made of two inverting spares, the
+# second within this distance of the first. The stand-ins count this much
+# further than an inverter.
+PAIR_UM = 10.0
+INVERTING_COPIES = (("INVx2", {"A": "A"}, 0.0), ("NAND2x1", {"A": "A", "B": "A"}, 5.0),
+                    ("NOR2x1", {"A": "A", "B": "A"}, 5.0))
+# a load this far from its driver reads a spare buffer on the way, because a
+# single BUFx4f over 230 um gave 557 ps of slew
+REPEAT_UM = 80.0
+# a tap prefers a buffer of a register's tree to the register's weak output
+# unless the register lies this much nearer
+REGISTER_TAP_UM = 15.0
 
 
 class Signal:
@@ -70,6 +83,8 @@ class EcoPlan:
         self.early = {}
         # input pins whose wire costs more, by gate note, with the factor
         self.heavy = {}
+        # gates held near a cell of A0, by gate note: (cell, weight)
+        self.held_near = {}
 
     # queries
     def register(self, pattern):
@@ -299,6 +314,9 @@ class EcoPlan:
                 continue
             point = self.location(net) or near
             distance = math.dist(point, near)
+            driver = self.netlist.driver.get(net)
+            if driver and not self.netlist.combinational(driver[0]):
+                distance += REGISTER_TAP_UM
             if best is None or distance < best[0]:
                 best = (distance, net)
         return best[1] if best else None
@@ -372,6 +390,62 @@ class EcoPlan:
 
         self.buffer_long_taps(spares_free)
         self.drive_long_nets(spares_free)
+        self.repeat_long_nets(spares_free)
+
+    def load_points(self):
+        """each driven net's loads among the new pins and moves, with their places"""
+        loads = {}
+        for gate in self.gates:
+            near = self.place[gate.spare]
+            for source in set(source for source in gate.pins.values() if source is not None):
+                net = self.resolve(gate.inputs[source], near)
+                loads.setdefault(net, []).append((near, ("gate", gate, source)))
+        for index, (name, pin, signal) in enumerate(self.moves):
+            if name in self.place:
+                net = self.resolve(signal, self.place[name])
+                loads.setdefault(net, []).append((self.place[name], ("move", index)))
+        return loads
+
+    def repeat_long_nets(self, spares_free, rounds=3):
+        """Loads far from their driver read a spare buffer that lies on the way
+        to them, and a buffer that still drives far gets one in turn"""
+        for _ in range(rounds):
+            added = False
+            for net, loads in self.load_points().items():
+                driver = self.location(net)
+                if driver is None:
+                    continue
+                far = [(point, load) for point, load in loads
+                       if abs(point[0] - driver[0]) + abs(point[1] - driver[1]) > REPEAT_UM]
+                if not far:
+                    continue
+                target = (sum(p[0] for p, _ in far) / len(far), sum(p[1] for p, _ in far) / len(far))
+                reach = abs(target[0] - driver[0]) + abs(target[1] - driver[1])
+
+                def detour(name):
+                    here = self.place[name]
+                    before = abs(here[0] - driver[0]) + abs(here[1] - driver[1])
+                    after = abs(here[0] - target[0]) + abs(here[1] - target[1])
+                    return before + after - reach + 0.5 * abs(before - after)
+
+                source = self.exact(net) if not net.startswith(self.prefix) else Signal(net)
+                placed = self.place_buffer(spares_free, source, f"repeat_{len(self.gates)}", detour, 0.5 * reach,
+                                           pairs=False)
+                if placed is None:
+                    continue
+                buffer, made = placed
+                for _, load in far:
+                    if load[0] == "gate":
+                        load[1].inputs[load[2]] = buffer
+                    else:
+                        name, pin, _ = self.moves[load[1]]
+                        self.moves[load[1]] = (name, pin, buffer)
+                for new in made:
+                    here = self.place[new.spare]
+                    new.distance = new.wire = abs(here[0] - driver[0]) + abs(here[1] - driver[1])
+                added = True
+            if not added:
+                break
 
     def span(self, net):
         """the half perimeter of a new net over its driver and loads"""
@@ -385,6 +459,39 @@ class EcoPlan:
         ys = [point[1] for point in points]
         return max(xs) - min(xs) + max(ys) - min(ys)
 
+    def place_buffer(self, spares_free, source, note, rank, limit, pairs=True):
+        """A copy of the source from the free BUFx4f that ranks first, or else
+        from two free inverting spares side by side. Returns the copy and the
+        gates made, or None when no spare ranks within the limit."""
+        pool = sorted(spares_free.get("BUFx4f", []), key=rank)
+        if pool and rank(pool[0]) <= limit:
+            copy = self.gate("BUFx4f", note, A=source)
+            made = [self.gates[-1]]
+            spares_free["BUFx4f"].remove(pool[0])
+            made[0].spare, made[0].master, made[0].pins = pool[0], "BUFx4f", {"A": "A"}
+            return copy, made
+        if not pairs:
+            return None
+        inverters = [(name, kind, pins, penalty) for kind, pins, penalty in INVERTING_COPIES
+                     for name in spares_free.get(kind, [])]
+        if len(inverters) < 2:
+            return None
+        first = min(inverters, key=lambda item: rank(item[0]) + item[3])
+        if rank(first[0]) > limit:
+            return None
+        here = self.place[first[0]]
+        second = min((item for item in inverters if item[0] != first[0]),
+                     key=lambda item: math.dist(self.place[item[0]], here) + item[3])
+        if math.dist(self.place[second[0]], here) > PAIR_UM:
+            return None
+        middle = self.gate("INVx2", f"{note}_n", A=source)
+        copy = self.gate("INVx2", note, A=middle)
+        made = self.gates[-2:]
+        for gate, (name, kind, pins, _) in zip(made, (first, second)):
+            spares_free[kind].remove(name)
+            gate.spare, gate.master, gate.pins = name, kind, dict(pins)
+        return copy, made
+
     def drive_long_nets(self, spares_free):
         """A weak spare gate that drives a long net gets a spare buffer beside it"""
         long = [gate for gate in self.gates
@@ -392,21 +499,22 @@ class EcoPlan:
                 and self.span(gate.net) >= (LONG_XOR_NET_UM if gate.master.startswith("XOR") else LONG_NET_UM)]
         for gate in sorted(long, key=lambda gate: -self.span(gate.net)):
             here = self.place[gate.spare]
-            pool = sorted(spares_free.get("BUFx4f", []), key=lambda name: math.dist(self.place[name], here))
-            if not pool or math.dist(self.place[pool[0]], here) > DRIVE_BUFFER_UM:
-                continue
             old = gate.net
-            buffer = self.gate("BUFx4f", f"drive_{gate.note}", A=Signal(old))
-            for user in self.gates[:-1]:
+            placed = self.place_buffer(spares_free, Signal(old), f"drive_{gate.note}",
+                                       lambda name: math.dist(self.place[name], here), DRIVE_BUFFER_UM, pairs=False)
+            if placed is None:
+                continue
+            buffer, made = placed
+            for user in self.gates:
+                if user in made:
+                    continue
                 for pin, signal in user.inputs.items():
                     if signal.net == old:
                         user.inputs[pin] = Signal(buffer.net, signal.inverted)
             self.moves = [(name, pin, Signal(buffer.net, signal.inverted) if signal.net == old else signal)
                           for name, pin, signal in self.moves]
-            new = self.gates[-1]
-            spares_free["BUFx4f"].remove(pool[0])
-            new.spare, new.master, new.pins = pool[0], "BUFx4f", {"A": "A"}
-            new.distance = new.wire = math.dist(self.place[pool[0]], here)
+            for new in made:
+                new.distance = new.wire = math.dist(self.place[new.spare], here)
 
     def buffer_long_taps(self, spares_free):
         """A net of A0 that new gates read far from its driver gets a spare buffer beside the driver"""
@@ -431,16 +539,19 @@ class EcoPlan:
             if spans[net] < LONG_TAP_UM:
                 break
             here = self.location(net)
-            pool = sorted(spares_free.get("BUFx4f", []), key=lambda name: math.dist(self.place[name], here))
-            if not pool or math.dist(self.place[pool[0]], here) > TAP_BUFFER_UM:
+            # two inverting spares serve where a register's weak output would
+            # drive the long wire itself
+            driver = self.netlist.driver.get(net)
+            weak = bool(driver) and not self.netlist.combinational(driver[0])
+            placed = self.place_buffer(spares_free, self.exact(net), f"tap_{len(self.gates)}",
+                                       lambda name: math.dist(self.place[name], here), TAP_BUFFER_UM, pairs=weak)
+            if placed is None:
                 continue
-            buffer = self.gate("BUFx4f", f"tap_{len(self.gates)}", A=self.exact(net))
+            buffer, made = placed
             for gate, pin in taps[net]:
                 gate.inputs[pin] = buffer
-            new = self.gates[-1]
-            spares_free["BUFx4f"].remove(pool[0])
-            new.spare, new.master, new.pins = pool[0], "BUFx4f", {"A": "A"}
-            new.distance = new.wire = math.dist(self.place[pool[0]], here)
+            for new in made:
+                new.distance = new.wire = math.dist(self.place[new.spare], here)
 
     def write_cells(self, path):
         """each gate's spare, kind and pins, for the same edit on another netlist"""
@@ -481,7 +592,7 @@ class EcoPlan:
             self.place[gate.spare] = (0.0, 0.0)
         # copies that feed only scan inputs have no use without scan
         unused = sorted(note for note in self.rows
-                        if note not in self.scan_only and not note.startswith(("scan_buffer_", "drive_", "tap_")))
+                        if note not in self.scan_only and not note.startswith(("scan_buffer_", "drive_", "tap_", "repeat_")))
         if unused:
             raise SystemExit(f"eco: the earlier plan's {', '.join(unused)} found no use")
 
@@ -533,6 +644,10 @@ class EcoPlan:
             source = by_net.get(signal.net)
             if source is not None and name in self.place:
                 links[id(source)].append(("points", [self.place[name]], self.weight(source)))
+        for gate in self.gates:
+            for pattern, (cell, weight) in self.held_near.items():
+                if re.fullmatch(pattern, gate.note):
+                    links[id(gate)].append(("points", [self.place[cell]], weight))
         return links
 
     def cost(self, gate, point, links, where):
@@ -686,6 +801,16 @@ class EcoPlan:
             out.write(f"\n{len(self.gates)} spare cells, {len(self.moves)} pins moved\n")
             for name, pin, signal in self.moves:
                 out.write(f"moved {name}/{pin}\n")
+            if self.created:
+                return
+            spans = []
+            for net, loads in self.load_points().items():
+                driver = self.location(net)
+                if driver:
+                    spans.append((max(abs(p[0] - driver[0]) + abs(p[1] - driver[1]) for p, _ in loads), net))
+            out.write("\nlongest connections from driver to load (um)\n")
+            for length, net in sorted(spans, reverse=True)[:12]:
+                out.write(f"{length:8.1f}  {net}\n")
 
     def resolve(self, signal, near):
         net = self.choose(signal, near)
