@@ -799,14 +799,19 @@ loaded with the next value of ``head_valid`` without the sequence-number
 wait, and only the arbitration and the pop terms read it. B0 gates
 ``head_go[0]`` with the yield at the root of its repeater tree, so a deferred
 head stays in its register through the A0 occupancy logic, which reads
-``head_valid`` and the pops. The yield feeds the selects of the tag address.
-B0 adds two spare gates there, the bank compare and the gated ``head_go[0]``,
-with the wire to and from their spare groups. A decode of ``turn`` and
-``head_go[1]`` would add a third gate and the late output of a register that
-lies far from the arbitration. B0 therefore keeps a second register,
-``turn1_held``, loaded in every cycle with the next values of ``turn`` and
-``head_go[1]`` together, and stream 0 yields on ``turn1_held`` and the bank
-compare alone. ``turn1_held`` equals ``turn & head_go[1]`` in every cycle
+``head_valid`` and the pops. The yield feeds the selects of the tag address,
+and the path from ``head_go[0]`` to the fill-buffer compare at A leaves room
+for one spare gate only. Each inverter that the register drives at the root
+of its tree therefore keeps its input, and its readers move to an AOI21 of
+the register's output and the two terms of the yield, which gives the
+inverter's value gated. A decode of ``turn`` and ``head_go[1]`` would add a
+gate and the late output of a register that lies far from the arbitration.
+B0 therefore keeps a second register, ``turn1_held``, loaded in every cycle
+with the next values of ``turn`` and ``head_go[1]`` together, and a register
+of the heads' bank compare, ``same_bank``, loaded from their next banks.
+Stream 0 yields on these two registers alone, which lie in the spare group
+beside ``head_go[0]`` and store the complements of their values, so that
+their outputs are the yield's terms. ``turn1_held`` equals ``turn & head_go[1]`` in every cycle
 outside the core reset, which an assertion in the lookup input checks. The
 gates of the toggle and of ``turn1_held`` lie on the paths into the two
 registers, which end later in the cycle than the yield.

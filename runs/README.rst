@@ -110,6 +110,11 @@ M5       6_final     +17.2     0          +9.9      0         0    12,281      8
 B0-T41   6_final     -236.1    -991.3     +5.4      --        0    12,281      87,829
 M6       6_final     +15.5     0          +10.1     0         0    12,306      88,128
 B0-T42   6_final     -58.7     -86.1      +3.7      --        0    12,306      88,128
+B0-T43   6_final     -30.3     -231.0     +3.7      --        0    12,306      88,128
+B0-T44   6_final     -25.9     -45.3      +2.5      --        0    12,306      88,128
+B0-T45   6_final     -83.3     -93.4      +3.1      --        0    12,306      88,128
+B0-T46   6_final     -18.4     -33.6      +3.0      --        0    12,306      88,128
+B0-T47   6_final     -18.8     -38.6      +4.1      --        0    12,306      88,128
 =======  ==========  ========  =========  ========  ========  ===  ==========  ======
 
 A-grt1 stopped in pin access, and the timing of A-grt2 was unusable (see
@@ -137,10 +142,12 @@ B0-T30 are the B0 edits on G2 and G3 (``eco.rst``).
 M1 to M6 lay out the RTL mended for the sequence-number wait and the reset
 edges (``route.rst``). M4 was a trial in a build folder of its own and M5 a
 trial of room for B0. M6, M3 with a buffer for the one clock pin over the
-slew bound, is the A0 layout that ``make`` now builds. B0-T31 to B0-T42 plan
+slew bound, is the A0 layout that ``make`` now builds. B0-T31 to B0-T47 plan
 B0 again on them (``eco.rst``), and only the trials named in the table are
-listed here. No B0 trial on them met setup. TNS of B0-T31 to B0-T40 was not
-read.
+listed here. No B0 trial on them meets setup in the flow's report. B0-T46,
+the B0 layout that ``make b0`` now builds, meets setup and hold in
+sign-off's own extraction (``eco.rst``, ``signoff.rst``). TNS of B0-T31 to
+B0-T40 was not read.
 
 Continuous integration
 ----------------------

@@ -557,8 +557,8 @@ one gate per inverter of that tree (38, 39), and room in A0 through derates
 and a stronger register (41). None met setup. The limit is the same in
 each: B0 puts two x1 spare gates and their wire, about 100 ps, in front of
 A0's repeater tree of ``head_go[0]``, and the A0 layouts of the mended RTL
-leave 45 to 107 ps on that path. B0 stays listed in ``signoff/pending``,
-and trial 42 is the B0 layout that ``make b0`` builds.
+leave 45 to 107 ps on that path. B0 stayed listed in ``signoff/pending``
+until trial 46 below.
 
 The later B0 checks ran on trial 42 for the first time since release 1.2.
 ``make b0-scan-shift``, ``make xor``, ``make xor-bad`` and ``make views-b0``
@@ -580,3 +580,92 @@ passed. ``make b0-equiv`` failed twice before it passed:
   not help (inconclusive after 1,510 s). Such registers now take their row
   from A0's ladder (commit c309b97), and the checker gave EQUIVALENT
   (exit 0) on trial 42.
+
+B0 trials 43 to 47
+------------------
+
+Trials 43 to 47 take out the two spare gates that every trial since 37 put
+between ``head_go[0]`` and the root of its repeater tree. In A0 the
+register's QN drives two inverters at the root (``rebuffer12641`` and
+``rebuffer12642``), and through them the selects of the tag address and the
+pop terms. B0 now leaves the inverters in place and moves their readers to
+one spare gate each, which gives the inverter's value gated by the yield.
+The first inverter then serves the readers that want the register's own
+value (the conflict term and the gated complement for the register's other
+readers). Every trial is the committed plan of its commit, built by ``make
+b0`` on route run M6.
+
+* Trial 43 made each root a NOR2 of the register's QN and a yield term,
+  itself a NOR2 of the QN of ``turn1_held`` and of the bank compare. The
+  path to ``at_fb`` of pipe 1 came to -23.9 ps (from -58.7 ps), but the
+  bank compare's register lay 34 um away and its QN (12 fF, 120 ps) now
+  started the path. The same plan added the repeaters below, and routed an
+  A0 enable net of stream 1 from 35 to 48 fF, so that six clock gates'
+  enables missed by up to 19.6 ps.
+* Trial 44 made each root an AOI21 of the register's QN and the two yield
+  terms through inverters, and held the yield's registers and gates by the
+  register at the root. Its first layout ended with one open net: a detour
+  round of the ECO left a router violation that no pass routed again, and
+  only the extraction of the final report failed on it. The ECO now routes
+  the violations of every round again and fails on a violation or an open
+  net before it writes the database (``flow/eco_b0.tcl``). Built again, it
+  missed by 25.9 ps through the inverter stand-in of ``turn1_held``.
+* Trial 45 let both yield registers take the complement of their next
+  value, so that their QN are the terms themselves and the AOI21 reads them
+  with no inverter. The compare of the bank bits now reads stream 0's next
+  bank in the true sense, one inverter later. A repeater made of two x1
+  stand-ins on stream 1's bank wire cost the bank compare's D 83.3 ps.
+* Trial 46 makes repeaters from spare buffers only and keeps the inverting
+  copies of the yield registers in their group. It uses 183 spare cells and
+  moves 13 pins of A0 cells. Its flow report misses by
+  18.4 ps at ``at_fb`` (the QN of ``turn1_held``, 9.4 fF to a copy in the
+  next group) and by 15.2 ps at the bank compare's D, with no pin over the
+  slew limit.
+* Trial 47 put ``turn1_held``'s copy on a NOR3 in the register's group and
+  missed by 18.8 ps, so it was not kept.
+
+The plan also gained three general rules. A load more than 80 um from its
+driver reads a spare buffer placed on the way (trial 42's snoop event wire
+of 230 um gave 557 ps of slew from one buffer). Where no spare buffer lies
+near a register whose weak output new gates tap far away, two inverting
+spares side by side copy it, which took the 360 ps of slew off the clear
+mask register ``ls_s_clr_mask[38]`` and its A0 readers. A tap prefers a
+buffer of a register's tree to the register's own output.
+
+==========================  ========  ========  ========  ========  ========  ========
+figure (flow's report)      trial 42  trial 43  trial 44  trial 45  trial 46  trial 47
+==========================  ========  ========  ========  ========  ========  ========
+setup WNS at SS (ps)        -58.7     -30.3     -25.9     -83.3     -18.4     -18.8
+setup TNS at SS (ps)        -86.1     -231.0    -45.3     -93.4     -33.6     -38.6
+hold WNS at FF (ps)         +3.7      +3.7      +2.5      +3.1      +3.0      +4.1
+pins over the slew limit    7         7         10        2         0         0
+spare cells                 163       172       173       193       183       183
+router violations           0         0         0         0         0         0
+==========================  ========  ========  ========  ========  ========  ========
+
+The flow's report reads the extraction of the ECO stage, and sign-off
+extracts the layout again. Sign-off's ``slack`` and ``electrical`` checks
+alone on trial 46 gave +4.1 ps of setup at SS (``lkp0_addr[5]`` to the D
+of the bank compare's register), +0.27 ps of hold at FF
+(``u_regs.w_data_q[0]`` to the D of the status clear's spare register) and
+a worst slew of 0.284 ns, so both pending rows of B0 were removed and the
+whole sign-off was run on trial 46 (``signoff.rst``). On trial 46 ``make
+b0-equiv`` gave EQUIVALENT (83 s), ``make b0-scan-shift`` shifted all 32
+chains (``SCAN PASS``, 12,523 flops), and ``make xor`` against M6 found
+differences only on M2 to M7 and V1 to V6 (102 s on 4 threads):
+
+.. code-block:: text
+
+   50/0       M5         routing    136.855104      6631      0  ok
+   60/0       M6         routing    141.682016      7292      0  ok
+   70/0       M7         routing     88.369184      2981      0  ok
+   80/0       M8         routing      0.000000         0      0  ok
+   PASS every difference lies on routing metal and vias
+
+Trial 46 is the B0 layout that ``make b0`` builds.
+
+Hold at FF on B0 is thin: +0.27 ps in sign-off, on a path from an AXI4-Lite
+register on ``aclk`` to a spare register on ``clk`` whose wire the ECO
+drew. The flow's report gives +3.0 ps for the whole design. No check looks
+for such paths before the ECO is routed.
+
