@@ -6,18 +6,11 @@ signal pins on its four edges, 20 SRAM macros inside, and supply pins on the
 M9 straps. Signals are routed on M2 to M7 and the power grid takes M8 and
 M9. The behaviour at the ports is given in the *Ridgefield-UOC2 interface*,
 and the block's construction in the *Ridgefield-UOC2 specification*. Every
-figure below comes from the A0 layout of route run G3, which ``make
-signoff`` built from a clean checkout of release 1.2, and from its whole
-sign-off run, unless another run is named. The SRAM macros have a typical view only, so every
-timing figure that involves them is an estimate.
-
-The mended RTL after release 1.2 is laid out as route run M6, whose whole
-sign-off run at commit b92934f read +28.0 ps of setup at SS, +5.8 ps of hold
-at FF, 19.5 ps of port skew on ``clk`` and 9.0 ps on ``aclk`` at SS, 39.9 ps
-of clock slew at TT, 2.43% of IR drop on VDD and 2.49% on VSS, and
-180.5 mW at the workload. Its pins, outline and grid are those below. The
-other figures of this document (clock insertion, views, chains) were not
-measured again on M6.
+figure below comes from the A0 layout of route run M6 and the B0 layout of
+trial 46 on it, as ``make`` builds them at commit 89828c1 in the working
+build, and from M6's whole sign-off run at commit 5bce5c9, unless another
+run is named. The SRAM macros have a typical view only, so every timing
+figure that involves them is an estimate.
 
 Pins
 ----
@@ -120,24 +113,24 @@ tree from ``clk`` serves every register, clock gate and SRAM clock pin.
    * - ``clk``
      - 952.38 ps (1.05 GHz)
      - 10 ns
-     - 377.8 mean, 356.2 to 407.7
-     - 236.0 mean, 220.1 to 251.5
+     - 348.8 mean, 335.0 to 394.3
+     - 222.0 mean, 206.0 to 247.7
    * - ``aclk``
      - 1904.76 ps
      - 10 ns
-     - 372.0 mean, 365.8 to 376.6
-     - 228.6 mean, 225.8 to 230.3
+     - 351.7 mean, 341.2 to 357.4
+     - 211.6 mean, 206.4 to 215.4
 
 The insertion figures are the clock report of the flow
-(``make pnr-clock-report`` on run G3, extracted, without derates), from
+(``make pnr-clock-report`` on run M6, extracted, without derates), from
 the ``clk`` pin to the register clock pins. The SRAM clock pins lie within
-16.1 ps of the register mean and every register on a port path within
-21.5 ps. The sign-off run read 22.1 ps of port skew on ``clk`` and 6.7 ps
-on ``aclk`` at SS, and 30.9 ps of clock slew at TT. The Liberty models carry the tree as
+9.9 ps of the register mean at SS and every register on a port path within
+18.4 ps. The sign-off run read 19.5 ps of port skew on ``clk`` and 9.0 ps
+on ``aclk`` at SS, and 39.9 ps of clock slew at TT. The Liberty models carry the tree as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` with the
-5% derates of the constraints, 314.0 to 383.4 ps at SS for a sharp edge
-(244.2 to 292.4 at TT and 203.5 to 242.0 at FF). The SS model's minimum
-period of ``clk`` is 936.5 ps.
+5% derates of the constraints, 312.2 to 385.3 ps at SS for a sharp edge
+(237.3 to 294.9 at TT and 194.1 to 243.3 at FF). The SS model's minimum
+period of ``clk`` is 936.9 ps.
 
 Port timing
 -----------
@@ -187,8 +180,8 @@ ground VSS. Both are pins on the M9 straps, 1.6 um wide at a pitch of
 10.8 um, across the whole core height. Straps on M8, M7, M6 and M5 at the
 same pitch, and their vias, take the supply down to the rails on M2 and M1. The block's static IR drop was analysed with the feed
 on every M9 strap, on the assumption that the chip's grid lands on every
-strap. The release run of route run G3 read 1.93% on VSS and 2.40% on VDD
-against a limit of 3% per rail, with 179.7 mW at the workload, most of it
+strap. The sign-off run of route run M6 read 2.49% on VSS and 2.43% on VDD
+against a limit of 3% per rail, with 180.5 mW at the workload, most of it
 in the macros. The drop inside the top's grid comes on top of this and
 is not covered by the block's budget. A top that feeds the block from a few
 bump points will see a larger drop in the block.
@@ -200,11 +193,11 @@ Every flip-flop, the spare flip-flops included, is on one of 32 chains from
 ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` high selects shift, in which
 ``clk`` runs at 100 MHz and every clock gate, the ``aclk`` gate included, is
 held open. The SRAM macros are not on the chains. The chains hold
-12,521 flops, nine chains of 392 and 23 of 391, traced from the routed
-netlist of run G3 (``scripts/scan_chains.py``). ASAP7's scan flop has only
+12,523 flops, eleven chains of 392 and 21 of 391, traced from the routed
+netlist of run M6 (``scripts/scan_chains.py``). ASAP7's scan flop has only
 an inverted output, so a chain inverts when it holds an odd number of
-flops. 23 chains invert. The scan shift simulation passed on all 32 chains
-of the routed netlist.
+flops. 21 chains invert. The scan shift simulation passed on all 32 chains
+of the routed netlists of M6 and of B0 trial 46.
 
 B-step
 ------
@@ -234,10 +227,10 @@ The *Ridgefield-UOC2 interface* gives the register in section "Registers"
 and the conflict outcome in section "Conflicts and ordering". Every other
 register and transfer rule is unchanged. The XOR of the two GDS files
 (``make xor``) must show differences on routing metal and vias only, and it
-does for the B0 layout of trial 30 on route run G3: M2 to M7 and V1 to V6
-differ, every other layer is equal. B0 uses 177 of A0's 1,536 spare cells
-and moves 15 pins of A0 cells. No instance is added, moved or resized, which
-sign-off's ``frozen`` check confirms against G3.
+does for the B0 layout of trial 46 on route run M6: M2 to M7 and V1 to V6
+differ, every other layer is equal. B0 uses 183 of A0's 1,536 spare cells
+and moves 13 pins of A0 cells. No instance is added, moved or resized, which
+sign-off's ``frozen`` check confirms against M6.
 
 Hand-off views
 --------------
@@ -295,10 +288,10 @@ need the sign-off command's helper script.
 ``read_lef`` with the technology LEF, each Liberty file by ``read_liberty``
 in ``sta``, and the netlist linked against the SS cell libraries with the
 SPEF read onto it. The views above were written by ``make views
-views-b0`` in the clean build of release 1.2: A0's from route run G3, and
-B0's from trial 30 on the same G3. The LEF of B0 equals A0's, and
+views-b0`` in the working build at commit 89828c1: A0's from route run M6,
+and B0's from trial 46 on M6. The LEF of B0 equals A0's, and
 the check read the same figures from both, apart from the drivers without
-parasitics (1,346 in A0, 1,186 in B0).
+parasitics (1,346 in A0, 1,182 in B0).
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +303,7 @@ parasitics (1,346 in A0, 1,186 in B0).
    * - Liberty, SS, TT and FF
      - library ``uoc2_ss``, ``uoc2_tt`` or ``uoc2_ff``, one cell ``uoc2`` with 3,490 pins (bits and buses)
    * - netlist and SPEF
-     - 87,686 instances (87,666 cells and 20 macros) and 3,454 ports, 1,346 drivers without parasitics
+     - 88,148 instances (88,128 cells and 20 macros) and 3,454 ports, 1,346 drivers without parasitics
 
 Not checked
 -----------
@@ -328,7 +321,7 @@ gates (the 192 spare flops are clocked and on the scan chains, so their
 outputs are wired) and the unused carry outputs (``CON``) of two full
 adders; in B0 (trial 28, traced the same way on its views), the outputs of
 the 1,184 spare gates that the plan leaves unused and the same two carry
-outputs. Release 1.2's views leave the same counts (1,346 and 1,186), which
+outputs. The views of M6 and of trial 46 leave 1,346 and 1,182, which
 were not traced again. The SDC of each mode was written but not read back by another tool.
 The supply pins were not checked against a chip grid, and the IR figures
 assume a feed on every M9 strap.

@@ -55,5 +55,5 @@ reason = "registers are word aligned and eight bits wide in byte 0, so address b
 
 # B0's new registers are spare flip-flops under their A0 instance names
 [[retimed]]
-registers = ["u_snoop.clear_set*", "u_snoop.sn_in_use", "u_regs.snoop_in_use"]
-reason = "B0 builds these registers from spare flip-flops of A0, which keep their spare names, and the row-set copies and sn_in_use hold the register's complement, so neither name nor behaviour pairs them; what they feed is compared over random cycles, and make b0-equiv proves them with the mapping in build/b0/eco/names.txt"
+registers = ["u_snoop.clear_set*", "u_snoop.sn_in_use", "u_regs.snoop_in_use", "u_lookup_in.turn1_held", "u_lookup_in.same_bank"]
+reason = "B0 builds these registers from spare flip-flops of A0, which keep their spare names, and the row-set copies, sn_in_use, turn1_held and same_bank hold the register's complement, so neither name nor behaviour pairs them; what they feed is compared over random cycles, and make b0-equiv proves them with the mapping in build/b0/eco/names.txt"
