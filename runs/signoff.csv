@@ -29,11 +29,11 @@ uoc2_b0,core_aspect_ratio,1.6
 uoc2_b0,die_area_um2,60801.5
 uoc2_b0,excepted_endpoints,0
 uoc2_b0,exceptions,2
-uoc2_b0,hold_slack_ns,0.00099
+uoc2_b0,hold_slack_ns,0.000267
 uoc2_b0,period_ns,0.95238
-uoc2_b0,power_mw,180.6
+uoc2_b0,power_mw,180.595
 uoc2_b0,rename_rate_ratio,2.09826
-uoc2_b0,setup_slack_ns,-0.03383
-uoc2_b0,synth_cells,66728
+uoc2_b0,setup_slack_ns,0.004074
+uoc2_b0,synth_cells,66730
 uoc2_b0,timed_endpoints,61336
-uoc2_b0,wire_length_um,1.61642e+06
+uoc2_b0,wire_length_um,1.61641e+06
