@@ -8,8 +8,9 @@ M9. The behaviour at the ports is given in the *Ridgefield-UOC2 interface*,
 and the block's construction in the *Ridgefield-UOC2 specification*. Every
 figure below comes from the A0 layout of route run M6 and the B0 layout of
 trial 46 on it, as ``make`` builds them at commit 89828c1 in the working
-build, and from M6's whole sign-off run at commit 5bce5c9, unless another
-run is named. The SRAM macros have a typical view only, so every timing
+build and release 1.3 (commit bb3814d) rebuilt them byte for byte, and
+from M6's whole sign-off run at commit 5bce5c9, unless another run is
+named. The SRAM macros have a typical view only, so every timing
 figure that involves them is an estimate.
 
 Pins

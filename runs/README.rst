@@ -186,7 +186,10 @@ slew step and route run M6, passed all 17 steps with an empty ``HOME`` in
 1,452 s (function 179 s, checkers' fault patches 371 s, routing 384 s,
 early sign-off 264 s) while the whole sign-off run of M6 shared the
 machine, and its routed DEF equals that of the working build of M6 byte
-for byte.
+for byte. A clean clone of commit bb3814d (release 1.3) passed all 17
+steps with an empty ``HOME`` in 1,255 s (function 225 s, checkers' fault
+patches 332 s, routing 284 s, early sign-off 200 s) while the release run
+of A0 shared the machine.
 
 ==============================================  ========
 step                                            time (s)
